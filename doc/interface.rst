@@ -1,0 +1,154 @@
+Rosarno-DRX interface specification
+===================================
+
+This document gives what is seen at the block's ports and registers. The link
+format, the stream rules and the clocking are in the specification.
+
+Ports
+-----
+
+=================== ===== ====== ======== ===============================================
+port                dir   width  domain   function
+=================== ===== ====== ======== ===============================================
+``clk_rx``          in    1      rx       recovered clock, 120 MHz, held low in retraining
+``phy_rx_data``     in    32     rx       downlink word
+``phy_rx_valid``    in    1      rx       high on every burst word
+``phy_lock``        in    1      async    PHY locked; low during retraining
+``phy_tx_data``     out   16     rx       uplink word
+``phy_tx_valid``    out   1      rx       high on the 42 words of the uplink window
+``clk_pix_a``       in    1      pixa     panel A pixel clock, 99 MHz
+``pa_rgb``          out   24     pixa     R in 23:16, G in 15:8, B in 7:0
+``pa_hsync``        out   1      pixa     horizontal sync, active high
+``pa_vsync``        out   1      pixa     vertical sync, active high
+``pa_de``           out   1      pixa     data enable
+``clk_pix_b``       in    1      pixb     panel B pixel clock, 45 MHz
+``pb_rgb``          out   24     pixb     as ``pa_rgb``
+``pb_hsync``        out   1      pixb     as ``pa_hsync``
+``pb_vsync``        out   1      pixb     as ``pa_vsync``
+``pb_de``           out   1      pixb     as ``pa_de``
+``pclk``            in    1      apb      APB clock, 50 MHz, may stop
+``presetn``         in    1      apb      APB reset, active low, asynchronous assert
+``apb_addr``        in    12     apb      byte address, bits 1:0 ignored
+``apb_sel``         in    1      apb      select
+``apb_enable``      in    1      apb      access phase
+``apb_write``       in    1      apb      write
+``apb_wdata``       in    32     apb      write data
+``apb_rdata``       out   32     apb      read data
+``apb_ready``       out   1      apb      transfer done
+``apb_slverr``      out   1      apb      error response
+``clk_ref``         in    1      ref      reference clock, 25 MHz, free-running
+``rst_n``           in    1      async    block reset, active low
+``irq``             out   1      ref      interrupt, level, active high
+``test_mode``       in    1      static   test mode, 0 in functional use
+``scan_en``         in    1      static   scan shift enable, 0 in functional use
+``scan_in``         in    8      test     scan chain inputs
+``scan_out``        out   8      test     scan chain outputs
+=================== ===== ====== ======== ===============================================
+
+Every output is driven from a register of its domain. ``irq`` comes from the
+``ref`` domain so that it works while PCLK is stopped, and it is asynchronous to
+any reader.
+
+PHY
+~~~
+
+The downlink word is sampled on the rising edge of ``clk_rx``. ``phy_rx_data``
+and ``phy_rx_valid`` are valid from 0.5 ns to 3.3 ns after the edge at the
+port. ``phy_tx_data`` and ``phy_tx_valid`` change after the rising edge and are
+stable 3.3 ns before the next one. The uplink header is on ``phy_tx_data`` in
+superframe cycle 1,990. While ``rx`` is in reset, ``phy_tx_valid`` is low and
+the downlink is ignored.
+
+Display
+~~~~~~~
+
+The display outputs change on the rising edge of their pixel clock. While a
+stream is not running, or a container is missing, ``pa_rgb`` or ``pb_rgb`` is
+zero and the syncs keep their timing. While the pixel domain is in reset, all
+its outputs are low.
+
+APB
+~~~
+
+The APB port follows AMBA APB with ``apb_ready``. A transfer completes in its
+first access cycle (``apb_sel`` and ``apb_enable`` high) with ``apb_ready`` high.
+While the ``apb`` domain is in reset, ``apb_ready`` is low, so no transfer
+completes. Reads of unused addresses return zero without error, and writes to
+them are ignored.
+
+Registers
+---------
+
+All registers are 32 bits. Unlisted bits read as zero.
+
+======= ================= ====== ==================================================
+offset  name              access function
+======= ================= ====== ==================================================
+0x000   ``ID``            RO     ``32'h5244_5801``
+0x004   ``CTRL``          RW     bit 0: stream A enable; bit 1: stream B enable.
+                                 Reset value 0
+0x008   ``STATUS``        RO     live status from the ``ref`` domain, below
+0x00C   ``IRQ_STATUS``    RW1C   pending interrupt events, below
+0x010   ``IRQ_MASK``      RW     enables for ``IRQ_STATUS`` bits. Reset value 0
+0x014   ``SNAPSHOT``      RW     write: any value requests a counter snapshot from
+                                 every domain; read: bits 0 to 2, the snapshot of
+                                 rx, pixa and pixb has arrived since the request
+0x020   ``A_HTIMING``     RW     11:0 h_active, 27:16 h_total
+0x024   ``A_HSYNC``       RW     11:0 h_sync_start, 27:16 h_sync_end
+0x028   ``A_VTIMING``     RW     11:0 v_active, 27:16 v_total
+0x02C   ``A_VSYNC``       RW     11:0 v_sync_start, 27:16 v_sync_end
+0x030   ``B_HTIMING``     RW     as ``A_HTIMING``, for stream B
+0x034   ``B_HSYNC``       RW     as ``A_HSYNC``
+0x038   ``B_VTIMING``     RW     as ``A_VTIMING``
+0x03C   ``B_VSYNC``       RW     as ``A_VSYNC``
+0x040   ``RX_CORRECTED``  RO     15:0 corrected symbols (rx snapshot)
+0x044   ``RX_UNCORR``     RO     15:0 uncorrectable codewords (rx snapshot)
+0x048   ``RX_CRC_ERR``    RO     15:0 containers with a bad CRC-32 (rx snapshot)
+0x04C   ``RX_RETRY_A``    RO     15:0 stream A request words sent (rx snapshot)
+0x050   ``RX_RETRY_B``    RO     15:0 stream B request words sent (rx snapshot)
+0x054   ``RX_MARKER``     RO     15:0 markers missed while locked (rx snapshot)
+0x058   ``PA_BLACK``      RO     15:0 stream A containers shown black (pixa snapshot)
+0x05C   ``PA_FRAMES``     RO     15:0 stream A frame starts (pixa snapshot)
+0x060   ``PB_BLACK``      RO     15:0 stream B containers shown black (pixb snapshot)
+0x064   ``PB_FRAMES``     RO     15:0 stream B frame starts (pixb snapshot)
+======= ================= ====== ==================================================
+
+The timing registers reset to the default timing of the specification. A
+pixel engine takes its copy when its enable rises, so software writes a
+stream's timing only while the stream is disabled.
+
+Counters are 16 bits and wrap. They count in their source domain and reset
+with it.
+
+``STATUS`` bits: 0 rx in reset, 1 pixa in reset, 2 pixb in reset, 3 CLK_RX
+running, 4 CLK_PIXA running, 5 CLK_PIXB running, 6 PCLK running, 7
+``phy_lock`` (synchronized).
+
+``IRQ_STATUS`` bits, each set by an event in the ``ref`` domain: 0 rx entered
+reset, 1 pixa entered reset, 2 pixb entered reset, 3 PCLK stopped. ``irq`` is
+high while any bit of ``IRQ_STATUS`` and ``IRQ_MASK`` is set in both.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=========================================== ==================================================
+case                                        outcome
+=========================================== ==================================================
+APB read of a counter whose domain is in    completes in one cycle with ``apb_slverr`` high
+reset                                       and ``apb_rdata`` zero
+APB read of a counter before any snapshot   returns zero without error
+snapshot request while one is in flight     the domains answer each request in order; the
+                                            ready bits clear on the new request
+``IRQ_STATUS`` write-one-to-clear and a     the new event wins: the bit stays set
+new event of the same bit in one cycle
+APB write to ``CTRL`` and the engine's      the engine acts on the enable it sees after
+copy of the enable                          synchronization; the order is free
+tracker slot hit by an arrival, a request   each slot has its own logic; on one slot the base
+and a base advance in one cycle             passing wins over an arrival, and an arrival over
+                                            a request
+two containers for one slot in one burst    the first accepted is kept; the second is refused
+                                            because the slot is received
+retransmission of a slot whose CRC failed   accepted and overwrites the slot
+access in the first cycle after a domain    accepted: each port serves from the first edge
+leaves reset                                after its domain's reset is released
+=========================================== ==================================================

@@ -1,0 +1,433 @@
+Rosarno-DRX specification
+=========================
+
+Rosarno-DRX is the ASA Motion Link display receiver of the vehicle display
+bridge. It takes the downlink from the PHY at the die's southwest corner as
+32-bit words on the recovered clock CLK_RX, finds superframes, descrambles and
+corrects each Reed-Solomon codeword, checks and files each video container into
+its stream FIFO by sequence position, and answers every superframe with an
+uplink window of retry requests and status. Two pixel engines read the FIFOs
+and drive 24-bit RGB with syncs to panel A (1920x720 at 60 frames/s on
+CLK_PIXA, 99 MHz) and panel B (1280x480 at 60 frames/s on CLK_PIXB, 45 MHz).
+Registers sit on APB (PCLK, 50 MHz), and a free-running CLK_REF (25 MHz) runs
+the link monitor and releases each domain's reset.
+
+The block is one flat level, ``rosarno_drx``, in IHP SG13G2 with seven
+two-port SRAMs. We keep it flat because about 30,000 cells and seven macros fit
+one run, and a partition would add abstracts and an IR-drop budget split
+without shortening the critical clock path. Flat timing across a hierarchy
+therefore does not apply.
+
+Ports and registers are specified in the interface specification, and the
+chip-side expectations in the integration notes.
+
+Link format
+-----------
+
+Superframe
+~~~~~~~~~~
+
+The link runs in superframes of 2,048 CLK_RX cycles (17.07 us). We number the
+cycles of a superframe by the word on ``phy_rx_data`` at the port: cycle 0
+carries the first word of the sync marker.
+
+=========== ===================== =========================================
+cycles      content               direction
+=========== ===================== =========================================
+0 to 1      sync marker (64 bit)  downlink, not scrambled
+2 to 1861   31 codewords of 60    downlink
+1862-1989   guard, 128 cycles     none
+1990-2031   uplink window, 42     uplink, 16-bit words on ``phy_tx_data``
+2032-2047   guard, 16 cycles      none
+=========== ===================== =========================================
+
+``phy_rx_valid`` is high on each of the 1,862 burst words. Bytes travel most
+significant first: bits 31:24 of a word are the first byte on the line. The PHY
+does not know byte boundaries, so the receiver's words may be the line's bytes
+rotated by one to three byte positions. The aligner finds the marker at any of
+the four rotations and realigns every later word.
+
+The sync marker is ``64'h1ACF_FC1D_E4A7_C58B`` (first word ``32'h1ACFFC1D``).
+The aligner locks after finding the marker at the same rotation and the same
+cycle in two superframes in a row (2,048 cycles apart), and unlocks after the
+marker is missing at its expected place in four superframes in a row. While
+locked, the superframe timing free-runs from the last marker seen.
+
+Codewords
+~~~~~~~~~
+
+Each codeword is RS(240,232) over GF(2^8), shortened from RS(255,247), so it
+corrects four symbol errors. The field polynomial is
+x^8 + x^4 + x^3 + x^2 + 1 (``0x11D``), alpha is ``0x02``, and the generator is
+g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^7). The code is systematic. A
+codeword is 60 words: data words 0 to 57 (232 symbols) and parity words 58 and
+59 (8 symbols). Symbol order follows byte order, so bits 31:24 of data word 0
+are the coefficient of x^239 and bits 7:0 of word 59 the coefficient of x^0.
+
+Scrambler
+~~~~~~~~~
+
+Data words are scrambled after encoding. Parity words and the marker are not,
+so the receiver descrambles the data words before the decoder and the decoder
+sees a plain codeword. The scrambler is a Fibonacci LFSR with 31 bits of state
+s[30:0], polynomial x^31 + x^28 + 1, loaded with ``31'h7FFF_FFFF`` at the
+marker. It advances 32 steps for each data word and stands still on parity
+words. For step k = 0 to 31 of a word, b = s[30] xor s[27], s becomes
+{s[29:0], b}, and b is XORed into bit 31-k of the word.
+
+Data area and codeword pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data word 0 of every codeword is a pointer word. Data words 1 to 57 of the 31
+codewords form the burst's data area of 1,767 words, in order. The data area
+holds the two-word superframe header, then containers back to back, then idle
+fill words (``32'h0000_0000``) to its end. Containers never cross a burst end
+and may cross codeword boundaries.
+
+The pointer word of a codeword gives the position of the first container
+header that starts in its words 1 to 57. After an uncorrectable codeword the
+parser cannot tell where the next header starts, because a header says its own
+length, so it resumes at the pointer of the next good codeword. One bad
+codeword then costs only the containers that touch it.
+
+========= ===========================================================
+bits      pointer word field
+========= ===========================================================
+31:24     tag ``8'hB7``
+23:14     zero
+13:8      offset of the first header in words 1 to 57, 0 to 56;
+          63 when no header starts in this codeword
+7:0       CRC-8 of bits 31:8
+========= ===========================================================
+
+The CRC-8 of the pointer and the container header uses the polynomial
+x^8 + x^2 + x + 1 (``0x07``), initial value ``8'hFF``, no reflection and no final
+XOR, over the 24 bits 31:8 taken most significant first. The non-zero initial
+value matters: with a zero start, an idle word or a black payload word would
+pass as a valid header.
+
+Superframe header
+~~~~~~~~~~~~~~~~~
+
+The first two data-area words are the superframe header. It tells the
+receiver which new containers this burst carries, so that a loss shows at the
+end of the same burst.
+
+====== ======= ================================================
+word   bits    field
+====== ======= ================================================
+0      31:16   superframe count
+0      15:8    number of new stream A containers, n_a
+0      7:0     number of new stream B containers, n_b
+1      31:16   first new stream A sequence number, f_a
+1      15:0    first new stream B sequence number, f_b
+====== ======= ================================================
+
+New containers of a stream are f to f + n - 1 (modulo 2^16). Retransmitted
+containers are not counted in the header.
+
+Containers
+~~~~~~~~~~
+
+A container is one header word, P payload words and one CRC-32 word. For
+stream A, P = 32 (34 words in all), and for stream B, P = 16 (18 words).
+
+========= =========================================
+bits      container header field
+========= =========================================
+31:28     tag ``4'hA``
+27        stream (0 = A, 1 = B)
+26        frame start: first container of a frame
+25:24     zero
+23:8      sequence number s
+7:0       CRC-8 of bits 31:8
+========= =========================================
+
+The CRC-32 word holds the IEEE 802.3 CRC over the header and payload words,
+computed most significant bit first without reflection: polynomial
+``0x04C11DB7``, initial value ``0xFFFFFFFF``, final XOR ``0xFFFFFFFF``.
+
+Pixels are RGB888, packed as a byte stream R, G, B, R, G, B and so on, four
+pixels to three words, most significant byte first. Every display line is a
+whole number of containers and starts a new byte stream, so a line of stream A
+(1,920 pixels, 1,440 words) is 45 containers and a line of stream B (1,280
+pixels, 960 words) is 60. A stream A frame is 32,400 containers and a stream B
+frame 28,800. Sequence numbers count on across frames modulo 2^16, and the
+first container of each frame has the frame-start flag.
+
+Window size and link budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retry window W is the number of containers of one stream that the receiver
+can hold, so each FIFO is W slots of P words and slot = s mod W. The FIFOs are
+2,048 words (A) and 1,024 words (B), so P = 2048 / W and 1024 / W.
+
+When both displays are in their active lines, stream A needs
+2048 x (99 / 120) x (1920 / 2200) x 3 / 4 = 1,105.9 payload words a superframe
+and stream B 2048 x (45 / 120) x (1280 / 1500) x 3 / 4 = 491.5. With W = 64
+that is 34.56 A containers (1,175 words) and 30.72 B containers (553 words),
+1,728 words in all. The data area less the header holds 1,765 words, which
+leaves 37 words a superframe at peak load, and 106 on average over a frame
+because of the vertical blanking. With W = 128 (containers of 18 and 10 words)
+the streams would need 1,859 words at peak, and with W = 256 about 2,120, so
+the link carries only W = 64. W is a parameter of the RTL and is set to 64.
+
+The transmitter sends requested retransmissions ahead of new containers. At
+peak load the backlog of one lost codeword (up to three containers) therefore
+drains within two bursts, and new containers lose at most that much of their
+lead.
+
+Sending rule and leads
+~~~~~~~~~~~~~~~~~~~~~~
+
+A container s can be written only once the display has finished reading
+s - W, because its slot is still being shown until then. The transmitter does
+not wait for a reported base: it extrapolates the base r through the next burst
+from the position reported in the uplink status and the display timing, and it
+sends each new container just after its slot is predicted to free, less a guard
+of one line blank (six containers for A, nine for B). A container that arrives
+early is refused by the window check and requested like a lost one, so a wrong
+prediction costs a retry and never an overwrite. With this rule a stream A
+container has at least 3,190 cycles of lead and a stream B container at least
+3,400, while a retry lands within 2,160 cycles of the original, so every
+container lost once is repaired before its display deadline. A container lost
+twice is shown black.
+
+Uplink window
+~~~~~~~~~~~~~
+
+The uplink window is 42 sixteen-bit words on ``phy_tx_data`` with
+``phy_tx_valid`` high, at superframe cycles 1,990 to 2,031. It is sent only
+while the aligner is locked.
+
+============== ==================================================
+word           content
+============== ==================================================
+0              header ``16'hA5C3``
+1 to k         retry requests, k from 0 to 33
+k+1 to k+8     eight status words
+rest           fill ``16'h0000``
+============== ==================================================
+
+A request word is {2'b01, stream, s[12:0]}. A status word is {2'b10, 14-bit
+field}, in this order:
+
+===== ==================================================================
+word  field
+===== ==================================================================
+S0    {state_a[1:0], base_a[11:0]}
+S1    {2'b00, line_a[11:0]}
+S2    {2'b00, pixel_a[11:0]}
+S3    {state_b[1:0], base_b[11:0]}
+S4    {2'b00, line_b[11:0]}
+S5    {2'b00, pixel_b[11:0]}
+S6    corrected symbols in the last burst, saturating at 16,383
+S7    uncorrectable codewords in the last burst
+===== ==================================================================
+
+The stream state is 0 (down), 1 (waiting for a frame-start container) or 2
+(running). The base is the low 12 bits of r. The line and pixel are the
+display's position counters (y and x, below) sampled at superframe cycle
+1,900. While a stream is reported as waiting, the transmitter sends again from
+the same frame-start container in every burst, until the stream is reported as
+running, so that losing the first frame-start container only delays the start
+by one superframe.
+
+Turnaround
+~~~~~~~~~~
+
+The last burst word is at the port in cycle 1,861 and the first request word in
+cycle 1,991, so the turnaround is 130 cycles against the specification's limit
+of 160. Every loss seen in burst k must be requested in window k. The budget
+from the last word at the port to the first request word at the port is:
+
+============================================= ==========
+stage                                         cycles
+============================================= ==========
+PHY input register, aligner, descrambler      at most 6
+RS decoder, word in to the same word out      at most 90
+parser and CRC-32 check to the tracker mark   at most 8
+burst-end update of the expected range        2
+scheduler pick and output registers           3
+margin                                        21
+total                                         130
+============================================= ==========
+
+Deeper pipelining cannot hide this budget, because the guard between burst and
+window is fixed by the link.
+
+Receiver units
+--------------
+
+Sequence trackers
+~~~~~~~~~~~~~~~~~
+
+Each stream has a tracker with a state (down, waiting or running), a window
+base r (16 bits), a next-expected sequence number h (16 bits) and, per slot, a
+received flag and a two-bit request count.
+
+The stream is down while its pixel domain is in reset or its pixel engine is
+disabled, as the engine reports. Down clears the tracker and the parser files
+nothing for it. When the engine reports active, the tracker goes to waiting.
+In waiting the parser accepts only a container with the frame-start flag. The
+first one accepted, S, starts the stream: r = S, h = S + 1, the state becomes
+running, and the tracker passes S mod W to the pixel engine.
+
+The parser accepts a container of a running stream only when its header check
+passes, s lies in [r + L, r + W) and its slot is not already received. L is 0
+until the pixel engine reports that it has loaded S, and 2 from then on. The
+lower bound of 2 keeps a write away from the slot being read, allowing for the
+synchronizer delay on r and the 34-cycle write. Before the engine has loaded
+S it reads nothing, so S and S + 1 must be accepted, and with L = 2 from the
+start they would be refused forever.
+
+The sequence number travels with the container to the CRC stage, and the slot
+is marked received only if the CRC-32 passes and s is still at or above r. A
+container whose CRC fails stays missing, and its retransmission overwrites the
+slot.
+
+h is raised to f + n of the burst's superframe header when the parser reports
+the burst done. A slot s in the window is missing when s < h (modulo 2^16, as
+s - r < h - r) and it is not received. A missing slot with s - r of at least 2
+and a request count under 2 is pending, and the scheduler requests pending
+slots. Each request raises the count.
+
+r follows the display. The pixel engine returns a Gray-coded 8-bit count of the
+containers that it has finished since it loaded S, and it never loads or resets
+that count except in its own reset. The tracker stores the synchronized count
+c0 when it accepts S and keeps r = S + (count - c0). When r passes a slot, the
+slot's flag and request count are cleared for s + W.
+
+Each slot has its own set and clear logic, so an arrival, a request and the
+base passing can all happen in one cycle on different slots. On one slot the
+base passing wins over an arrival, and an arrival over a request.
+
+Uplink scheduler
+~~~~~~~~~~~~~~~~
+
+The scheduler fills words 1 to 33 of the window with requests for pending
+slots, oldest first (smallest s - r), alternating between the streams when
+both have pending slots. It reads the trackers' pending flags one cycle late,
+so it skips the slots that it picked in its previous two cycles. No request
+word repeats within a window.
+
+Pixel engines
+~~~~~~~~~~~~~
+
+Each engine counts x from 0 to h_total - 1 and y from 0 to v_total - 1. Data
+enable is high for x < h_active and y < v_active, hsync for x in
+[h_sync_start, h_sync_end) and vsync for y in [v_sync_start, v_sync_end) (both
+active high). Frame start is the first cycle of vsync. An engine takes its copy
+of the timing registers when its enable, synchronized from the APB domain,
+rises. Software changes a stream's timing only while it is disabled.
+
+At each frame start an engine that has a new S from the tracker loads its
+read pointer with S mod W and reports loaded. From the next active line it
+reads the FIFO slot by slot, P words a container, and unpacks three words into
+four pixels. As it begins a container it samples that slot's received flag,
+synchronized from the rx domain. A container that never arrived is shown black
+(its words read as zero). The engine shows black while its stream is not
+running or before it has loaded S, and keeps its sync timing in every case.
+
+Stream start aligns the picture after any one-sided reset. A stream A frame is
+32,400 containers, which is 16 mod 64, so without the load the display could
+start up to 48 containers off.
+
+Default timing
+~~~~~~~~~~~~~~
+
+======= ========= ======== ============== ============ ========= ======== ============== ============
+stream  h_active  h_total  h_sync_start   h_sync_end   v_active  v_total  v_sync_start   v_sync_end
+======= ========= ======== ============== ============ ========= ======== ============== ============
+A       1920      2200     2008           2052         720       750      725            730
+B       1280      1500     1328           1360         480       500      483            488
+======= ========= ======== ============== ============ ========= ======== ============== ============
+
+h_active must be a multiple of 128 pixels for stream A and of 64 for stream B,
+so that a line is a whole number of containers.
+
+Clocks, resets and clock stops
+------------------------------
+
+The five clocks are asynchronous to each other. Every crossing is a two-flop
+synchronizer behind a wrapper, a Gray-coded count, or data qualified by a
+synchronized toggle, and each gets a bounded ``set_max_delay`` in the
+constraints.
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously. ``rst_n`` resets the ``ref`` domain. ``presetn`` and ``rst_n``
+reset the ``apb`` domain, and a PCLK stop does not, so the configuration
+survives power-manager gating. The ``rx``, ``pixa`` and ``pixb`` domains are held
+in reset by ``rst_n``, by a stop of their clock seen by the activity monitor,
+and for ``rx`` also by ``phy_lock`` low.
+
+Each monitored clock drives a free-running 3-bit Gray counter that only
+``rst_n`` resets, through its own synchronizer, so it keeps counting while its
+domain is held in reset. CLK_REF samples it through two flops. A running clock
+advances it by 4.8 (CLK_RX), 3.96 (CLK_PIXA), 1.8 (CLK_PIXB) or 2.0 (PCLK)
+steps a sample, which is never a multiple of eight, so every sample of a
+running clock shows a change, and two samples in a row without one mean a
+stop. The sequencer releases a domain when its request has cleared and its
+clock has been seen running.
+
+Release budget
+~~~~~~~~~~~~~~
+
+A stopped domain must leave reset within 32 of its own cycles of its clock's
+first edge. For CLK_RX the budget is:
+
+=========================================== ===================
+step                                        CLK_RX cycles
+=========================================== ===================
+Gray counter reset synchronizer, 2 stages   2
+CLK_REF sample phase, 2 stages, release     at most 4 CLK_REF
+register (4 x 4.8)                          19.2
+rx reset synchronizer, 2 stages             2
+rx reset pipeline, 3 stages                 3
+total                                       at most 26.2
+=========================================== ===================
+
+Inside ``rx`` the released reset is distributed as a synchronous pipeline with
+one stage per region, so every region leaves reset in the same cycle and no
+reset net is longer than about 600 um. This is how the CLK_RX reset meets
+recovery at 120 MHz across the die.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 4 CLK_REF cycles (160 ns), so that the
+``ref`` reset synchronizer and the sequencer's hold registers see it, and every
+clock must toggle during the hold or after it. ``presetn`` must stay low for
+at least 2 PCLK cycles. A domain's reset from the sequencer lasts at least two
+CLK_REF cycles, which covers every pipeline and handshake of that domain: the
+toggles of each crossing are cleared on both sides.
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration lives in the ``apb`` domain and is always writable. Error, retry
+and loss counters count in their source domains and are read through a
+snapshot handshake, so bursts of events are not lost and counting goes on
+while PCLK is stopped. An APB read of live status or a counter of a domain in
+reset completes with ``apb_slverr``.
+
+When a pixel domain is in reset, the rx side stops writing that stream, drops
+its containers, reports it as down and clears its tracker. When ``rx`` is in
+reset, the pixel engines keep their sync timing and drive black until their
+stream runs again.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
+``scan_en``) gate the tracker slot banks, the APB register bank, the counters,
+the decoder's key-equation and Chien stages when idle, and each pixel engine
+while its stream is disabled.
+
+Test
+----
+
+Full scan with eight chains. Chains stay within one clock domain, are balanced
+in length, and none ends on a synchronizer's first stage. In ``shift`` mode
+``test_mode`` and ``scan_en`` are 1, every clock port runs at 25 MHz, clock gates
+are transparent and internal resets are taken from ``rst_n``.
