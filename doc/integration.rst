@@ -1,0 +1,71 @@
+Rosarno-DRX integration notes
+=============================
+
+Rosarno-DRX is delivered as one hard block with its GDS, LEF, Liberty views for
+the slow and fast corners, the netlist, SPEF and the constraints of both modes.
+This note lists what the chip must provide around it.
+
+Placement and pins
+------------------
+
+The block is a 1.6:1 rectangle with its long side east to west. The PHY sits
+at the die's southwest corner, so every PHY port lies on the western third of
+the block's south edge. The display outputs and pixel clocks are on the east
+edge, towards the display transmitter. APB, ``clk_ref``, ``rst_n``, ``irq`` and the
+test ports are on the north edge.
+
+PHY edge pin order
+~~~~~~~~~~~~~~~~~~
+
+The order of the PHY pins along the south edge, from west to east, is set by
+the pin placement script of the flow and is checked on every placed run. It is
+listed in the table below.
+
+.. include:: phy_pin_order.rst
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, which run north to south.
+The block draws nothing on TopMetal2, which belongs to the chip. We assume that
+the chip's TopMetal2 straps run east to west, 10 um wide, with one VDD and one
+VSS strap in every 180 um, and that they connect to our TopMetal1 straps
+wherever they cross. The static IR-drop analysis feeds the grid only at those
+crossings, and it holds each rail within 3% of the supply. A chip that places
+its straps differently must repeat that analysis. The chip's own drop adds to
+the block's, so the chip-level budget must leave room for it.
+
+Where the chip's straps cross the block, the kit's TopMetal2 spacing rule
+(TM2.bR) applies to them: two lines wider than 5 um that run side by side for
+more than 50 um must stand 5 um apart.
+
+Clocks
+------
+
+============== ========= ======================================================
+clock          frequency expectation
+============== ========= ======================================================
+``clk_rx``     120 MHz   from the PHY, held low through retraining, no glitch on
+                         stop or start
+``clk_pix_a``  99 MHz    from the display transmitter's PLL, stops while panel A
+                         is off
+``clk_pix_b``  45 MHz    from the display transmitter's PLL, stops while panel B
+                         is off
+``pclk``       50 MHz    may be gated by the power manager at any time
+``clk_ref``    25 MHz    free-running whenever ``rst_n`` is high
+============== ========= ======================================================
+
+The clocks are asynchronous to each other and the block handles every
+crossing inside. A stopped clock must stop without a short pulse. In scan shift
+every clock port runs at 25 MHz.
+
+Resets and static inputs
+------------------------
+
+``rst_n`` is asserted asynchronously and must stay low for at least 160 ns
+(four CLK_REF cycles) with CLK_REF running. ``presetn`` must stay low for at
+least two PCLK cycles. The block releases each of its domains itself, so the
+chip needs no reset sequencing beyond these two. ``phy_lock`` is asynchronous.
+``test_mode`` and ``scan_en`` are static in functional use and must be tied or
+driven low. ``irq`` is a level from the CLK_REF domain and must be synchronized
+by its reader.
