@@ -16,4 +16,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$RTL_DIR/snapshot_port.sv" "$RTL_DIR/apb_regs.sv" "$RTL_DIR/ref_monitor.sv" \
   "$HERE/system_tb.sv" > "$BUILD_DIR/build.log" 2>&1 || { tail -30 "$BUILD_DIR/build.log"; exit 1; }
 "$BUILD_DIR/system_tb" | tee "$BUILD_DIR/run.log"
-tail -1 "$BUILD_DIR/run.log" | grep -q "^UNIT PASS"
+grep -q "^UNIT PASS" "$BUILD_DIR/run.log" && ! grep -q "^FAIL\|UNIT FAIL" "$BUILD_DIR/run.log"
