@@ -1,0 +1,51 @@
+// GF(2^8) arithmetic for the Reed-Solomon decoder, field polynomial 0x11D
+package rs_gf_pkg;
+
+  typedef logic [7:0] gf_table_t [256];
+
+  // product of two field elements
+  function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
+    logic [14:0] product;
+    product = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        product[i + j] = product[i + j] ^ (a[i] & b[j]);
+      end
+    end
+    for (int k = 14; k >= 8; k--) begin
+      product = product ^ ({15{product[k]}} & (15'h11D << (k - 8)));
+    end
+    return product[7:0];
+  endfunction
+
+  // alpha^e for any integer e
+  function automatic logic [7:0] gf_alpha(input int e);
+    logic [7:0] value;
+    int exponent;
+    exponent = e % 255;
+    if (exponent < 0) begin
+      exponent = exponent + 255;
+    end
+    value = 8'h01;
+    for (int i = 0; i < exponent; i++) begin
+      value = gf_mul(value, 8'h02);
+    end
+    return value;
+  endfunction
+
+  // multiplicative inverse table, entry 0 is 0
+  function automatic gf_table_t gf_inverse_table();
+    gf_table_t table_value;
+    logic [7:0] power;
+    logic [7:0] inverse_power;
+    table_value[0] = 8'h00;
+    power = 8'h01;
+    for (int e = 0; e < 255; e++) begin
+      inverse_power = gf_alpha(255 - e);
+      table_value[power] = inverse_power;
+      power = gf_mul(power, 8'h02);
+    end
+    return table_value;
+  endfunction
+
+endpackage
