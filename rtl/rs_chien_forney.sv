@@ -31,6 +31,8 @@ module rs_chien_forney (
 
   logic [4:0][7:0]  locator_q;
   logic [3:0][7:0]  evaluator_q;
+  logic [4:0][7:0]  locator_next;
+  logic [3:0][7:0]  evaluator_next;
 
   logic [3:0]       root_next;
   logic [3:0][7:0]  odd_next;
@@ -44,6 +46,7 @@ module rs_chien_forney (
   logic [3:0][7:0]  invert_value_q;
   logic [3:0][7:0]  inverse;
   logic [3:0][7:0]  error_value;
+  logic [3:0][7:0]  masked_value;
   logic [3:0][7:0]  correction_q;
 
   // word control
@@ -79,23 +82,44 @@ module rs_chien_forney (
     .gclk(gated_clk)
   );
 
+  // search steps per word
+  for (genvar i = 0; i < 5; i++) begin : g_locator_step
+    localparam logic [7:0] FIRST_STEP = gf_alpha(20 * i);
+    localparam logic [7:0] WORD_STEP = gf_alpha(4 * i);
+
+    assign locator_next[i] = start ? gf_mul(locator[i], FIRST_STEP) : gf_mul(locator_q[i], WORD_STEP);
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_evaluator_step
+    localparam logic [7:0] FIRST_STEP = gf_alpha(20 * (i + 8));
+    localparam logic [7:0] WORD_STEP = gf_alpha(4 * (i + 8));
+
+    assign evaluator_next[i] = start ? gf_mul(evaluator[i], FIRST_STEP) : gf_mul(evaluator_q[i], WORD_STEP);
+  end
+
   // Word 0 is evaluated straight from the key-equation result in the start
   // cycle, which saves a load cycle in front of the search.
   for (genvar b = 0; b < 4; b++) begin : g_symbol
     logic [4:0][7:0] locator_terms;
     logic [3:0][7:0] evaluator_terms;
 
-    always_comb begin
-      for (int i = 0; i < 5; i++) begin
-        locator_terms[i] = start ? gf_mul(locator[i], gf_alpha((16 + b) * i)) : gf_mul(locator_q[i], gf_alpha(b * i));
-      end
-      for (int i = 0; i < 4; i++) begin
-        evaluator_terms[i] = start ? gf_mul(evaluator[i], gf_alpha((16 + b) * (i + 8))) : gf_mul(evaluator_q[i], gf_alpha(b * (i + 8)));
-      end
-      odd_next[b] = locator_terms[1] ^ locator_terms[3];
-      root_next[b] = ((odd_next[b] ^ locator_terms[0] ^ locator_terms[2] ^ locator_terms[4]) == 8'h00);
-      omega_next[b] = evaluator_terms[0] ^ evaluator_terms[1] ^ evaluator_terms[2] ^ evaluator_terms[3];
+    for (genvar i = 0; i < 5; i++) begin : g_locator_term
+      localparam logic [7:0] FIRST_OFFSET = gf_alpha((16 + b) * i);
+      localparam logic [7:0] OFFSET = gf_alpha(b * i);
+
+      assign locator_terms[i] = start ? gf_mul(locator[i], FIRST_OFFSET) : gf_mul(locator_q[i], OFFSET);
     end
+
+    for (genvar i = 0; i < 4; i++) begin : g_evaluator_term
+      localparam logic [7:0] FIRST_OFFSET = gf_alpha((16 + b) * (i + 8));
+      localparam logic [7:0] OFFSET = gf_alpha(b * (i + 8));
+
+      assign evaluator_terms[i] = start ? gf_mul(evaluator[i], FIRST_OFFSET) : gf_mul(evaluator_q[i], OFFSET);
+    end
+
+    assign odd_next[b] = locator_terms[1] ^ locator_terms[3];
+    assign root_next[b] = ((odd_next[b] ^ locator_terms[0] ^ locator_terms[2] ^ locator_terms[4]) == 8'h00);
+    assign omega_next[b] = evaluator_terms[0] ^ evaluator_terms[1] ^ evaluator_terms[2] ^ evaluator_terms[3];
 
     rs_gf_inv u_inverse (
       .a(evaluate_odd_q[b]),
@@ -108,6 +132,7 @@ module rs_chien_forney (
       .y(error_value[b])
     );
 
+    assign masked_value[b] = invert_root_q[b] ? error_value[b] : 8'h00;
     assign correction[31 - 8 * b -: 8] = correction_q[b];
   end
 
@@ -125,12 +150,8 @@ module rs_chien_forney (
       correction_q <= '0;
     end else begin
       if (active) begin
-        for (int i = 0; i < 5; i++) begin
-          locator_q[i] <= start ? gf_mul(locator[i], gf_alpha(20 * i)) : gf_mul(locator_q[i], gf_alpha(4 * i));
-        end
-        for (int i = 0; i < 4; i++) begin
-          evaluator_q[i] <= start ? gf_mul(evaluator[i], gf_alpha(20 * (i + 8))) : gf_mul(evaluator_q[i], gf_alpha(4 * (i + 8)));
-        end
+        locator_q <= locator_next;
+        evaluator_q <= evaluator_next;
         evaluate_root_q <= root_next;
         evaluate_odd_q <= odd_next;
         evaluate_omega_q <= omega_next;
@@ -141,9 +162,7 @@ module rs_chien_forney (
         invert_value_q <= inverse;
       end
       if (invert_valid_q) begin
-        for (int b = 0; b < 4; b++) begin
-          correction_q[b] <= invert_root_q[b] ? error_value[b] : 8'h00;
-        end
+        correction_q <= masked_value;
       end
     end
   end

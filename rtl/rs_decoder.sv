@@ -45,6 +45,10 @@ module rs_decoder (
   logic [4:0]  syndrome_number_q;
   logic [4:0]  key_number_q;
   logic [4:0]  phase_q;
+  logic        root_prepare_q;
+  logic        root_start_q;
+  logic        fix_prepare_q;
+  logic        fix_start_q;
 
   logic [4:0][7:0] locator;
   logic [3:0][7:0] evaluator;
@@ -101,12 +105,16 @@ module rs_decoder (
     .syndrome(syndrome)
   );
 
-  // codeword timing after the syndromes
+  // codeword timing after the syndromes, stage starts decoded one cycle early
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       syndrome_number_q <= '0;
       key_number_q <= '0;
       phase_q <= '0;
+      root_prepare_q <= 1'b0;
+      root_start_q <= 1'b0;
+      fix_prepare_q <= 1'b0;
+      fix_start_q <= 1'b0;
     end else begin
       if (in_valid_q & in_first_q) begin
         syndrome_number_q <= in_number_q;
@@ -119,6 +127,10 @@ module rs_decoder (
       end else if (phase_q != 5'd0) begin
         phase_q <= phase_q + 5'd1;
       end
+      root_prepare_q <= (phase_q == ROOT_PREPARE_PHASE - 5'd1);
+      root_start_q <= (phase_q == ROOT_START_PHASE - 5'd1);
+      fix_prepare_q <= (phase_q == FIX_PREPARE_PHASE - 5'd1);
+      fix_start_q <= (phase_q == FIX_START_PHASE - 5'd1);
     end
   end
 
@@ -139,8 +151,8 @@ module rs_decoder (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .prepare(phase_q == ROOT_PREPARE_PHASE),
-    .start(phase_q == ROOT_START_PHASE),
+    .prepare(root_prepare_q),
+    .start(root_start_q),
     .locator(locator),
     .uncorrectable(uncorrectable),
     .error_count(error_count)
@@ -151,8 +163,8 @@ module rs_decoder (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .prepare(phase_q == FIX_PREPARE_PHASE),
-    .start(phase_q == FIX_START_PHASE),
+    .prepare(fix_prepare_q),
+    .start(fix_start_q),
     .locator(locator),
     .evaluator(evaluator),
     .correction_valid(correction_valid),
@@ -169,7 +181,7 @@ module rs_decoder (
       read_number_q <= '0;
     end else begin
       write_address_q <= write_address_q + 8'd1;
-      if (phase_q == FIX_START_PHASE) begin
+      if (fix_start_q) begin
         read_active_q <= 1'b1;
         read_word_q <= '0;
         read_address_q <= write_address_q - READ_DISTANCE;

@@ -18,17 +18,22 @@ package rs_gf_pkg;
     return product[7:0];
   endfunction
 
-  // alpha^e for any integer e
+  // alpha^e for any integer e, by square and multiply
   function automatic logic [7:0] gf_alpha(input int e);
     logic [7:0] value;
+    logic [7:0] square;
     int exponent;
     exponent = e % 255;
     if (exponent < 0) begin
       exponent = exponent + 255;
     end
     value = 8'h01;
-    for (int i = 0; i < exponent; i++) begin
-      value = gf_mul(value, 8'h02);
+    square = 8'h02;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (exponent[bit_index]) begin
+        value = gf_mul(value, square);
+      end
+      square = gf_mul(square, square);
     end
     return value;
   endfunction
@@ -36,14 +41,15 @@ package rs_gf_pkg;
   // multiplicative inverse table, entry 0 is 0
   function automatic gf_table_t gf_inverse_table();
     gf_table_t table_value;
-    logic [7:0] power;
-    logic [7:0] inverse_power;
+    gf_table_t powers;
+    powers[0] = 8'h01;
+    for (int e = 1; e < 256; e++) begin
+      powers[e] = gf_mul(powers[e - 1], 8'h02);
+    end
     table_value[0] = 8'h00;
-    power = 8'h01;
-    for (int e = 0; e < 255; e++) begin
-      inverse_power = gf_alpha(255 - e);
-      table_value[power] = inverse_power;
-      power = gf_mul(power, 8'h02);
+    table_value[1] = 8'h01;
+    for (int e = 1; e < 255; e++) begin
+      table_value[powers[e]] = powers[255 - e];
     end
     return table_value;
   endfunction

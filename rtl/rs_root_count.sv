@@ -32,6 +32,7 @@ module rs_root_count (
 
   logic [4:1][7:0]  chien_q;
   logic [4:1][7:0]  chien_in;
+  logic [4:1][7:0]  chien_next;
   logic [POSITIONS-1:0] flags_q;
   logic [POSITIONS-1:0] flags_next;
   logic [2:0]       count_q;
@@ -78,19 +79,22 @@ module rs_root_count (
 
   // locator evaluation at alpha^-(20g+p)
   for (genvar i = 1; i < 5; i++) begin : g_term
+    localparam logic [7:0] GROUP_STEP = gf_alpha(-i * POSITIONS);
+
     assign chien_in[i] = start ? locator[i] : chien_q[i];
+    assign chien_next[i] = gf_mul(chien_in[i], GROUP_STEP);
   end
 
   for (genvar p = 0; p < POSITIONS; p++) begin : g_position
-    logic [7:0] value;
+    logic [4:1][7:0] terms;
 
-    always_comb begin
-      value = locator[0];
-      for (int i = 1; i < 5; i++) begin
-        value = value ^ gf_mul(chien_in[i], gf_alpha(-i * p));
-      end
-      flags_next[p] = (value == 8'h00);
+    for (genvar i = 1; i < 5; i++) begin : g_term
+      localparam logic [7:0] OFFSET = gf_alpha(-i * p);
+
+      assign terms[i] = gf_mul(chien_in[i], OFFSET);
     end
+
+    assign flags_next[p] = ((locator[0] ^ terms[1] ^ terms[2] ^ terms[3] ^ terms[4]) == 8'h00);
   end
 
   // locator degree
@@ -121,9 +125,7 @@ module rs_root_count (
       degree_q <= '0;
     end else begin
       if (active) begin
-        for (int i = 1; i < 5; i++) begin
-          chien_q[i] <= gf_mul(chien_in[i], gf_alpha(-i * POSITIONS));
-        end
+        chien_q <= chien_next;
         flags_q <= flags_next;
       end
       if (flags_valid_q) begin

@@ -21,17 +21,21 @@ module rs_syndrome (
 
   // Horner step per syndrome
   for (genvar i = 0; i < 8; i++) begin : g_syndrome
-    logic [7:0] scaled;
-    logic [7:0] word_sum;
+    localparam logic [7:0] WORD_STEP = gf_alpha(4 * i);
+    localparam logic [7:0] WEIGHT_0 = gf_alpha(3 * i);
+    localparam logic [7:0] WEIGHT_1 = gf_alpha(2 * i);
+    localparam logic [7:0] WEIGHT_2 = gf_alpha(i);
 
-    always_comb begin
-      scaled = in_first ? 8'h00 : gf_mul(accumulator_q[i], gf_alpha(4 * i));
-      word_sum = gf_mul(in_data[31:24], gf_alpha(3 * i));
-      word_sum = word_sum ^ gf_mul(in_data[23:16], gf_alpha(2 * i));
-      word_sum = word_sum ^ gf_mul(in_data[15:8], gf_alpha(i));
-      word_sum = word_sum ^ in_data[7:0];
-      accumulator_next[i] = scaled ^ word_sum;
-    end
+    logic [7:0] scaled;
+    logic [7:0] term_0;
+    logic [7:0] term_1;
+    logic [7:0] term_2;
+
+    assign scaled = gf_mul(accumulator_q[i], WORD_STEP);
+    assign term_0 = gf_mul(in_data[31:24], WEIGHT_0);
+    assign term_1 = gf_mul(in_data[23:16], WEIGHT_1);
+    assign term_2 = gf_mul(in_data[15:8], WEIGHT_2);
+    assign accumulator_next[i] = (in_first ? 8'h00 : scaled) ^ term_0 ^ term_1 ^ term_2 ^ in_data[7:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,17 +1,23 @@
-#!/bin/sh
-# Builds and runs the decoder unit test with Verilator; pass RTL=<dir> to test another copy
-set -e
-HERE=$(cd "$(dirname "$0")" && pwd)
-ROOT=$(cd "$HERE/../../.." && pwd)
-RTL=${RTL:-$ROOT/rtl}
-BUILD=${BUILD:-$ROOT/build/rsdec/unit}
+#!/usr/bin/env bash
+# Builds and runs the rs_decoder unit testbench, clock gates active and then held open.
+# RTL_DIR may point at another copy of the RTL, BUILD_DIR at another build folder.
+set -euo pipefail
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+RTL_DIR=${RTL_DIR:-$ROOT/rtl}
+BUILD_DIR=${BUILD_DIR:-$ROOT/build/rsdec/unit}
+HERE=$ROOT/tests/unit/rs_decoder
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-mkdir -p "$BUILD"
+
+mkdir -p "$BUILD_DIR"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module tb_rs_decoder --Mdir "$BUILD/obj_dir" -o Vtb \
-  "$RTL/rs_gf_pkg.sv" "$RTL/rs_gf_mul.sv" "$RTL/rs_gf_inv.sv" "$RTL/rs_syndrome.sv" \
-  "$RTL/rs_key_equation.sv" "$RTL/rs_root_count.sv" "$RTL/rs_chien_forney.sv" \
-  "$RTL/rs_decoder.sv" "$ROOT/rtl/sram_2p_256x32.sv" "$ROOT/rtl/clock_gate.sv" \
+  --top-module tb_rs_decoder -Mdir "$BUILD_DIR" -o tb_rs_decoder \
+  "$HERE/sg13g2_slgcp_1_model.sv" \
   "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$HERE/sg13g2_slgcp_1_model.sv" "$HERE/tb_rs_decoder.sv" > "$BUILD/verilator.log" 2>&1 || { tail -30 "$BUILD/verilator.log"; exit 1; }
-"$BUILD/obj_dir/Vtb" "$@"
+  "$RTL_DIR/sram_2p_256x32.sv" "$RTL_DIR/clock_gate.sv" \
+  "$RTL_DIR/rs_gf_pkg.sv" "$RTL_DIR/rs_gf_mul.sv" "$RTL_DIR/rs_gf_inv.sv" \
+  "$RTL_DIR/rs_syndrome.sv" "$RTL_DIR/rs_key_equation.sv" "$RTL_DIR/rs_root_count.sv" \
+  "$RTL_DIR/rs_chien_forney.sv" "$RTL_DIR/rs_decoder.sv" \
+  "$HERE/tb_rs_decoder.sv" > "$BUILD_DIR/build.log" 2>&1 || { tail -30 "$BUILD_DIR/build.log"; exit 1; }
+"$BUILD_DIR/tb_rs_decoder" +verilator+seed+1 +bursts=30 +scan_en=0 | tee "$BUILD_DIR/run_gated.log"
+"$BUILD_DIR/tb_rs_decoder" +verilator+seed+2 +bursts=5 +scan_en=1 | tee "$BUILD_DIR/run_open.log"
+grep -q "^TEST PASSED" "$BUILD_DIR/run_gated.log" && grep -q "^TEST PASSED" "$BUILD_DIR/run_open.log"

@@ -8,6 +8,7 @@ module tb_rs_decoder;
 
   logic        clk;
   logic        rst_n;
+  logic        scan_en;
   logic        in_valid;
   logic [31:0] in_data;
   logic        in_first;
@@ -24,7 +25,7 @@ module tb_rs_decoder;
   rs_decoder u_dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_first(in_first),
@@ -171,6 +172,7 @@ module tb_rs_decoder;
   initial begin
     build_field();
     if (!$value$plusargs("bursts=%d", bursts)) bursts = 30;
+    if (!$value$plusargs("scan_en=%b", scan_en)) scan_en = 1'b0;
     cycle = 0;
     failures = 0;
     rst_n = 1'b0;
@@ -203,6 +205,7 @@ module tb_rs_decoder;
       repeat (gap - 1) @(negedge clk);
     end
     repeat (200) @(posedge clk);
+    $display("scan_en %b", scan_en);
     $display("codewords sent %0d, checked %0d, words checked %0d, latency %0d", codewords_sent, codewords_done, words_checked, latency_seen);
     for (int e = 0; e < 9; e++) begin
       $display("errors %0d: decoded %0d, flagged bad %0d, miscorrected %0d", e, decoded_count[e], bad_count[e], miscorrect_count[e]);
