@@ -29,7 +29,7 @@ module rs_key_equation (
   logic [12:0][7:0] delta_next;
   logic [12:0][7:0] gamma_products;
   logic [12:0][7:0] theta_products;
-  logic [13:0][7:0] delta_shifted;
+  logic [12:0][7:0] delta_above;
   logic             swap;
 
   // iteration control
@@ -61,12 +61,12 @@ module rs_key_equation (
   );
 
   // processing elements
-  assign delta_shifted = {8'h00, delta_q};
+  assign delta_above = {8'h00, delta_q[12:1]};
 
   for (genvar i = 0; i < 13; i++) begin : g_element
     rs_gf_mul u_gamma_mul (
       .a(gamma_q),
-      .b(delta_shifted[i + 1]),
+      .b(delta_above[i]),
       .y(gamma_products[i])
     );
 
@@ -95,7 +95,7 @@ module rs_key_equation (
     end else if (running_q) begin
       delta_q <= delta_next;
       if (swap) begin
-        theta_q <= delta_shifted[13:1];
+        theta_q <= delta_above;
         gamma_q <= delta_q[0];
         k_q <= ~k_q;
       end else begin
