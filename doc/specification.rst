@@ -172,10 +172,11 @@ because of the vertical blanking. With W = 128 (containers of 18 and 10 words)
 the streams would need 1,859 words at peak, and with W = 256 about 2,120, so
 the link carries only W = 64. W is a parameter of the RTL and is set to 64.
 
-The transmitter sends requested retransmissions ahead of new containers. At
-peak load the backlog of one lost codeword (up to three containers) therefore
-drains within two bursts, and new containers lose at most that much of their
-lead.
+The transmitter sends requested retransmissions ahead of new containers. One
+uncorrectable codeword touches at most 122 container words (for example one A
+container, three B containers and a second A container, up to five in all).
+At peak load its retries land within 2,180 cycles of the originals, and the
+new containers that they displace are carried over the next three bursts.
 
 Sending rule and leads
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -189,8 +190,9 @@ of one line blank (six containers for A, nine for B). A container that arrives
 early is refused by the window check and requested like a lost one, so a wrong
 prediction costs a retry and never an overwrite. With this rule a stream A
 container has at least 3,190 cycles of lead and a stream B container at least
-3,400, while a retry lands within 2,160 cycles of the original, so every
-container lost once is repaired before its display deadline. A container lost
+3,400, while a retry lands within 2,160 cycles of the original (2,180 after an
+uncorrectable codeword), so every container lost once is repaired before its
+display deadline. A container lost
 twice is shown black.
 
 Uplink window
