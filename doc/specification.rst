@@ -48,10 +48,15 @@ rotated by one to three byte positions. The aligner finds the marker at any of
 the four rotations and realigns every later word.
 
 The sync marker is ``64'h1ACF_FC1D_E4A7_C58B`` (first word ``32'h1ACFFC1D``).
-The aligner locks after finding the marker at the same rotation and the same
-cycle in two superframes in a row (2,048 cycles apart), and unlocks after the
-marker is missing at its expected place in four superframes in a row. While
-locked, the superframe timing free-runs from the last marker seen.
+While unlocked, the first marker found (at the lowest rotation, if several
+match) becomes the candidate and restarts the superframe timing. The aligner
+locks when the next superframe has the marker at the same cycle and rotation,
+and otherwise drops the candidate. While locked, other markers are ignored, and
+the timing free-runs from the last marker seen. Each miss at the expected place
+is counted, and the fourth miss in a row unlocks the aligner. Codewords are
+passed to the decoder only while locked, from the burst whose marker completes
+the lock. ``phy_rx_valid`` gates only the marker search: every word that holds
+marker bytes must be valid.
 
 Codewords
 ~~~~~~~~~
@@ -85,7 +90,8 @@ fill words (``32'h0000_0000``) to its end. Containers never cross a burst end
 and may cross codeword boundaries.
 
 The pointer word of a codeword gives the position of the first container
-header that starts in its words 1 to 57. After an uncorrectable codeword the
+header that starts in its words 1 to 57. In codeword 0 the superframe header
+always takes words 1 and 2, so its pointer is normally 2. After an uncorrectable codeword the
 parser cannot tell where the next header starts, because a header says its own
 length, so it resumes at the pointer of the next good codeword. One bad
 codeword then costs only the containers that touch it.
@@ -124,7 +130,8 @@ word   bits    field
 ====== ======= ================================================
 
 New containers of a stream are f to f + n - 1 (modulo 2^16). Retransmitted
-containers are not counted in the header.
+containers are not counted in the header. When codeword 0 is uncorrectable,
+the header is lost and the burst updates no expected range.
 
 Containers
 ~~~~~~~~~~
@@ -246,20 +253,47 @@ from the last word at the port to the first request word at the port is:
 ============================================= ==========
 stage                                         cycles
 ============================================= ==========
-PHY input register, aligner, descrambler      at most 6
-RS decoder, word in to the same word out      at most 90
-parser and CRC-32 check to the tracker mark   at most 8
+PHY input register, aligner, descrambler      4
+RS decoder, word in to the same word out      84
+parser, last data word to burst done          at most 8
 burst-end update of the expected range        2
 scheduler pick and output registers           3
-margin                                        21
+margin                                        29
 total                                         130
 ============================================= ==========
+
+The decoder needs the whole codeword for its syndromes (60 cycles), runs the
+eight key-equation iterations in eight cycles, and decides whether the
+codeword is correctable before word 0 leaves. A second Chien search tests 20
+positions a cycle for that, because the four-symbol Chien and Forney stage that
+corrects the words on their way out only finishes after the last one.
 
 Deeper pipelining cannot hide this budget, because the guard between burst and
 window is fixed by the link.
 
 Receiver units
 --------------
+
+Parser
+~~~~~~
+
+The parser follows the data area container by container. It asks the stream's
+tracker whether to accept a container when its header arrives, and writes the
+payload words into the FIFO as they come, three cycles after they leave the
+decoder. The decoder reports a bad codeword only with its last data word, so
+the parser holds each container's mark until the codeword that holds its CRC
+word has ended, and drops the mark when any codeword that the container touches
+was bad. A slot can therefore be written and left unmarked, which is harmless
+because an unmarked slot counts as missing and its retransmission overwrites
+it. A mark leaves at most seven cycles after the later of the CRC word and the
+end of its codeword, and the burst-done pulse at most eight cycles after the
+burst's last data word.
+
+A header word whose tag or CRC-8 fails, or whose container would cross the end
+of the burst, ends parsing. The parser then resumes at the pointer of the next
+good codeword. While it is in step, it does not read the pointers. The CRC
+error counter counts every delineated container whose CRC-32 fails, refused
+ones included, and not those dropped for a bad codeword.
 
 Sequence trackers
 ~~~~~~~~~~~~~~~~~
