@@ -1,0 +1,73 @@
+# ORFS configuration of rosarno_drx (ihp-sg13g2), read by the flow's Makefile
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = rosarno_drx
+export DESIGN_NICKNAME = rosarno_drx
+export PLATFORM        = ihp-sg13g2
+
+# design
+# A development run may name its own sources on the command line.
+VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export VERILOG_FILES
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+export DRX_SDC_FILE  = $(SDC_FILE)
+
+# The test inputs stay free in the flow, so that scan paths get hold repair.
+export TEST_INPUTS_FREE = 1
+
+# macros
+SRAM_CELLS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+
+# corners
+PLATFORM_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# Synthesis maps against the slow corner, where the clock is judged.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+
+# placement
+export PLACE_DENSITY        = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE     = 8
+export CTS_BUF_DISTANCE     = 100
+export HOLD_SLACK_MARGIN    = 0.03
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# run
+export NUM_CORES            = 8
+export OR_SEED              = 42

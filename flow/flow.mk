@@ -1,0 +1,15 @@
+# Physical design targets, included by the top Makefile
+FLOW_WORK ?= build/flow
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK))
+
+.PHONY: synth floorplan place
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
