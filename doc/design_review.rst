@@ -1,0 +1,161 @@
+Rosarno-DRX design review
+=========================
+
+The plan was reviewed before design work by readings that each looked for one
+kind of failure, and again later by a reading of the plan against the
+requirements. Each finding below was worked through with numbers, and the
+design was changed for it. The last column names the bench run (``tb/``, by its
+``+test=`` name), the project's own check or the run record under ``runs/`` that
+covers it. The status of each test is in ``tb/pending`` and the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At peak load a transmitter that waits for the reported base gives the
+       first new stream A container of a burst only about 1,690 cycles of lead,
+       while a retry takes 2,160, so about a quarter of stream A could not be
+       repaired. One lost status window starves display A.
+     - high
+     - The status reports base and display position. The transmitter
+       extrapolates the base and sends each container just after its slot
+       frees, less one line blank. Early containers are refused and requested.
+     - ``retry`` (lowest new container lost at peak load, dropped status
+       window), ``workload``, Murphi message model
+   * - R2
+     - A late retry of s lands while the display reads s, is written into the
+       slot being read, and its mark at CRC time sets the slot received for
+       s + 64, which is then dropped as a duplicate.
+     - high
+     - Accept s only in [r + 2, r + W), carry s to the CRC stage, and mark only
+       if s is still at or above r.
+     - ``retry`` (retries landing in the slot being read and the next one),
+       Murphi pipeline model, tracker unit test
+   * - R3
+     - A stream A frame is 16 mod 64 containers, so after a one-sided reset the
+       picture stays shifted by up to 48 containers.
+     - high
+     - The rx side passes the frame-start slot to the engine, which loads its
+       read pointer at its next frame start.
+     - ``align`` (panel cycle and retraining at all four frame-start residues,
+       pixels checked), stop-restart simulation
+   * - R4
+     - A west column of 720 x 1,350 um with three macros had to hold about
+       16,000 cells at over 85% density, while the east half was 20% full.
+     - high
+     - Macro rows across the core, FIFO B in the north row, the decoder logic
+       in an open west column, the APB registers and reference monitor in the
+       north-west.
+     - first placed run: density by region and congestion map (``runs/``)
+   * - R5
+     - The real macro row with halos needed 2,144 um, which the core reaches
+       only if synthesis is within 3% of the estimate.
+     - medium
+     - Macros in one row stand 10 um apart, and the delay buffer no longer
+       shares a row with two FIFO macros. The floorplan script fails when the
+       widest row does not fit the core.
+     - floorplan script check, first placed run
+   * - R6
+     - The activity detector sat in the domain that it released, so a stopped
+       domain never left reset. A toggle sampled at 25 MHz aliases, and the
+       release budget left out the rx reset pipeline.
+     - medium
+     - A free-running 3-bit Gray counter per monitored clock, reset by
+       ``rst_n`` only. The budget counts four CLK_REF cycles, the two-stage
+       synchronizer and the three-stage rx pipeline, 26 CLK_RX cycles.
+     - ``resets`` (restart just after a CLK_REF edge), stop-restart
+       simulation, system unit test
+   * - R7
+     - After a panel cycle the engine reloaded its default timing while APB
+       read back the programmed one. Registers in ``pixa`` would refuse writes
+       while the panel is off.
+     - medium
+     - Configuration stays in ``apb`` and is always writable. The engine takes
+       its copy when it leaves reset and when its enable rises.
+     - ``config`` (non-default timing kept over a panel cycle)
+   * - R8
+     - One table update a cycle lost about one arrival mark a superframe to
+       base clears. A scheduler reading the table one cycle late requested a
+       container twice.
+     - medium
+     - Each slot has its own set and clear. The scheduler skips its own picks
+       of the previous two cycles.
+     - ``requests`` (full window, no repeated word, no lost mark), Murphi
+       pipeline model, tracker unit test
+   * - R9
+     - Three request words in three CLK_RX cycles reached a 50 MHz counter
+       through one synchronizer, so one was counted, and nothing was counted
+       while PCLK was stopped.
+     - medium
+     - Counters count in their source domain and are read through a snapshot
+       handshake. A read of a domain in reset gets ``apb_slverr``.
+     - ``config`` (three losses in one burst read back as three, events
+       during a PCLK stop counted), system unit test
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Containers are 34 or 18 words and only a header says which, so after an
+       uncorrectable codeword the parser cannot find the next header. Dropping
+       the rest of the burst loses about 60 containers, more than one uplink
+       window can request. Searching for a header that passes its CRC-8
+       fails on black pixels when the CRC starts at zero.
+     - high
+     - Data word 0 of every codeword is a pointer to the first header that
+       starts in it, so the parser resumes at the next good codeword. The
+       CRC-8 starts at ``8'hFF``. The pointers take 31 of the 68 spare words.
+     - ``parser``, ``replay``, link and parser unit test
+   * - S2
+     - If the codeword holding the first frame-start container S is lost, the
+       receiver drops S + 1 to S + 63 and requests nothing, no slot frees, and
+       the stream stays black until the next frame start 32,400 containers
+       later.
+     - high
+     - The status reports down, waiting and running. While a stream is
+       reported as waiting, the transmitter sends again from S in every burst.
+     - ``parser`` (lost frame start), Murphi message model
+   * - S3
+     - Loading the engine's Gray-coded read pointer with S mod 64 at stream
+       start changes several bits in one edge, so rx can sample a value that
+       never existed and move r far ahead of the display.
+     - high
+     - The engine returns a separate Gray count that is never loaded and
+       advances only for containers read after the load. rx stores its value
+       at S and adds the later difference to S.
+     - ``parser`` (rx restart with S mod 64 = 48 while panel A runs),
+       ``align``
+   * - S4
+     - The middle macro row filled 2,094 of about 2,156 um, leaving about 150
+       tracks for some 250 north-south nets.
+     - high
+     - The RS delay buffer leaves the middle row. The macro rows stand in the
+       east two thirds, so the west third is open for north-south routing.
+     - first placed run: congestion map (``runs/``)
+   * - S5
+     - With a lower bound of r + 2 from the start, S + 1 is refused at every
+       stream start, and so is each of its retries, so the first containers
+       of every start are shown black.
+     - medium
+     - The lower bound is r until the engine reports that it has loaded S, and
+       r + 2 from then on.
+     - ``parser`` (no black container at the start of an error-free stream),
+       tracker unit test
