@@ -34,6 +34,8 @@
     "rtl/sram_2p_512x32.sv",
     "rtl/stream_fifo.sv",
     "rtl/sync_2ff.sv",
+    "rtl/tracker_slot.sv",
+    "rtl/uplink_picker.sv",
     "rtl/uplink_scheduler.sv"
   ],
   "inc": [],

@@ -424,8 +424,6 @@ module rosarno_drx (
     .out_fixed(dec_fixed)
   );
 
-  assign dec_done = dec_valid & dec_last;
-
   // container parser
   container_parser u_parser (
     .clk(clk_rx),
@@ -552,14 +550,15 @@ module rosarno_drx (
     .pos_pixel_a(pos_pixel_a),
     .pos_line_b(pos_line_b),
     .pos_pixel_b(pos_pixel_b),
+    .dec_valid(dec_valid),
+    .dec_last(dec_last),
+    .dec_bad(dec_bad),
+    .dec_fixed(dec_fixed),
     .req_valid_a(req_valid_a),
     .req_slot_a(req_slot_a),
     .req_valid_b(req_valid_b),
     .req_slot_b(req_slot_b),
     .pos_req(pos_req),
-    .dec_done(dec_done),
-    .dec_bad(dec_bad),
-    .dec_fixed(dec_fixed),
     .phy_tx_data(phy_tx_data),
     .phy_tx_valid(phy_tx_valid),
     .ev_req_a(ev_req_a),
@@ -666,6 +665,8 @@ module rosarno_drx (
   );
 
   // event counters
+  assign dec_done = dec_valid & dec_last;
+
   // Corrected symbols count only on codewords that were corrected, because
   // the decoder reports its error estimate on bad codewords too.
   assign rx_inc_valid[0] = dec_done & ~dec_bad & (|dec_fixed);
