@@ -249,7 +249,7 @@ module rs_decoder (
       out_last <= buffer_last_q;
       out_number <= buffer_number_q;
       out_bad <= buffer_last_q & uncorrectable;
-      out_fixed <= buffer_last_q ? error_count : 3'd0;
+      out_fixed <= (buffer_last_q & ~uncorrectable) ? error_count : 3'd0;
     end
   end
 
