@@ -522,9 +522,18 @@ def parse_burst(line_words):
 # Tracker and scheduler
 
 class Tracker:
-    def __init__(self, stream, window=W):
+    """Sequence tracker as specified.
+
+    pending_from_lower makes slots pending from r + L instead of r + 2, and
+    h_follows_r raises h with r so that lost burst headers cannot leave h
+    behind r. Both are off by default and are changes the retry message model
+    asks for."""
+
+    def __init__(self, stream, window=W, pending_from_lower=False, h_follows_r=False):
         self.stream = stream
         self.window = window
+        self.pending_from_lower = pending_from_lower
+        self.h_follows_r = h_follows_r
         self.state = STATE_DOWN
         self.reset()
 
@@ -561,9 +570,9 @@ class Tracker:
     def arrive(self, seq, frame_start, crc_ok):
         """A parsed container. Returns True when its slot is marked received.
 
-        A frame-start container starts a waiting stream only when its CRC-32
-        passes."""
-        if not self.header_accept(seq, frame_start) or not crc_ok:
+        The frame-start header starts a waiting stream even if its CRC-32 then
+        fails, and S stays missing."""
+        if not self.header_accept(seq, frame_start):
             return False
         if self.state == STATE_WAITING:
             self.state = STATE_RUNNING
@@ -571,7 +580,7 @@ class Tracker:
             self.h = (seq + 1) & MASK16
             self.received = [False] * self.window
             self.count = [0] * self.window
-        if self.offset(seq) >= self.window:
+        if not crc_ok or self.offset(seq) >= self.window:
             return False
         self.received[seq % self.window] = True
         return True
@@ -588,6 +597,8 @@ class Tracker:
             slot = self.r % self.window
             self.received[slot] = False
             self.count[slot] = 0
+            if self.h_follows_r and self.h == self.r:
+                self.h = (self.h + 1) & MASK16
             self.r = (self.r + 1) & MASK16
 
     def missing(self, seq):
@@ -598,7 +609,8 @@ class Tracker:
         if self.state != STATE_RUNNING:
             return []
         result = []
-        for d in range(2, self.window):
+        first = self.lower() if self.pending_from_lower else 2
+        for d in range(first, self.window):
             seq = (self.r + d) & MASK16
             if self.missing(seq) and self.count[seq % self.window] < 2:
                 result.append(seq)

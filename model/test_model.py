@@ -279,8 +279,9 @@ def test_tracker_start_and_window():
     tracker.enable()
     assert not tracker.arrive(9, 0, True)
     assert not tracker.arrive(10, 1, False)
-    assert tracker.arrive(10, 1, True)
     assert tracker.state == m.STATE_RUNNING and tracker.r == 10 and tracker.h == 11
+    assert not tracker.received[10 % m.W]
+    assert tracker.arrive(10, 1, True)
     assert tracker.arrive(11, 0, True)
     assert not tracker.arrive(11, 0, True)
     assert not tracker.arrive(10 + m.W, 0, True)
@@ -307,6 +308,24 @@ def test_tracker_pending_and_counts():
     assert tracker.h == 0x0004
     tracker.advance(0xFFF3)
     assert tracker.count[0xFFF2 % m.W] == 0 and tracker.pending()[0] == 0xFFF6
+
+
+def test_tracker_options():
+    for follows in (False, True):
+        tracker = m.Tracker(0, h_follows_r=follows)
+        tracker.enable()
+        tracker.arrive(0, 1, True)
+        tracker.loaded = True
+        tracker.burst_done(0, 10)
+        tracker.advance(12)
+        assert bool(tracker.pending()) != follows
+    tracker = m.Tracker(0, pending_from_lower=True)
+    tracker.enable()
+    tracker.arrive(8, 1, True)
+    tracker.burst_done(8, 4)
+    assert tracker.pending() == [9, 10, 11]
+    tracker.loaded = True
+    assert tracker.pending() == [10, 11]
 
 
 def test_scheduler_order_and_limit():
