@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 check() {
   name=$1
-  rumur --quiet --threads "$threads" --deadlock-detection stuck --value-type int16_t \
+  rumur --quiet --threads "$threads" --deadlock-detection stuttering --value-type int16_t \
     --pack-state off --output "$out/$name.c" "$out/$name.m"
   cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
   start=$(date +%s)
