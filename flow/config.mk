@@ -48,6 +48,7 @@ export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/rows.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
@@ -55,6 +56,7 @@ export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
 # placement
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE     = 8

@@ -13,3 +13,8 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# placement checks, floorplan targets and early sign-off
+.PHONY: ci-flow
+ci-flow:
+	FLOW_WORK=$(FLOW_WORK) bash scripts/ci_flow.sh

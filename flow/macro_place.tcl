@@ -38,10 +38,11 @@ proc macro_size {inst} {
 lassign [macro_size [dict get $macros fifo_a0]] fifo_width fifo_height
 lassign [macro_size [dict get $macros delay]] delay_width delay_height
 
-# The FIFO rows share two columns flush with the east edge. The A band between
+# The FIFO rows share two columns at the east edge. The A band between
 # the south and middle rows and the B band between the middle and north rows
 # are of equal height, and each row faces its pins into its band.
-set east_x [expr {$core_x1 - $fifo_width}]
+# place_macro snaps up to 0.15 um east, so the east column starts one site short of the edge.
+set east_x [expr {$core_x1 - $fifo_width - 0.48}]
 set west_x [expr {$east_x - $row_gap - $fifo_width}]
 set band [expr {($core_y1 - $core_y0 - 3 * $fifo_height) / 2}]
 set south_y  $core_y0

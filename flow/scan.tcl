@@ -27,10 +27,11 @@ proc port_net {block name} {
   return $net
 }
 
-# The flops are placed only after global placement.
+# The flops are placed only by global placement. The floorplan step places
+# only tie cells.
 set placed 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+  if {[string match sg13g2_*dfrbp* [[$inst getMaster] getName]] && [$inst isPlaced]} {
     set placed 1
     break
   }

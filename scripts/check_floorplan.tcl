@@ -1,0 +1,289 @@
+# Holds a placed rosarno_drx and the flow's settings to the floorplan and scan targets
+#   openroad -exit scripts/check_floorplan.tcl
+#   DESIGN: placed .odb or .def; SYNTH: 1_synth.odb of the same run
+set project [file normalize [file dirname [info script]]/..]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+set target_utilization 52.0
+set halo 30.0
+set scan_clocks {clk_rx clk_rx clk_rx clk_rx clk_pix_a clk_pix_b pclk clk_ref}
+set phy_order {}
+for {set bit 31} {$bit >= 0} {incr bit -1} { lappend phy_order "phy_rx_data\[$bit\]" }
+lappend phy_order phy_rx_valid clk_rx phy_lock phy_tx_valid
+for {set bit 15} {$bit >= 0} {incr bit -1} { lappend phy_order "phy_tx_data\[$bit\]" }
+
+set failures 0
+proc verdict {ok item detail} {
+  global failures
+  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+proc um {value} {
+  return [expr {$value / 1000.0}]
+}
+
+# design
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach cell $srams {
+  read_liberty $sram_dir/lib/${cell}_slow_1p08V_125C.lib
+}
+if {[file extension $::env(DESIGN)] eq ".def"} {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach cell $srams {
+    read_lef $sram_dir/lef/$cell.lef
+  }
+  read_def $::env(DESIGN)
+} else {
+  read_db $::env(DESIGN)
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+
+# starting utilization: synthesized cells without ABC's buffers, and macros
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(SYNTH)
+set start_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * $start_area / $core_area}]
+set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+verdict [expr {abs($utilization - $target_utilization) <= 1.0}] utilization \
+  [format "%.1f%% of a %.0f x %.0f um core at the start, target %.0f%%" $utilization \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $target_utilization]
+verdict [expr {abs($aspect - 1.6) <= 0.02}] aspect [format "core %.3f:1, target 1.6:1" $aspect]
+
+# macros: roles, orientation, rows, inside the core, no overlap
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set box [$inst getBBox]
+  set entry [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+  if {[regexp {u_fifo_([ab])\W+g_bank\[(\d)\]} $name -> fifo bank]} {
+    dict set macros fifo_$fifo$bank $entry
+  } elseif {[regexp {u_rsdec\W+u_delay} $name]} {
+    dict set macros delay $entry
+  }
+}
+verdict [expr {[dict size $macros] == 7}] macros "[dict size $macros] of 7 SRAMs found by role"
+set expected {fifo_a0 MX fifo_a2 MX fifo_a1 R0 fifo_a3 R0 fifo_b0 R0 fifo_b1 R0 delay R0}
+dict for {role orient} $expected {
+  if {![dict exists $macros $role]} continue
+  lassign [dict get $macros $role] x0 y0 x1 y1 actual status
+  set inside [expr {$x0 >= $core_x0 - 0.01 && $y0 >= $core_y0 - 0.01 && $x1 <= $core_x1 + 0.01 && $y1 <= $core_y1 + 0.01}]
+  verdict [expr {$actual eq $orient && $status in {FIRM LOCKED FIXED} && $inside}] "macro $role" \
+    [format "%s %s at (%.1f, %.1f), expected %s, fixed, inside the core" $actual $status $x0 $y0 $orient]
+}
+if {[dict size $macros] == 7} {
+  set a0 [dict get $macros fifo_a0]
+  set a1 [dict get $macros fifo_a1]
+  set b0 [dict get $macros fifo_b0]
+  set delay [dict get $macros delay]
+  set rows_ok [expr {[lindex $a0 1] - $core_y0 < 0.01 && $core_y1 - [lindex $b0 3] < 0.01}]
+  foreach {west east} {fifo_a0 fifo_a2 fifo_a1 fifo_a3 fifo_b0 fifo_b1} {
+    lassign [dict get $macros $west] wx0 wy0 wx1
+    lassign [dict get $macros $east] ex0 ey0 ex1
+    set gap [expr {$ex0 - $wx1}]
+    set rows_ok [expr {$rows_ok && abs($wy0 - $ey0) < 0.01 && $gap >= 9.99 && $gap <= 10.5 && $ex1 > $core_x1 - 0.5
+      && abs($wx0 - [lindex $a0 0]) < 0.01}]
+  }
+  verdict $rows_ok rows "south row at the south edge, north row at the north edge, columns aligned, 10 um apart"
+  verdict [expr {[lindex $delay 0] < [lindex $a0 0] - $halo && [lindex $delay 1] > [lindex $a1 1]}] "delay column" \
+    [format "delay buffer west of the rows at y = %.1f, above the middle row's base" [lindex $delay 1]]
+
+  # keep-outs: a blockage covers each row and the delay buffer with the halo
+  set boxes [list [list [lindex $a0 0] [lindex $a0 1] $core_x1 [lindex $a0 3]] \
+    [list [lindex $a1 0] [lindex $a1 1] $core_x1 [lindex $a1 3]] \
+    [list [lindex $b0 0] [lindex $b0 1] $core_x1 [lindex $b0 3]] [lrange $delay 0 3]]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set want [list [expr {max($x0 - $halo, $core_x0)}] [expr {max($y0 - $halo, $core_y0)}] \
+      [expr {min($x1 + $halo, $core_x1)}] [expr {min($y1 + $halo, $core_y1)}]]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[um [$b xMin]] <= [lindex $want 0] + 0.5 && [um [$b yMin]] <= [lindex $want 1] + 0.5 &&
+          [um [$b xMax]] >= [lindex $want 2] - 0.5 && [um [$b yMax]] >= [lindex $want 3] - 0.5} {
+        set covered 1
+      }
+    }
+    verdict $covered keep-out [format "%.0f um halo around (%.0f, %.0f) - (%.0f, %.0f)" $halo {*}$box]
+  }
+
+  # no standard cell inside a keep-out
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set b [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+      set k [$blockage getBBox]
+      if {[$b xMin] < [$k xMax] && [$b xMax] > [$k xMin] && [$b yMin] < [$k yMax] && [$b yMax] > [$k yMin]} {
+        incr intruders
+      }
+    }
+  }
+  verdict [expr {$intruders == 0}] "keep-out cells" "$intruders standard cells inside keep-outs"
+}
+
+# pins: sides and PHY order
+proc pin_place {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+    [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]]
+}
+set wrong {}
+set phy_x {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![llength [$bterm getBPins]]} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  lassign [pin_place $bterm] x y layer
+  if {[regexp {^(clk_rx|phy_)} $name]} {
+    set side south
+    dict set phy_x $name $x
+  } elseif {[regexp {^(pa_|pb_|clk_pix_)} $name]} {
+    set side east
+  } else {
+    set side north
+  }
+  set at [expr {$y < 1.0 ? "south" : $y > $die_y1 - 1.0 ? "north" : $x > $die_x1 - 1.0 ? "east" : "west"}]
+  if {$at ne $side || ($side eq "south" && $x > $die_x1 / 3) || [$layer getName] ni {Metal2 Metal3}} {
+    lappend wrong "$name $at ([format %.1f $x], [format %.1f $y]) [$layer getName]"
+  }
+}
+verdict [expr {![llength $wrong]}] "pin sides" \
+  [expr {[llength $wrong] ? "misplaced: [lrange $wrong 0 5]" : "PHY south-west, display east, the rest north, on Metal2 and Metal3"}]
+set order [lmap {name x} [lsort -real -stride 2 -index 1 $phy_x] { set name }]
+set detail "west to east as documented"
+foreach actual $order wanted $phy_order {
+  if {$actual ne $wanted} {
+    set detail "$actual stands where $wanted belongs"
+    break
+  }
+}
+verdict [expr {$order eq $phy_order}] "PHY pin order" $detail
+
+# routing layers and supply straps
+set file [open $project/flow/config.mk]
+set config [read $file]
+close $file
+set layers_ok [expr {[regexp {MIN_ROUTING_LAYER\s*=\s*Metal2\M} $config] && [regexp {MAX_ROUTING_LAYER\s*=\s*Metal5\M} $config]}]
+verdict $layers_ok "routing layers" "signals on Metal1 to Metal5 (the flow routes Metal2 to Metal5)"
+set top_shapes {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        dict incr top_shapes [$net getName]
+      }
+    }
+  }
+}
+verdict [expr {![dict size $top_shapes]}] "TopMetal2 empty" "[dict size $top_shapes] nets with TopMetal2 shapes"
+
+# scan chains: walk each from scan_in to scan_out, through the buffers that
+# repair adds on the way
+proc buffer_output {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {![regexp {^sg13g2_(buf_|dlygate)} [$master getName]] || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+    return ""
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+      return [$other getNet]
+    }
+  }
+  return ""
+}
+proc next_in_chain {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list [$iterm getInst] ""]
+      }
+      lappend nets [buffer_output $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list "" [$bterm getName]]
+      }
+    }
+  }
+  return {"" ""}
+}
+# scan chains: walk each from scan_in to scan_out
+source $project/constraints/func.sdc
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set plain 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+verdict [expr {$plain == 0 && $scan_flops > 0}] "scan flops" "$scan_flops scan flops, $plain plain flops"
+set visited 0
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clock [lindex $scan_clocks $chain]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set problem ""
+  set last ""
+  while {$problem eq ""} {
+    lassign [next_in_chain $net] next port
+    if {$next eq ""} break
+    incr length
+    set clocks [get_property [get_pins [$next getName]/CLK] clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+      set problem "[$next getName] is not clocked by $clock"
+    }
+    set last $next
+    set net [[$next findITerm Q] getNet]
+    if {$length > $scan_flops} {
+      set problem "loop"
+    }
+  }
+  if {$problem eq "" && $port ne "scan_out\[$chain\]"} {
+    set problem "ends at '$port', not at scan_out\[$chain\]"
+  }
+  if {$problem eq "" && [regexp {stage1_q\M} [$last getName]]} {
+    set problem "ends on a synchronizer's first stage [$last getName]"
+  }
+  incr visited $length
+  lappend lengths $length
+  verdict [expr {$problem eq ""}] "scan chain $chain" "$length flops on $clock $problem"
+}
+verdict [expr {$visited == $scan_flops}] "scan coverage" "$visited of $scan_flops scan flops on a chain"
+set rx [lrange $lengths 0 3]
+verdict [expr {[tcl::mathfunc::max {*}$lengths] == [tcl::mathfunc::max {*}$rx] && [tcl::mathfunc::max {*}$rx] - [tcl::mathfunc::min {*}$rx] <= 2}] \
+  "scan balance" "lengths $lengths: the clk_rx chains within 2 flops, none longer than they"
+
+puts "check_floorplan: $failures failed"
+exit [expr {$failures ? 1 : 0}]
