@@ -323,10 +323,15 @@ container whose CRC fails stays missing, and its retransmission overwrites the
 slot.
 
 h is raised to f + n of the burst's superframe header when the parser reports
-the burst done. A slot s in the window is missing when s < h (modulo 2^16, as
-s - r < h - r) and it is not received. A missing slot with s - r of at least 2
-and a request count under 2 is pending, and the scheduler requests pending
-slots. Each request raises the count.
+the burst done, and it is raised to r whenever r passes it. Without the second
+rule, two lost superframe headers in a row let r pass h, h - r wraps, and every
+slot of the window counts as missing, so the receiver would request containers
+that were never sent. A slot s in the window is missing when s < h (modulo
+2^16, as s - r < h - r) and it is not received. A missing slot with s - r of at
+least L and a request count under 2 is pending, and the scheduler requests
+pending slots. Each request raises the count. The bound is L, the same as for
+acceptance, because a frame-start container that starts the stream and then
+fails its CRC-32 must still be requested before the engine has loaded it.
 
 r follows the display. The pixel engine returns a Gray-coded 8-bit count of the
 containers that it has finished since it loaded S, and it never loads or resets
