@@ -2,7 +2,7 @@
 # Stop-restart simulation of rosarno_drx: every stoppable clock at 16 phases.
 # Usage: run.sh rtl | run.sh netlist <netlist.v>
 # JOBS sets the parallel runs (4), RTL_DIR another copy of rtl/, SR_PROBES another probe file for a netlist,
-# CELLS the standard-cell models used with a netlist, BUILD_ONLY=1 stops after
+# CELLS other standard-cell models for a netlist, BUILD_ONLY=1 stops after
 # the build.
 set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -23,8 +23,9 @@ case "$mode" in
     design=("$HERE/sg13g2_slgcp_1.sv" "${design[@]}")
     defines=(-y "$RTL_DIR")
     commit=$(git -C "$ROOT" rev-parse --short HEAD)
-    if [ -n "$(git -C "$ROOT" status --porcelain -- rtl design.json)" ]; then
-      source="RTL at commit $commit with uncommitted RTL changes"
+    changed=$(git -C "$ROOT" status --porcelain -- rtl design.json | awk '{print $2}' | paste -sd, - | sed 's/,/, /g')
+    if [ -n "$changed" ]; then
+      source="RTL at commit $commit with uncommitted changes in $changed"
     else
       source="RTL at commit $commit"
     fi
@@ -33,8 +34,18 @@ case "$mode" in
     netlist=${2:?netlist file missing}
     netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
     BUILD=$ROOT/build/stop_restart/netlist
-    CELLS=${CELLS:-$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v}
-    design=("$CELLS" "$netlist")
+    # The kit's Verilog cells clock their flops through the delayed nets of
+    # their timing checks, which Verilator leaves undriven, so the cells are
+    # written from the Liberty file instead. It has no function for the
+    # clock gate, which comes from the model in this folder.
+    mkdir -p "$BUILD"
+    LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    if [ -z "${CELLS:-}" ]; then
+      yosys -q -p "read_liberty -ignore_miss_func $LIBERTY; write_verilog -noattr $BUILD/liberty_cells.v" \
+        || { echo "stop-restart: cell models from $LIBERTY failed"; exit 1; }
+      CELLS="$BUILD/liberty_cells.v $HERE/sg13g2_slgcp_1.sv"
+    fi
+    design=($CELLS "$netlist")
     defines=(-DNETLIST)
     [ -n "${SR_PROBES:-}" ] && defines+=("-DSR_PROBES=\"$SR_PROBES\"")
     source="netlist $(basename "$netlist") ($(sha1sum "$netlist" | cut -c1-12))"

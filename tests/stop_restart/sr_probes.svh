@@ -1,7 +1,8 @@
 // Released resets of each domain, taken from the flops that drive them.
 // A netlist keeps the flop names, so only the spelling of the hierarchy
 // changes. SR_PROBES may name another file for a netlist that spells them
-// differently.
+// differently. Every use leaves a space after the name, which ends an escaped
+// identifier.
 `ifdef NETLIST
   `define RELEASED_RX   (&{dut.\u_rx_rstpipe.stage3_q[7] , dut.\u_rx_rstpipe.stage3_q[6] , \
                            dut.\u_rx_rstpipe.stage3_q[5] , dut.\u_rx_rstpipe.stage3_q[4] , \

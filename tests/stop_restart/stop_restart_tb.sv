@@ -303,7 +303,7 @@ module stop_restart_tb;
     end
   end
 
-  always @(`RELEASED_APB) if (bring_up_done && `RELEASED_APB !== 1'b1) apb_resets++;
+  always @(`RELEASED_APB ) if (bring_up_done && `RELEASED_APB !== 1'b1) apb_resets++;
 
   // PHY retraining around the CLK_RX stop
   initial begin
@@ -350,14 +350,10 @@ module stop_restart_tb;
       if (fault == "reset_pixa") force `RELEASED_PIXA = 1'b0;
       else if (fault == "reset_pixb") force `RELEASED_PIXB = 1'b0;
       #(300.0);
-      if (fault == "reset_pixa") release `RELEASED_PIXA;
-      else if (fault == "reset_pixb") release `RELEASED_PIXB;
+      if (fault == "reset_pixa") release `RELEASED_PIXA ;
+      else if (fault == "reset_pixb") release `RELEASED_PIXB ;
     end
   end
-
-  function automatic bit panel_up(int x);
-    return x == 0 ? panel_a.showing : panel_b.showing;
-  endfunction
 
   // state while the clock is stopped, read over APB
   task automatic check_during_stop();
