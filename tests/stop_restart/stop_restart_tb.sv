@@ -431,7 +431,9 @@ module stop_restart_tb;
       $finish;
     end
     t_stop = STOP_BASE + phase * PHASE_STEP;
-    t_restart = t_stop + STOP_LENGTH + ((7 * phase) % 16) * 2.5;
+    // The restart moves by 12.5 ns a phase against the stop, so the first
+    // edge also lands at sixteen different points of the CLK_REF period.
+    t_restart = t_stop + STOP_LENGTH + ((5 * phase) % 16) * 2.5;
     for (int i = 0; i < 5; i++) begin
       automatic realtime half = PERIOD[i] / 2.0;
       origin[i] = FIRST_RISE[i];
