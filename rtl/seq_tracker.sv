@@ -221,7 +221,9 @@ module seq_tracker
         .count   (request_count[SLOT])
       );
 
-      // Missing, at least two ahead of the base, requested less than twice.
+      // Missing, at or above the acceptance bound, requested less than
+      // twice. Before the engine has loaded S the bound is the base itself,
+      // so a frame-start container that failed its CRC is still requested.
       // Base and span are taken from the previous cycle as a pair, which
       // keeps the compare off the base adder; the flags are current.
       logic [5:0] pending_offset;
@@ -229,7 +231,7 @@ module seq_tracker
       assign pending_offset = 6'(SLOT) - pending_base_q;
 
       assign slot_pending[SLOT] = running
-        && pending_offset[5:1] != 5'd0
+        && (!loaded_seen_q || pending_offset[5:1] != 5'd0)
         && (span_valid_q[15:6] != 10'd0 || pending_offset < span_valid_q[5:0])
         && !received_flags[SLOT]
         && !request_count[SLOT][1];

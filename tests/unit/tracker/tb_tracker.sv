@@ -403,6 +403,11 @@ module tb_tracker;
     check(accept, "S+1 accepted before loaded");
     file_b(start_b + 16'd1, 1'b1);
 
+    // a failed container one above the base is pending before the load
+    burst_end(start_a, 8'd2, start_b, 8'd2);
+    step(3);
+    check(pending_a[slot(start_a + 16'd1)], "S+1 pending before loaded");
+
     // duplicate before the mark, then a failed CRC holds the slot for a while
     query_a(start_a + 16'd3, 1'b0, accept);
     check(accept, "S+3 accepted");
