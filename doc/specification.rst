@@ -317,13 +317,19 @@ synchronizer delay on r and the 34-cycle write. Before the engine has loaded
 S it reads nothing, so S and S + 1 must be accepted, and with L = 2 from the
 start they would be refused forever.
 
+A container is also refused while an earlier accepted container of the same
+slot waits for its CRC-32 check, that is until its mark or for P + 32 cycles.
+Without this, a second copy whose header is checked in the cycle of the first
+copy's mark would overwrite a slot that is then marked received.
+
 The sequence number travels with the container to the CRC stage, and the slot
 is marked received only if the CRC-32 passes and s is still at or above r. A
 container whose CRC fails stays missing, and its retransmission overwrites the
 slot.
 
 h is raised to f + n of the burst's superframe header when the parser reports
-the burst done, and it is raised to r whenever r passes it. Without the second
+the burst done, and it is raised to r whenever r passes it. A burst's f + n
+that lies behind r is ignored. Without the second
 rule, two lost superframe headers in a row let r pass h, h - r wraps, and every
 slot of the window counts as missing, so the receiver would request containers
 that were never sent. A slot s in the window is missing when s < h (modulo
@@ -349,8 +355,12 @@ Uplink scheduler
 The scheduler fills words 1 to 33 of the window with requests for pending
 slots, oldest first (smallest s - r), alternating between the streams when
 both have pending slots. It reads the trackers' pending flags one cycle late,
-so it skips the slots that it picked in its previous two cycles. No request
-word repeats within a window.
+so it skips the slots that it picked in its previous two cycles, and it also
+masks every slot that it has requested in the current window. Without the
+mask, a slot with one request left pending would be picked again once the
+other stream had taken two cycles. No request word repeats within a window.
+The request phase ends at the first cycle with no candidate, so a slot that
+becomes pending later waits for the next window.
 
 Pixel engines
 ~~~~~~~~~~~~~
