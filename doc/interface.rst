@@ -147,7 +147,8 @@ tracker slot hit by an arrival, a request   each slot has its own logic; on one 
 and a base advance in one cycle             passing wins over an arrival, and an arrival over
                                             a request
 two containers for one slot in one burst    the first accepted is kept; the second is refused
-                                            because the slot is received
+                                            because the slot is received or still waits for
+                                            the first one's CRC-32 check
 retransmission of a slot whose CRC failed   accepted and overwrites the slot
 access in the first cycle after a domain    accepted: each port serves from the first edge
 leaves reset                                after its domain's reset is released
