@@ -526,10 +526,10 @@ class Tracker:
 
     pending_from_lower makes slots pending from r + L instead of r + 2, and
     h_follows_r raises h with r so that lost burst headers cannot leave h
-    behind r. Both are off by default and are changes the retry message model
-    asks for."""
+    behind r. The specification has both rules; turning one off gives the
+    earlier rule that the retry message model refuted."""
 
-    def __init__(self, stream, window=W, pending_from_lower=False, h_follows_r=False):
+    def __init__(self, stream, window=W, pending_from_lower=True, h_follows_r=True):
         self.stream = stream
         self.window = window
         self.pending_from_lower = pending_from_lower

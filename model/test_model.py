@@ -296,6 +296,7 @@ def test_tracker_pending_and_counts():
     tracker = m.Tracker(1)
     tracker.enable()
     tracker.arrive(0xFFF0, 1, True)
+    tracker.loaded = True
     tracker.burst_done(0xFFF0, 20)
     assert tracker.h == 0x0004
     assert tracker.pending() == [(0xFFF0 + d) & 0xFFFF for d in range(2, 20)]
@@ -319,7 +320,7 @@ def test_tracker_options():
         tracker.burst_done(0, 10)
         tracker.advance(12)
         assert bool(tracker.pending()) != follows
-    tracker = m.Tracker(0, pending_from_lower=True)
+    tracker = m.Tracker(0)
     tracker.enable()
     tracker.arrive(8, 1, True)
     tracker.burst_done(8, 4)
@@ -333,6 +334,7 @@ def test_scheduler_order_and_limit():
     for t, start in zip(trackers, (100, 200)):
         t.enable()
         t.arrive(start, 1, True)
+        t.loaded = True
         t.burst_done(start, 30)
     words = m.schedule(trackers)
     assert len(words) == 33
