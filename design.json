@@ -81,12 +81,31 @@
   "bench": {
     "top": "rosarno_drx_tb",
     "files": [
+      "tb/drx_tb_pkg.sv",
       "tb/rosarno_drx_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": null,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=minreset",
+      "+test=minreset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=sweep",
+      "+test=retry",
+      "+test=align",
+      "+test=config",
+      "+test=requests",
+      "+test=parser",
+      "+test=rotation",
+      "+test=replay"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rosarno_model.py",

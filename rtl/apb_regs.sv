@@ -92,6 +92,8 @@ module apb_regs (
   logic        access_phase;
   logic        write_access;
   logic        ready_q;
+  logic        response_q;
+  logic        late_setup;
   logic [31:0] rdata_q;
   logic        slverr_q;
   logic [31:0] read_data;
@@ -131,14 +133,20 @@ module apb_regs (
   assign word_addr = apb_addr[11:2];
   assign setup_phase = apb_sel & ~apb_enable;
   assign access_phase = apb_sel & apb_enable;
-  assign write_access = access_phase & apb_write;
+  assign write_access = access_phase & apb_write & response_q;
 
-  // ready, low only in reset
+  // An access phase whose setup phase fell in reset gets one wait state, in
+  // which the response is registered as a setup phase would have done.
+  assign late_setup = access_phase & ~response_q;
+
+  // out of reset, and the response of the current transfer
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      response_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
+      response_q <= setup_phase | late_setup;
     end
   end
 
@@ -339,7 +347,7 @@ module apb_regs (
     if (!rst_n) begin
       rdata_q <= 32'd0;
       slverr_q <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (setup_phase || late_setup) begin
       rdata_q <= (apb_write || read_error) ? 32'd0 : read_data;
       slverr_q <= ~apb_write & read_error;
     end else if (access_phase) begin
@@ -348,7 +356,7 @@ module apb_regs (
   end
 
   // outputs
-  assign apb_ready = ready_q;
+  assign apb_ready = response_q;
   assign apb_rdata = rdata_q;
   assign apb_slverr = slverr_q;
 

@@ -362,7 +362,7 @@ module system_tb;
     if (apb_ready !== 1'b0) fail("apb_ready high while presetn low");
     presetn = 1'b1;
     ref_cycles(12);
-    if (apb_ready !== 1'b1) fail("apb_ready low after reset");
+    if (apb_ready !== 1'b0) fail("apb_ready high outside a transfer");
     if (rst_rx_region_n !== 8'hFF) fail("rx regions still in reset");
     if (rst_pixa_n !== 1'b1 || rst_pixb_n !== 1'b1) fail("pixel domains still in reset");
 
