@@ -72,8 +72,10 @@ APB
 
 The APB port follows AMBA APB with ``apb_ready``. A transfer completes in its
 first access cycle (``apb_sel`` and ``apb_enable`` high) with ``apb_ready`` high.
-While the ``apb`` domain is in reset, ``apb_ready`` is low, so no transfer
-completes. Reads of unused addresses return zero without error, and writes to
+The response is registered in the setup phase, so ``apb_ready`` is high only in
+access cycles. While the ``apb`` domain is in reset, ``apb_ready`` is low, so no
+transfer completes. A transfer whose setup phase fell while the domain was
+still in reset gets one wait state, in which its response is registered. Reads of unused addresses return zero without error, and writes to
 them are ignored.
 
 Registers
