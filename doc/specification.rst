@@ -199,8 +199,20 @@ prediction costs a retry and never an overwrite. With this rule a stream A
 container has at least 3,190 cycles of lead and a stream B container at least
 3,400, while a retry lands within 2,160 cycles of the original (2,180 after an
 uncorrectable codeword), so every container lost once is repaired before its
-display deadline. A container lost
-twice is shown black.
+display deadline. A container lost twice is shown black.
+
+The leads are derived as (W - guard - 1) container periods less the 188 cycles
+of a superframe that carry no data-area words, so they assume that the
+transmitter paces new containers through the burst at the display's rate. A
+transmitter that sends a container only when its slot has freed, and ends the
+burst when nothing more is free, makes a container that frees just after that
+wait a whole superframe, and the lead falls to about 1,450 cycles. The
+testbench's transmitter paces by filling such gaps with copies of containers
+that the receiver already holds, which it refuses as received. A transmitter
+may also leave the rest of a codeword idle and go on at the next codeword's
+pointer. With the bench's pacing the shortest new-container lead seen in the
+workload run is 2,556 cycles, which is still above the 2,180 cycles that a
+retry needs.
 
 Uplink window
 ~~~~~~~~~~~~~
@@ -360,7 +372,10 @@ masks every slot that it has requested in the current window. Without the
 mask, a slot with one request left pending would be picked again once the
 other stream had taken two cycles. No request word repeats within a window.
 The request phase ends at the first cycle with no candidate, so a slot that
-becomes pending later waits for the next window.
+becomes pending later waits for the next window. The status words S0 and S3
+carry the state and base as they are when the word is sent, while the
+positions are those sampled at cycle 1,900. The per-burst counts S6 and S7
+cover the codewords since the last marker found at its place.
 
 Pixel engines
 ~~~~~~~~~~~~~
@@ -383,6 +398,18 @@ running or before it has loaded S, and keeps its sync timing in every case.
 Stream start aligns the picture after any one-sided reset. A stream A frame is
 32,400 containers, which is 16 mod 64, so without the load the display could
 start up to 48 containers off.
+
+The engine's pipeline is four cycles from its counters to the ports, and the
+position that it reports is that of its counters, four pixels ahead of the
+ports. Reads are issued in three of every four pixel cycles, so a pixel leaves
+every cycle. A missing container is not read at all and still counts as
+finished. ``rgb`` is zero in blanking. After the enable rises the first frame
+starts at (0, 0), two cycles after the synchronized enable. While disabled,
+the engine drives its outputs low and holds its Gray count and position
+snapshot. A start handed over while the rx side reports the stream as not
+running is ignored, so an rx reset, which returns the start toggle to zero,
+never looks like a start. The engine does not check that h_active is a whole
+number of containers.
 
 Default timing
 ~~~~~~~~~~~~~~
