@@ -26,7 +26,7 @@ step() {
 }
 
 # sign-off groups that need only the sources
-step function signoff run signoff/rosarno_drx.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/rosarno_drx.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # reference model self-test
 step model python3 model/test_model.py
@@ -36,6 +36,10 @@ for unit in tests/unit/*/run.sh; do
   [ -e "$unit" ] || continue
   step "unit_$(basename "$(dirname "$unit")")" bash "$unit"
 done
+
+# the specification's stop-restart target and the four-state reset check, on the RTL
+step stop_restart bash tests/stop_restart/run.sh rtl
+step four_state bash tests/four_state/run.sh rtl
 
 # flow through global placement, early sign-off and the floorplan targets
 step flow make ci-flow
