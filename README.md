@@ -1,0 +1,73 @@
+# Rosarno-DRX
+
+Rosarno-DRX is the ASA Motion Link display receiver of a vehicle display
+bridge, in IHP SG13G2. It takes the PHY's 32-bit downlink on the recovered
+120 MHz clock, finds superframes, descrambles and corrects each RS(240,232)
+codeword, files video containers by sequence number into two SRAM FIFOs,
+requests lost containers in a TDD uplink window, and drives two RGB panels
+(1920x720 at 99 MHz and 1280x480 at 45 MHz). It has five asynchronous clocks,
+APB registers and seven two-port SRAMs, and it is one flat level,
+`rosarno_drx`.
+
+![placed layout, run r04](runs/r04_place.png)
+
+The design is **not signed off**. It has been taken through placement. Clock
+trees, routing, GDS and the full `signoff` run are the next work.
+
+## Targets and results
+
+| target (the specification's limit) | measured | from |
+|---|---|---|
+| setup at the slow corner, 120 MHz, 3% uncertainty, 5% OCV | clk_rx WNS +0.025 ns, TNS 0 after placement (ideal clocks, estimated wires) | run r04 |
+| hold at slow and fast corners, 50 ps | -0.405 ns after placement, before hold repair | run r04 |
+| PHY, display and APB port budgets | in the constraints; slack not yet measured on a built tree | constraints/ |
+| CLK_RX insertion at most 2.7 ns, skew within 0.6 ns | not measured: no clock tree yet | |
+| recovery and removal on every reset pin | not measured: no clock tree yet | |
+| retry turnaround at most 160 CLK_RX cycles | 130 | bench `+test=workload` |
+| containers delivered at peak load, 100% | 100% | bench `+test=workload` |
+| stop-restart at 16 phases, release within 32 cycles | 64 of 64 pass on the RTL, release within 20 cycles; not yet on the final netlist | tests/stop_restart/results.rst |
+| 1.6:1 outline at 52% starting utilization | core 2,161.92 x 1,349.46 um (1.602:1), 52.1% | run r04 floorplan |
+| pin edges | held by scripts/check_floorplan.tcl in every CI run | make ci-flow |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow; no routing yet | flow/ |
+| static IR drop within 3% per rail | not measured | |
+| planned size | 44,105 cells at synthesis (about 8,600 of them buffers), 593,000 um2 of standard cells | run r04 synthesis |
+
+Bench, coverage and mutants come from `signoff run signoff/rosarno_drx.toml
+--only lock,design,bench,coverage,mutants`: the twelve bench runs pass,
+coverage passes, and mutants catch 25 of 30 in the general draw (the bar is
+26) and pass in control logic. The open items, with their figures, are in
+`tb/pending` and `signoff/pending`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| doc/ | the specification, the interface specification, the integration notes and the design review table |
+| rtl/ | SystemVerilog, one module per file; `design.json` lists them |
+| tb/ | the self-checking top-level testbench of the sign-off bench |
+| model/ | the bit-accurate Python reference model, its vector generator and self-test, the link budget script, and two Murphi models |
+| tests/ | golden vectors (tests/cases), unit tests, the stop-restart and four-state simulations |
+| constraints/ | SDC for the `func` and `shift` modes |
+| flow/ | OpenROAD-flow-scripts configuration and our floorplan, macro, pin, grid and scan hooks |
+| scripts/ | the test command and the placed-design checks |
+| runs/ | the run table, run records and layout pictures |
+| signoff/ | the sign-off configuration and the specification's locked limits |
+
+## Running
+
+The test command is `make test` (scripts/test.sh). It runs the sign-off groups
+that need only the sources, the model self-test, the unit tests, the
+stop-restart and four-state simulations, and the flow through placement with
+its checks and `signoff run --early`, and ends with a line of passed and
+failed steps. It takes about 25 minutes on eight cores.
+
+Other targets: `make place` (synthesis to detailed placement in build/flow),
+`make bench`, and `make model` (the Murphi models, outside CI).
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off:
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and
+OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout,
+Python 3.11, the IHP SG13G2 kit in `$PDK_ROOT`, and for `make model` the Debian
+package `rumur` and a C compiler.
