@@ -502,6 +502,34 @@ Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
 the decoder's key-equation and Chien stages when idle, and each pixel engine
 while its stream is disabled.
 
+RTL structure and size
+----------------------
+
+==================== ================================ ====== ================
+instance             module                           domain cells (own run)
+==================== ================================ ====== ================
+``u_link``           ``link_front``                   rx     908
+``u_rsdec``          ``rs_decoder`` with ``u_delay``  rx     13,105
+``u_parser``         ``container_parser``             rx     2,754
+``u_track_a``, ``_b``  ``seq_tracker``                rx     3,193 each
+``u_sched``          ``uplink_scheduler``             rx     3,863
+``u_fifo_a``, ``_b``  ``stream_fifo``                 rx, pix with the engines
+``u_pix_a``          ``pixel_engine`` and FIFO A      pixa   1,336
+``u_pix_b``          ``pixel_engine`` and FIFO B      pixb   1,404
+``u_apb``            ``apb_regs``                     apb    1,485
+``u_cnt_*``          ``counter_bank``                 source 587, 206, 206
+``u_ref``            ``ref_monitor``                  ref    118
+==================== ================================ ====== ================
+
+The cell counts come from each unit's own synthesis at the slow corner, before
+buffering. The plan estimated about 28,000 cells. The first synthesis of the
+whole block in the flow (run r04) gives 44,105 cells, of which about 8,600 are
+buffers, and 593,000 um2 of standard cells. The decoder is the largest unit at
+13,105 cells against 9,500 planned, because of its second Chien search (20
+positions a cycle) and its pipelined key equation. The planned size is
+therefore about 35,500 logic cells. W stays at 64 because of the link budget,
+and nothing is padded or cut to reach a size.
+
 Test
 ----
 
