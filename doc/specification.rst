@@ -505,21 +505,53 @@ while its stream is disabled.
 RTL structure and size
 ----------------------
 
-==================== ================================ ====== ================
-instance             module                           domain cells (own run)
-==================== ================================ ====== ================
-``u_link``           ``link_front``                   rx     908
-``u_rsdec``          ``rs_decoder`` with ``u_delay``  rx     13,105
-``u_parser``         ``container_parser``             rx     2,754
-``u_track_a``, ``_b``  ``seq_tracker``                rx     3,193 each
-``u_sched``          ``uplink_scheduler``             rx     3,863
-``u_fifo_a``, ``_b``  ``stream_fifo``                 rx, pix with the engines
-``u_pix_a``          ``pixel_engine`` and FIFO A      pixa   1,336
-``u_pix_b``          ``pixel_engine`` and FIFO B      pixb   1,404
-``u_apb``            ``apb_regs``                     apb    1,485
-``u_cnt_*``          ``counter_bank``                 source 587, 206, 206
-``u_ref``            ``ref_monitor``                  ref    118
-==================== ================================ ====== ================
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - domain
+     - cells (own synthesis)
+   * - ``u_link``
+     - ``link_front``
+     - rx
+     - 908
+   * - ``u_rsdec``
+     - ``rs_decoder`` with the delay buffer
+     - rx
+     - 13,105
+   * - ``u_parser``
+     - ``container_parser``
+     - rx
+     - 2,754
+   * - ``u_track_a``, ``u_track_b``
+     - ``seq_tracker``
+     - rx
+     - 3,193 each
+   * - ``u_sched``
+     - ``uplink_scheduler``
+     - rx
+     - 3,863
+   * - ``u_pix_a``, ``u_fifo_a``
+     - ``pixel_engine``, ``stream_fifo``
+     - pixa, rx
+     - 1,336
+   * - ``u_pix_b``, ``u_fifo_b``
+     - ``pixel_engine``, ``stream_fifo``
+     - pixb, rx
+     - 1,404
+   * - ``u_apb``
+     - ``apb_regs``
+     - apb
+     - 1,485
+   * - ``u_cnt_rx``, ``u_cnt_pixa``, ``u_cnt_pixb``
+     - ``counter_bank``
+     - source
+     - 587, 206, 206
+   * - ``u_ref``
+     - ``ref_monitor``
+     - ref
+     - 118
 
 The cell counts come from each unit's own synthesis at the slow corner, before
 buffering. The plan estimated about 28,000 cells. The first synthesis of the
