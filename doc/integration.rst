@@ -17,11 +17,25 @@ test ports are on the north edge.
 PHY edge pin order
 ~~~~~~~~~~~~~~~~~~
 
-The order of the PHY pins along the south edge, from west to east, is set by
-the pin placement script of the flow and is checked on every placed run. It is
-listed in the table below.
+The PHY pins lie on Metal2 along the south edge, from west to east, at a
+pitch of 7.2 um (15 routing tracks) from x = 30.24 um, where x is the pin
+centre measured from the west edge of the block. The pin placement script of
+the flow sets this order, and the floorplan check holds every placed run to
+it.
 
-.. include:: phy_pin_order.rst
+====== ========================================= =====================
+order  pins, west to east                         x of the first (um)
+====== ========================================= =====================
+1-32   ``phy_rx_data[31]`` to ``phy_rx_data[0]``  30.24
+33     ``phy_rx_valid``                           260.64
+34     ``clk_rx``                                 267.84
+35     ``phy_lock``                               275.04
+36     ``phy_tx_valid``                           282.24
+37-52  ``phy_tx_data[15]`` to ``phy_tx_data[0]``  289.44
+====== ========================================= =====================
+
+The last pin, ``phy_tx_data[0]``, is at x = 397.44 um, inside the western
+third of the south edge.
 
 Power
 -----
