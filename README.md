@@ -36,7 +36,7 @@ Bench, coverage and mutants come from `signoff run signoff/rosarno_drx.toml
 --only lock,design,bench,coverage,mutants`: the twelve bench runs pass,
 coverage passes, and mutants catch 25 of 30 in the general draw (the bar is
 26) and pass in control logic. The open items, with their figures, are in
-`tb/pending` and `signoff/pending`.
+`signoff/pending`.
 
 ## Layout of the repository
 
