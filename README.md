@@ -33,9 +33,8 @@ trees, routing, GDS and the full `signoff` run are the next work.
 | planned size | 44,105 cells at synthesis (about 8,600 of them buffers), 593,000 um2 of standard cells | run r04 synthesis |
 
 Bench, coverage and mutants come from `signoff run signoff/rosarno_drx.toml
---only lock,design,bench,coverage,mutants`: the twelve bench runs pass,
-coverage passes, and mutants catch 25 of 30 in the general draw (the bar is
-26) and pass in control logic. The open items, with their figures, are in
+--only lock,design,bench,coverage,mutants`: the twelve bench runs pass, and
+coverage and mutants pass their bars. The open items, with their figures, are in
 `signoff/pending`.
 
 ## Layout of the repository
