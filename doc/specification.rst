@@ -448,6 +448,27 @@ running clock shows a change, and two samples in a row without one mean a
 stop. The sequencer releases a domain when its request has cleared and its
 clock has been seen running.
 
+Clock trees
+~~~~~~~~~~~
+
+CLK_RX enters at the PHY pins in the southwest corner, while its heaviest
+loads, the six FIFO write ports and the decoder's delay buffer, spread across
+the block. The tree is therefore planned as a trunk from the pin on Metal4 and
+Metal5 at double width and spacing, north through the west column and east
+along the bands, with the macro clock pins hung on the register tree rather
+than on a tree of their own, and leaf clusters of at most eight sinks because
+of the kit's fanout limit. We aim at 2.2 ns of insertion at the slow corner
+against the specification's 2.7 ns and 0.5 ns of skew against 0.6 ns. The
+registers on the PHY ports then see about 1.7 ns of insertion, so the 0.5 ns
+input hold is met with delay cells on the 33 PHY inputs, placed at the pins.
+The constraints are read again after the tree is built, so that the port
+budgets follow the built tree.
+
+The other four clocks enter at their own edges: the pixel clocks on the east
+edge next to their engines, PCLK and CLK_REF on the north edge next to the APB
+registers and the reference monitor. Their trees are built with the same
+cluster limit.
+
 Release budget
 ~~~~~~~~~~~~~~
 
