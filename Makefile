@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rosarno_drx.toml
 
-.PHONY: all test lint bench model signoff clean
+.PHONY: all test bench clean
 
 all: place
 
@@ -13,9 +13,7 @@ test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-model:
-	$(MAKE) -C model/murphi
-
+include model/murphi/Makefile.inc
 -include flow/flow.mk
 
 clean:
