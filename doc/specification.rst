@@ -523,6 +523,36 @@ Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
 the decoder's key-equation and Chien stages when idle, and each pixel engine
 while its stream is disabled.
 
+Protocol models
+---------------
+
+The retry protocol is model-checked in Murphi (``make model``, outside CI),
+at the smallest size at which requests collide: four slots, sequence numbers
+modulo 16.
+
+The message model has the transmitter with its sending rule, a downlink that
+loses containers and burst headers, an uplink that loses whole windows, the
+tracker and the display. It checks slot ownership, stale or damaged data
+shown, order, deadlock and that a stream always starts, in 6.6 million states
+and about 95 s. It leaves out the second stream, display deadlines (a late
+container is just shown black), the codeword structure, the header fields
+other than f + n, and the crossing delays except two bounds. Its
+counterexamples gave two rules of this specification: h follows r, and slots
+are pending from r + L. A third showed that the re-check of s at the CRC
+stage is needed, and the run keeps a variant without it that must fail.
+
+The pipeline model follows one tracker and the scheduler cycle by cycle, with
+the slot tables, the acceptance and CRC-stage checks, the base advance, and
+the scheduler reading the pending flags one cycle late. It finds no violation
+in 5.3 million states (3.5 minutes). It leaves out the second stream except as
+a competitor for pick cycles, a stream going down after it has started,
+containers refused outside the window, and the position snapshot, start
+handoff and status words. Its counterexamples gave the scheduler's mask of
+slots requested in the current window and the busy slot until the CRC check.
+Each counterexample is a case of the tracker unit test, and the repeated
+request and the twice-lost container are cases of the bench's ``requests``
+and ``retry`` runs.
+
 RTL structure and size
 ----------------------
 
