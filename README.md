@@ -37,6 +37,29 @@ Bench, coverage and mutants come from `signoff run signoff/rosarno_drx.toml
 coverage and mutants pass their bars. The open items, with their figures, are in
 `signoff/pending`.
 
+## Known weaknesses
+
+- Four mutants of the general draw survive. A stuck request count after a
+  base clear on one slot of stream B (the twice-lost retry case lands on
+  another slot), the Gray-to-binary step of the CLK_RX activity counter (the
+  counter still changes at every CLK_REF sample), the test-mode reset bypass
+  of the PCLK activity counter (no bench run is in test mode), and the
+  frame-top condition of the pixel fetch (equivalent for every legal timing,
+  since a load happens in vertical sync).
+- The new-container lead of the specification (3,190 cycles for stream A)
+  assumes that the transmitter paces containers through the burst. With the
+  bench's pacing the shortest lead seen is 2,556 cycles, still above the
+  2,180 cycles that a retry needs.
+- The bench knows the rx release after a `rst_n` or `phy_lock` reset only to
+  within about 1 us, and does not judge the uplink window for two
+  superframes after such a release. The clock-stop case checks exactly that
+  the second marker after the restart locks.
+- The FIFO read bank-select register has no reset. It is loaded on every read,
+  so no output depends on its start value.
+- Hold at the SRAM inputs needs about 1 ns of delay at the fast corner (the
+  macros' hold time is up to 1.22 ns). Hold repair after the clock tree has
+  not been run yet.
+
 ## Layout of the repository
 
 | folder | contents |
