@@ -57,6 +57,9 @@ export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+# The detailed placement optimizer moves cells off the die beside an SRAM in
+# R270 (improve_placement, DPL-0201), so it stays off.
+export ENABLE_DPO           = 0
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE     = 8

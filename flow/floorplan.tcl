@@ -38,8 +38,9 @@ puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $c
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # macro rows
-# The FIFO rows stand east of the delay buffer's column, so the widest row,
-# the column and one halo between them must fit the core's width.
+# The FIFO rows stand east of the west column, which holds the rx logic and
+# the north-south routing. The column is kept at least as wide as the delay
+# buffer is long, so the widest row, the column and a halo must fit the core.
 set fifo_width  [dict get $macro_widths RM_IHPSG13_2P_512x32_c2_bm_bist]
 set delay_width [dict get $macro_widths RM_IHPSG13_2P_256x32_c2_bm_bist]
 set row_width [expr {2 * $fifo_width + $row_gap}]

@@ -2,8 +2,8 @@
 #
 # south, western third, west to east: phy_rx_data[31] .. phy_rx_data[0],
 #   phy_rx_valid, clk_rx, phy_lock, phy_tx_valid, phy_tx_data[15] .. phy_tx_data[0]
-# east, A band, south to north: clk_pix_a, pa_de, pa_hsync, pa_vsync, pa_rgb[0] .. pa_rgb[23]
-# east, B band, south to north: clk_pix_b, pb_de, pb_hsync, pb_vsync, pb_rgb[0] .. pb_rgb[23]
+# east, south half between the rows, south to north: clk_pix_a, pa_de, pa_hsync, pa_vsync, pa_rgb[0] .. pa_rgb[23]
+# east, north half between the rows, south to north: clk_pix_b, pb_de, pb_hsync, pb_vsync, pb_rgb[0] .. pb_rgb[23]
 # north, west of the B row, west to east: rst_n, clk_ref, irq, presetn, pclk,
 #   apb_sel, apb_enable, apb_write, apb_ready, apb_slverr, apb_addr[11] .. [0],
 #   apb_wdata[31] .. [0], apb_rdata[31] .. [0], test_mode, scan_en,
@@ -25,7 +25,7 @@ proc bus {name msb lsb} {
   return $bits
 }
 
-# macro rows from the placed FIFO banks
+# rows from the placed FIFO banks
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
@@ -34,8 +34,11 @@ foreach inst [$block getInsts] {
   dict set rows fifo_$fifo$bank [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}] \
     [expr {[$box xMax] / 1e3}] [expr {[$box yMax] / 1e3}]]
 }
-set band_a [list [lindex [dict get $rows fifo_a0] 3] [lindex [dict get $rows fifo_a1] 1]]
-set band_b [list [lindex [dict get $rows fifo_a1] 3] [lindex [dict get $rows fifo_b0] 1]]
+set south_top [lindex [dict get $rows fifo_a0] 3]
+set north_bottom [lindex [dict get $rows fifo_b0] 1]
+set middle [expr {($south_top + $north_bottom) / 2}]
+set band_a [list $south_top $middle]
+set band_b [list $middle $north_bottom]
 set north_free [expr {[lindex [dict get $rows fifo_b0] 0] - $halo}]
 
 set south [concat [bus phy_rx_data 31 0] phy_rx_valid clk_rx phy_lock phy_tx_valid [bus phy_tx_data 15 0]]
@@ -48,7 +51,7 @@ set north [concat rst_n clk_ref irq presetn pclk apb_sel apb_enable apb_write ap
 # A group starts at a track and steps along the edge at a whole number of tracks.
 proc place_group {names layer size axis edge start pitch track} {
   set start [expr {$track * ceil($start / $track)}]
-  set pitch [expr {$track * round($pitch / $track)}]
+  set pitch [expr {$track * floor($pitch / $track)}]
   set position $start
   foreach name $names {
     if {$axis eq "x"} {

@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {[dict size $macros] == 7}] macros "[dict size $macros] of 7 SRAMs found by role"
-set expected {fifo_a0 MX fifo_a2 MX fifo_a1 R0 fifo_a3 R0 fifo_b0 R0 fifo_b1 R0 delay R0}
+set expected {fifo_a0 MX fifo_a2 MX fifo_a1 R90 fifo_a3 R270 fifo_b0 R0 fifo_b1 R0 delay R90}
 dict for {role orient} $expected {
   if {![dict exists $macros $role]} continue
   lassign [dict get $macros $role] x0 y0 x1 y1 actual status
@@ -92,11 +92,10 @@ dict for {role orient} $expected {
 }
 if {[dict size $macros] == 7} {
   set a0 [dict get $macros fifo_a0]
-  set a1 [dict get $macros fifo_a1]
   set b0 [dict get $macros fifo_b0]
   set delay [dict get $macros delay]
-  set rows_ok [expr {[lindex $a0 1] - $core_y0 < 0.01 && $core_y1 - [lindex $b0 3] < 0.01}]
-  foreach {west east} {fifo_a0 fifo_a2 fifo_a1 fifo_a3 fifo_b0 fifo_b1} {
+  set rows_ok [expr {[lindex $a0 1] - $core_y0 < 0.01 && $core_y1 - [lindex $b0 3] < 3.8}]
+  foreach {west east} {fifo_a0 fifo_a2 fifo_b0 fifo_b1} {
     lassign [dict get $macros $west] wx0 wy0 wx1
     lassign [dict get $macros $east] ex0 ey0 ex1
     set gap [expr {$ex0 - $wx1}]
@@ -104,13 +103,24 @@ if {[dict size $macros] == 7} {
       && abs($wx0 - [lindex $a0 0]) < 0.01}]
   }
   verdict $rows_ok rows "south row at the south edge, north row at the north edge, columns aligned, 10 um apart"
-  verdict [expr {[lindex $delay 0] < [lindex $a0 0] - $halo && [lindex $delay 1] > [lindex $a1 1]}] "delay column" \
-    [format "delay buffer west of the rows at y = %.1f, above the middle row's base" [lindex $delay 1]]
+
+  # Each pillar stands centred over its south-row bank, halfway between the
+# rows to within the site and row grid.
+  set pillars_ok 1
+  foreach {pillar base} {fifo_a1 fifo_a0 fifo_a3 fifo_a2} {
+    lassign [dict get $macros $pillar] px0 py0 px1 py1
+    lassign [dict get $macros $base] bx0 by0 bx1 by1
+    set pillars_ok [expr {$pillars_ok && abs(($px0 + $px1) - ($bx0 + $bx1)) < 2.0
+      && abs(($py0 - $by1) - ([lindex $b0 1] - $py1)) < 8.0 && $py0 - $by1 > 2 * $halo}]
+  }
+  verdict $pillars_ok pillars "FIFO A1 and A3 upright over A0 and A2, halfway between the rows"
+  verdict [expr {[lindex $delay 0] - $core_x0 < 0.5 && [lindex $delay 2] < [lindex $a0 0] - 2 * $halo}] "delay column" \
+    [format "delay buffer upright at the west edge, x = %.1f to %.1f" [lindex $delay 0] [lindex $delay 2]]
 
   # keep-outs: a blockage covers each row and the delay buffer with the halo
   set boxes [list [list [lindex $a0 0] [lindex $a0 1] $core_x1 [lindex $a0 3]] \
-    [list [lindex $a1 0] [lindex $a1 1] $core_x1 [lindex $a1 3]] \
-    [list [lindex $b0 0] [lindex $b0 1] $core_x1 [lindex $b0 3]] [lrange $delay 0 3]]
+    [list [lindex $b0 0] [lindex $b0 1] $core_x1 [lindex $b0 3]] \
+    [lrange [dict get $macros fifo_a1] 0 3] [lrange [dict get $macros fifo_a3] 0 3] [lrange $delay 0 3]]
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     set want [list [expr {max($x0 - $halo, $core_x0)}] [expr {max($y0 - $halo, $core_y0)}] \

@@ -9,4 +9,4 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source $project/flow/fastroute.tcl
 
 # The trial keeps going through overflow, so that the report shows where it is.
-global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $::env(REPORT)
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $::env(REPORT) -verbose

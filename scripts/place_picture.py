@@ -1,6 +1,9 @@
 """Placement picture and density by region of a rosarno_drx database.
 
-    openroad -python scripts/place_picture.py DATABASE PICTURE.png
+    openroad -python scripts/place_picture.py DATABASE PICTURE.png [CONGESTION.rpt]
+
+With a global router's congestion report, gcells that overflow are drawn in
+red over the cells.
 """
 import re
 import struct
@@ -107,6 +110,12 @@ def main():
             density = min(1.0, area[row][column] / pixel_area)
             shade = 0.35 + 0.65 * density
             image[row][column] = tuple(int(255 - (255 - channel) * shade) for channel in colour)
+    if len(sys.argv) > 3:
+        with open(sys.argv[3]) as report:
+            text = report.read()
+        pattern = r"overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+        for overflow, *box in re.findall(pattern, text):
+            fill([float(value) for value in box], (230, 0, 0) if int(overflow) > 2 else (255, 140, 140))
     core = microns(block.getCoreArea())
     for x in (core[0], core[2]):
         fill([x, core[1], x, core[3]], (0, 0, 0))
@@ -122,23 +131,21 @@ def main():
     rows = [[channel for pixel in image[row] for channel in pixel] for row in reversed(range(height))]
     write_png(picture, width, height, rows)
 
-    # density by region: the west column below and above the delay buffer,
-    # the strip beside it, and the A and B bands between the FIFO rows
+    # density by region: the west column and the middle between the rows,
+    # each split at half height
     def find(pattern):
         for name, box in macros.items():
             if re.search(pattern, name):
                 return box
         raise SystemExit(f"place_picture: no macro {pattern}")
 
-    a0, a1, b0 = find(r"u_fifo_a\W+g_bank\[0\]"), find(r"u_fifo_a\W+g_bank\[1\]"), find(r"u_fifo_b\W+g_bank\[0\]")
-    delay = find(r"u_rsdec\W+u_delay")
-    west = a0[0]
+    a0, b0 = find(r"u_fifo_a\W+g_bank\[0\]"), find(r"u_fifo_b\W+g_bank\[0\]")
+    west, half = a0[0], (a0[3] + b0[1]) / 2
     regions = {
-        "west column, below the delay buffer": [core[0], core[1], west, delay[1]],
-        "west column, beside the delay buffer": [delay[2], delay[1], west, delay[3]],
-        "west column, above the delay buffer": [core[0], delay[3], west, core[3]],
-        "A band (FIFO A, pixel engine A)": [west, a0[3], core[2], a1[1]],
-        "B band (FIFO B, pixel engine B)": [west, a1[3], core[2], b0[1]],
+        "west column, south half": [core[0], core[1], west, half],
+        "west column, north half": [core[0], half, west, core[3]],
+        "middle, south half (FIFO A, pixel A)": [west, a0[3], core[2], half],
+        "middle, north half (FIFO B, pixel B)": [west, half, core[2], b0[1]],
     }
 
     def overlap(one, two):

@@ -1,0 +1,6 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+r01,2026-12-24,floorplan,,,,,,116089,stand-in top; floorplan script stopped: widest row and west column need 2114 um and the core was 1853 um wide
+r02,2026-12-24,place,-2.056,-78.882,-0.229,,,524138,RTL with stand-ins for the tracker and scheduler; grid failed (PDN-0179) until the core grid dropped Metal5; parser CRC path -1.15 ns
+r03,2026-12-24,place,-0.325,-1.423,-0.414,35493,,629336,first complete RTL; three SRAM rows and the delay buffer lying in the west column; trial global route overflows 14571 H and 20922 V
+r04,2026-12-24,place,0.025,0.000,-0.405,19529,,642468,delay buffer upright at the west edge; overflow left in the west column beside the middle row (15929 V)
+r05,2026-12-24,place,0.305,0.000,-0.297,0,,644177,FIFO A1 and A3 upright as pillars over A0 and A2; trial global route without overflow (33% of resources); detailed placement optimizer off (DPL-0201 beside the R270 pillar)
