@@ -17,6 +17,15 @@ pclk              4.518     0
 clk_ref           36.919    0
 ================= ========= =========
 
+Density by region, as cell area over the area left free by macros and
+keep-outs (``scripts/place_picture.py``; register shares by unit)::
+
+    west column, below the delay buffer    40.0%  (u_rsdec 56%, u_sched 24%, u_link 15%)
+    west column, beside the delay buffer   56.5%  (u_rsdec 48%, u_sched 28%, u_pix_a 24%)
+    west column, above the delay buffer    43.9%  (u_apb 39%, u_cnt_rx 18%, u_pix_a 12%)
+    A band (FIFO A, pixel engine A)        36.4%  (u_track_a 23%, u_pix_a 21%, u_sched 21%)
+    B band (FIFO B, pixel engine B)        32.5%  (u_parser 43%, u_pix_b 18%, u_track_b 12%)
+
 Trial global route overflow, by region::
 
     over the middle row   5332 H  11318 V

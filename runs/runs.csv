@@ -4,3 +4,4 @@ r02,2026-12-24,place,-2.056,-78.882,-0.229,,,524138,RTL with stand-ins for the t
 r03,2026-12-24,place,-0.325,-1.423,-0.414,35493,,629336,first complete RTL; three SRAM rows and the delay buffer lying in the west column; trial global route overflows 14571 H and 20922 V
 r04,2026-12-24,place,0.025,0.000,-0.405,19529,,642468,delay buffer upright at the west edge; overflow left in the west column beside the middle row (15929 V)
 r05,2026-12-24,place,0.305,0.000,-0.297,0,,644177,FIFO A1 and A3 upright as pillars over A0 and A2; trial global route without overflow (33% of resources); detailed placement optimizer off (DPL-0201 beside the R270 pillar)
+r06,2026-12-24,place,0.305,0.000,-0.297,,,644177,make ci-flow from an empty build folder: 9 min 17 s on 8 threads, 7 of 7 checks pass; keep-outs built from the placed boxes
