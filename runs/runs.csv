@@ -5,3 +5,4 @@ r03,2026-12-24,place,-0.325,-1.423,-0.414,35493,,629336,first complete RTL; thre
 r04,2026-12-24,place,0.025,0.000,-0.405,19529,,642468,delay buffer upright at the west edge; overflow left in the west column beside the middle row (15929 V)
 r05,2026-12-24,place,0.305,0.000,-0.297,0,,644177,FIFO A1 and A3 upright as pillars over A0 and A2; trial global route without overflow (33% of resources); detailed placement optimizer off (DPL-0201 beside the R270 pillar)
 r06,2026-12-24,place,0.305,0.000,-0.297,,,644177,make ci-flow from an empty build folder: 9 min 17 s on 8 threads, 7 of 7 checks pass; keep-outs built from the placed boxes
+r07,2026-12-24,cts,0.028,0.000,0.030,,,717497,clock tree trial: constraints read again after the tree with reference pins; all clocks meet (clk_rx +0.212 ns); the FIFO A read path is clocked 0.88 ns later at the SRAM than at its capture flops; 296 hold buffers
