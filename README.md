@@ -9,7 +9,7 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![placed layout, run r04](runs/r04_place.png)
+![placed layout, run r05](runs/r05_place.png)
 
 The design is **not signed off**. It has been taken through placement. Clock
 trees, routing, GDS and the full `signoff` run are the next work.
@@ -18,17 +18,17 @@ trees, routing, GDS and the full `signoff` run are the next work.
 
 | target (the specification's limit) | measured | from |
 |---|---|---|
-| setup at the slow corner, 120 MHz, 3% uncertainty, 5% OCV | clk_rx WNS +0.025 ns, TNS 0 after placement (ideal clocks, estimated wires) | run r04 |
-| hold at slow and fast corners, 50 ps | -0.405 ns after placement, before hold repair | run r04 |
+| setup at the slow corner, 3% uncertainty, 5% OCV | every clock meets after placement (ideal clocks, estimated wires): clk_rx +0.305 ns, clk_pix_a +0.612 ns | run r05 |
+| hold at slow and fast corners, 50 ps | -0.297 ns after placement, before hold repair | run r05 |
 | PHY, display and APB port budgets | in the constraints; slack not yet measured on a built tree | constraints/ |
 | CLK_RX insertion at most 2.7 ns, skew within 0.6 ns | not measured: no clock tree yet | |
 | recovery and removal on every reset pin | not measured: no clock tree yet | |
 | retry turnaround at most 160 CLK_RX cycles | 130 | bench `+test=workload` |
 | containers delivered at peak load, 100% | 100% | bench `+test=workload` |
 | stop-restart at 16 phases, release within 32 cycles | 64 of 64 pass on the RTL, release within 20 cycles; not yet on the final netlist | tests/stop_restart/results.rst |
-| 1.6:1 outline at 52% starting utilization | core 2,161.92 x 1,349.46 um (1.602:1), 52.1% | run r04 floorplan |
+| 1.6:1 outline at 52% starting utilization | core 2,161.92 x 1,349.46 um (1.602:1), 52.1% | run r05 floorplan |
 | pin edges | held by scripts/check_floorplan.tcl in every CI run | make ci-flow |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow; no routing yet | flow/ |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow; trial global route without overflow, 33% of the resources | run r05 |
 | static IR drop within 3% per rail | not measured | |
 | planned size | 44,105 cells at synthesis (about 8,600 of them buffers), 593,000 um2 of standard cells | run r04 synthesis |
 
