@@ -523,6 +523,52 @@ Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
 the decoder's key-equation and Chien stages when idle, and each pixel engine
 while its stream is disabled.
 
+Floorplan
+---------
+
+The block is a 1.6:1 rectangle, long side east to west. The floorplan script
+sizes the core from the synthesized standard-cell area (518,755 um2 without
+the buffers that synthesis adds and the floorplan removes) and the 1,000,167
+um2 of macros at 52% starting utilization, which gives a core of 2,161.92 x
+1,349.46 um (run r05). The PHY pins lie on the western third of the south
+edge, the display ports on the east edge, and APB, CLK_REF, ``rst_n``, ``irq``
+and the test ports on the north edge, west of the north macro row.
+
+The SRAMs only let Metal5 cross them, and Metal5 runs east to west, so every
+macro blocks north-south wires. The plan's three full-width macro rows closed
+the die to them (the first placed run overflowed by 35,493 in a trial global
+route, with 1,058 nets crossing the middle row). The floorplan is therefore:
+
+=================== =========================================================
+place               contents
+=================== =========================================================
+west column         the RS delay buffer upright at the west edge (R90, pins
+                    east), the link front by the PHY pins, the decoder, parser,
+                    trackers and scheduler; APB registers and the reference
+                    monitor in its north part by the north pins
+south row           FIFO A0 and A2 along the south edge in the east two thirds
+                    (MX, pins north)
+pillars             FIFO A1 and A3 upright over A0 and A2, halfway up (R90 and
+                    R270), pins facing each other across the centre, where
+                    pixel engine A reads all four banks
+north row           FIFO B0 and B1 along the north edge over A0 and A2 (R0,
+                    pins south), with FIFO B's logic and pixel engine B below
+                    them
+=================== =========================================================
+
+Macros in one row stand 10 um apart, and a 30 um keep-out surrounds each one.
+North-south wires pass through the west column and on both sides of each
+pillar. The trial global route of run r05 has no overflow and uses 33% of the
+routing resources, and the regions are 45% to 53% dense.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails join TopMetal1 straps that run north to south and carry the
+block's supply pins. Metal5 straps run east to west over the SRAMs and join
+their Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to the
+chip's straps.
+
 Protocol models
 ---------------
 
