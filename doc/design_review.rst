@@ -52,18 +52,20 @@ First review
      - A west column of 720 x 1,350 um with three macros had to hold about
        16,000 cells at over 85% density, while the east half was 20% full.
      - high
-     - Macro rows across the core, FIFO B in the north row, the decoder logic
-       in an open west column, the APB registers and reference monitor in the
-       north-west.
-     - first placed run: density by region and congestion map (``runs/``)
+     - FIFO rows along the south and north edges in the east two thirds, two
+       FIFO pillars between them, the decoder logic in an open west column
+       with the delay buffer upright at its edge, the APB registers and
+       reference monitor in the north-west.
+     - density by region and congestion maps of runs r03 to r05 (west column
+       52%, east half 45% to 50%)
    * - R5
      - The real macro row with halos needed 2,144 um, which the core reaches
        only if synthesis is within 3% of the estimate.
      - medium
      - Macros in one row stand 10 um apart, and the delay buffer no longer
        shares a row with two FIFO macros. The floorplan script fails when the
-       widest row does not fit the core.
-     - floorplan script check, first placed run
+       widest row and the west column do not fit the core.
+     - floorplan script check (run r01 stopped on it with a stand-in top)
    * - R6
      - The activity detector sat in the domain that it released, so a stopped
        domain never left reset. A toggle sampled at 25 MHz aliases, and the
@@ -147,9 +149,12 @@ Second review
      - The middle macro row filled 2,094 of about 2,156 um, leaving about 150
        tracks for some 250 north-south nets.
      - high
-     - The RS delay buffer leaves the middle row. The macro rows stand in the
-       east two thirds, so the west third is open for north-south routing.
-     - first placed run: congestion map (``runs/``)
+     - There is no middle row. The RS delay buffer stands upright at the west
+       edge, and FIFO A1 and A3 stand upright as pillars over A0 and A2, so
+       north-south wires pass through the west column and beside each
+       pillar.
+     - runs r03 to r05: trial global route from 35,493 overflow to none
+       (``runs/r05.rst``)
    * - S5
      - With a lower bound of r + 2 from the start, S + 1 is refused at every
        stream start, and so is each of its retries, so the first containers
