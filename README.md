@@ -56,6 +56,19 @@ coverage and mutants pass their bars. The open items, with their figures, are in
   the second marker after the restart locks.
 - The FIFO read bank-select register has no reset. It is loaded on every read,
   so no output depends on its start value.
+- The scan chains stay within their clock domains, so they cannot be
+  balanced across domains: the four CLK_RX chains have 814 to 815 flops, the
+  others 524 (CLK_PIXA), 521 (CLK_PIXB), 453 (PCLK) and 69 (CLK_REF).
+- Four SRAMs stand rotated (R90, R270). Their pin access in detailed routing
+  has not been tried yet. The detailed placement optimizer is off because it
+  moved cells off the die beside the R270 macro.
+- Metal5 straps run only over the SRAMs, since over the standard cells they
+  would run parallel to the rails and the grid tool refuses them; the rails
+  join the TopMetal1 straps directly. Static IR drop has not been measured.
+- A trial clock tree (not committed as a run) clocked the FIFO A macros
+  0.88 ns after the flops that capture their data, leaving CLK_PIXA with
+  28 ps of setup slack. Hanging the macro clock pins on the register tree is
+  the planned fix.
 - Hold at the SRAM inputs needs about 1 ns of delay at the fast corner (the
   macros' hold time is up to 1.22 ns). Hold repair after the clock tree has
   not been run yet.
