@@ -44,6 +44,9 @@ step four_state bash tests/four_state/run.sh rtl
 # flow through global placement, early sign-off and the floorplan targets
 step flow make ci-flow
 
+# shift through every scan chain of the placed netlist
+step scan_shift bash tests/scan_shift/run.sh
+
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
