@@ -652,11 +652,11 @@ RTL structure and size
 
 The cell counts come from each unit's own synthesis at the slow corner, before
 buffering. The plan estimated about 28,000 cells. The first synthesis of the
-whole block in the flow (run r04) gives 44,105 cells, of which about 8,600 are
-buffers, and 593,000 um2 of standard cells. The decoder is the largest unit at
+whole block in the flow (run r05) gives 44,105 cells, of which 9,522 are
+buffers that the floorplan removes, so 34,576 standard cells and 518,755 um2. The decoder is the largest unit at
 13,105 cells against 9,500 planned, because of its second Chien search (20
 positions a cycle) and its pipelined key equation. The planned size is
-therefore about 35,500 logic cells. W stays at 64 because of the link budget,
+therefore about 34,600 cells. W stays at 64 because of the link budget,
 and nothing is padded or cut to reach a size.
 
 Test

@@ -30,7 +30,7 @@ trees, routing, GDS and the full `signoff` run are the next work.
 | pin edges | held by scripts/check_floorplan.tcl in every CI run | make ci-flow |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | set in the flow; trial global route without overflow, 33% of the resources | run r05 |
 | static IR drop within 3% per rail | not measured | |
-| planned size | 44,105 cells at synthesis (about 8,600 of them buffers), 593,000 um2 of standard cells | run r04 synthesis |
+| planned size | 44,105 cells at synthesis, of which 9,522 are buffers removed at the floorplan: 34,576 standard cells, 518,755 um2 | run r05 synthesis |
 
 Bench, coverage and mutants come from `signoff run signoff/rosarno_drx.toml
 --only lock,design,bench,coverage,mutants`: the twelve bench runs pass, and
@@ -94,7 +94,7 @@ The test command is `make test` (scripts/test.sh). It runs the sign-off groups
 that need only the sources, the model self-test, the unit tests, the
 stop-restart and four-state simulations, and the flow through placement with
 its checks and `signoff run --early`, and ends with a line of passed and
-failed steps. It takes about 25 minutes on eight cores.
+failed steps. It took 23 minutes on eight cores in a clean clone.
 
 Other targets: `make place` (synthesis to detailed placement in build/flow),
 `make bench`, and `make model` (the Murphi models, outside CI).
