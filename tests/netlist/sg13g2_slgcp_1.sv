@@ -1,4 +1,4 @@
-// simulation model of the kit's scan clock gate (latch open while CLK is low)
+// Functional model of sg13g2_slgcp_1, which the Liberty file gives no function
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
@@ -6,12 +6,12 @@ module sg13g2_slgcp_1 (
   output logic GCLK
 );
 
-  logic open_q;
+  logic enable;
 
-  always_latch begin
-    if (!CLK) open_q = GATE | SCE;
-  end
+  // enable latch, open while CLK is low
+  always_latch
+    if (!CLK) enable = GATE | SCE;
 
-  assign GCLK = CLK & open_q;
+  assign GCLK = enable & CLK;
 
 endmodule

@@ -56,7 +56,7 @@ print(' '.join('+length%d=%d' % (c['chain'], c['recorded'] if c['recorded'] is n
     --timescale 1ns/1ps -DFUNCTIONAL --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift_tb \
     "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    "$BUILD/cells.v" "$HERE/clock_gate_cell.sv" "$file" "$HERE/scan_shift_tb.sv" \
+    "$BUILD/cells.v" "$ROOT/tests/netlist/sg13g2_slgcp_1.sv" "$file" "$HERE/scan_shift_tb.sv" \
     > "$work/build.log" 2>&1
   if [ $? -ne 0 ]; then
     tail -30 "$work/build.log"

@@ -20,7 +20,7 @@ case "$mode" in
     for file in $(python3 -c "import json; print(' '.join(json.load(open('$ROOT/design.json'))['files']))"); do
       design+=("$RTL_DIR/${file#rtl/}")
     done
-    design=("$HERE/sg13g2_slgcp_1.sv" "${design[@]}")
+    design=("$ROOT/tests/netlist/sg13g2_slgcp_1.sv" "${design[@]}")
     defines=(-y "$RTL_DIR")
     commit=$(git -C "$ROOT" rev-parse --short HEAD)
     changed=$(git -C "$ROOT" status --porcelain -- rtl design.json | awk '{print $2}' | paste -sd, - | sed 's/,/, /g')
@@ -43,7 +43,7 @@ case "$mode" in
     if [ -z "${CELLS:-}" ]; then
       yosys -q -p "read_liberty -ignore_miss_func $LIBERTY; write_verilog -noattr $BUILD/liberty_cells.v" \
         || { echo "stop-restart: cell models from $LIBERTY failed"; exit 1; }
-      CELLS="$BUILD/liberty_cells.v $HERE/sg13g2_slgcp_1.sv"
+      CELLS="$BUILD/liberty_cells.v $ROOT/tests/netlist/sg13g2_slgcp_1.sv"
     fi
     design=($CELLS "$netlist")
     defines=(-DNETLIST)
