@@ -44,14 +44,31 @@ The block's supply pins are its TopMetal1 straps, which run north to south.
 The block draws nothing on TopMetal2, which belongs to the chip. We assume that
 the chip's TopMetal2 straps run east to west, 10 um wide, with one VDD and one
 VSS strap in every 180 um, and that they connect to our TopMetal1 straps
-wherever they cross. The static IR-drop analysis feeds the grid only at those
-crossings, and it holds each rail within 3% of the supply. A chip that places
-its straps differently must repeat that analysis. The chip's own drop adds to
-the block's, so the chip-level budget must leave room for it.
+wherever they cross. The straps are placed as follows, with y measured from the
+south edge of the block to the strap centre and k = 0, 1, 2 and so on while the
+strap lies on the block.
+
+====== ================ ============
+strap  centre y (um)    width (um)
+====== ================ ============
+VDD    45 + 180 k       10
+VSS    135 + 180 k      10
+====== ================ ============
+
+Eight VDD and seven VSS straps cross the present outline. The static IR-drop
+analysis feeds the grid only at their crossings with the TopMetal1 straps of
+the same net, and it holds each rail within 3% of the supply. A chip that
+places its straps differently must repeat that analysis. The chip's own drop
+adds to the block's, so the chip-level budget must leave room for it.
 
 Where the chip's straps cross the block, the kit's TopMetal2 spacing rule
-(TM2.bR) applies to them: two lines wider than 5 um that run side by side for
-more than 50 um must stand 5 um apart.
+(TM2.bR) applies to them and to any TopMetal2 shape of the block: two lines
+that run side by side for more than 50 um, one of them wider than 5 um, must
+stand 5 um apart. With the straps above, the closest pair stands 80 um apart.
+The kit's DRC deck runs TM2.bR only as a recommended rule, and in the version
+we use it does not flag two 6 um lines 4 um apart, because the wide part that
+it derives shields the measurement. Our layout checks therefore measure the
+rule themselves, on the block's TopMetal2 merged with the straps above.
 
 Clocks
 ------
