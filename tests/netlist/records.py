@@ -1,11 +1,21 @@
 """Result records and tables shared by the netlist simulations."""
+import contextlib
+import fcntl
 import json
 from pathlib import Path
 
 
+@contextlib.contextmanager
+def locked(path):
+    # Runs in parallel update the same record.
+    with open(path, "a") as handle:
+        fcntl.flock(handle, fcntl.LOCK_EX)
+        yield
+
+
 def load(path):
     path = Path(path)
-    if not path.is_file():
+    if not path.is_file() or path.stat().st_size == 0:
         return {}
     data = json.loads(path.read_text())
     data.pop("generated", None)

@@ -156,6 +156,11 @@ def main():
     parser.add_argument("--record", default=str(RECORD))
     parser.add_argument("--out", default=str(HERE / "results.rst"))
     args = parser.parse_args()
+    with records.locked(args.record):
+        return update(args)
+
+
+def update(args):
     logs = pathlib.Path(args.logs)
     data = records.load(args.record)
     source = records.read_source(logs)
