@@ -1,8 +1,5 @@
-# Clock insertion and skew of the built tree, one corner per session
+# Clock insertion and skew of the built tree
 #   openroad -threads 3 -exit -no_init scripts/check_clock_tree.tcl
-# Settings by environment: CHECK_ODB, CHECK_SPEF, CHECK_SDC, CHECK_CORNER
-# (slow, fast; unset runs both), CHECK_PARASITICS (auto, spef, extract,
-# estimate), CHECK_OUT (folder for the tables).
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set results $root/build/flow/results/ihp-sg13g2/rosarno_drx/base
@@ -157,6 +154,10 @@ dict for {name pin} $sinks {
   }
 }
 
+set reached {}
+dict for {clock pins} $arrival { foreach name [dict keys $pins] { dict set reached $name 1 } }
+set unclocked [expr {[dict size $sinks] - [dict size $reached]}]
+
 # figures by domain
 file mkdir $out_dir
 set summary [open $out_dir/clock_tree_$corner.tsv w]
@@ -166,7 +167,7 @@ puts $detail "corner\tclock\tsink\tinsertion_ns"
 
 puts ""
 puts "Clock tree at the $corner corner: [file tail $odb_file], parasitics $parasitics"
-puts "[dict size $sinks] sinks, $macro_count macros; rise arrival from the clock port, no derate"
+puts "[dict size $sinks] sinks ($unclocked reached by none of the clocks), $macro_count macros; rise arrival from the clock port, no derate"
 puts [format "%-10s %6s %8s %8s %8s %8s  %s" clock sinks min max mean skew verdict]
 set failures {}
 set worst {}

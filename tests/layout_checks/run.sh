@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# Layout checks on doctored inputs, and with "final" on the final layout too
+#   tests/layout_checks/run.sh [final]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/layout_checks
+work=$root/build/layoutchk/tests
+results=$root/build/flow/results/ihp-sg13g2/rosarno_drx/base
+python=${PYTHON_EXE:-python3}
+threads=3
+
+final=0
+case ${1:-} in
+  "") ;;
+  final|good) final=1 ;;
+  *) echo "usage: $0 [final]"; exit 2 ;;
+esac
+
+rm -rf "$work"
+mkdir -p "$work"
+cd "$root"
+
+passed=0
+failed=0
+failures=()
+
+# expect NAME pass|fail PATTERN COMMAND...
+# The case holds when COMMAND ends as expected and its log has PATTERN.
+expect() {
+  local name=$1 want=$2 pattern=$3
+  shift 3
+  local start=$SECONDS
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  local got=pass
+  [ $status -ne 0 ] && got=fail
+  local seen=1
+  [ -n "$pattern" ] && ! grep -Eq "$pattern" "$work/$name.log" && seen=0
+  if [ $got = "$want" ] && [ $seen = 1 ]; then
+    passed=$((passed + 1))
+    printf "ok      %-28s %s as expected (%d s)\n" "$name" "$got" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    local note=""
+    [ $seen = 0 ] && note=", without '$pattern'"
+    printf "FAILED  %-28s %s%s, expected %s (%d s), see %s\n" "$name" "$got" "$note" "$want" \
+      $((SECONDS - start)) "$work/$name.log"
+  fi
+}
+
+# base database for the doctored copies
+if [ -f "$results/6_final.odb" ]; then
+  base_odb=$results/6_final.odb
+else
+  base_odb=$root/build/snap_cts/4_cts.odb
+fi
+echo "base database: $base_odb"
+
+# clock tree: six delay cells in front of one SRAM clock pin
+expect clock_doctor pass "now behind" \
+  env DOCTOR_IN="$base_odb" DOCTOR_OUT="$work/clock_delayed.odb" \
+  openroad -exit -no_init "$here/delay_sram_clock.tcl"
+doctored=$(sed -n 's/^\(.*\)\/A_CLK now behind.*/\1/p' "$work/clock_doctor.log" | sed 's/\\//g')
+# The base database may fail on its own, so the doctored pin must also
+# be the latest clk_rx sink.
+expect clock_delayed_sram fail "CLOCK TREE FAIL \(slow\): .*clk_rx insertion" \
+  env CHECK_ODB="$work/clock_delayed.odb" CHECK_OUT="$work/clock_delayed" CHECK_PARASITICS=estimate \
+  openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
+expect clock_delayed_sram_latest pass "" \
+  awk -F'\t' -v pin="$doctored/A_CLK" 'NR == 2 { found = ($2 == "clk_rx" && $3 == pin) } END { exit !found }' \
+  "$work/clock_delayed/clock_sinks_slow.tsv"
+expect clock_missing_database fail "missing database" \
+  env CHECK_ODB="$work/missing.odb" CHECK_OUT="$work/clock_missing" \
+  openroad -exit -no_init scripts/check_clock_tree.tcl
+
+# TopMetal2: two 6 um lines 4 um apart over 60 um, and one 3 um from a chip strap
+make_gds="$python $here/make_tm2_gds.py"
+expect tm2_make_gds pass "" bash -c "$make_gds $work/tm2_4um_apart.gds &&
+  $make_gds $work/tm2_near_strap.gds --gap 200 --bottom 31 &&
+  $make_gds $work/tm2_6um_apart.gds --gap 6 &&
+  $make_gds $work/tm2_40um_run.gds --run 40"
+expect tm2_4um_apart fail "TM2 FAIL: 1 TM2.bR" \
+  "$python" scripts/check_tm2.py "$work/tm2_4um_apart.gds" --out "$work/tm2_4um_apart"
+expect tm2_near_strap fail "TM2 FAIL: 1 TM2.bR" \
+  "$python" scripts/check_tm2.py "$work/tm2_near_strap.gds" --out "$work/tm2_near_strap"
+expect tm2_6um_apart pass "TM2 PASS" \
+  "$python" scripts/check_tm2.py "$work/tm2_6um_apart.gds" --out "$work/tm2_6um_apart"
+expect tm2_40um_run pass "TM2 PASS" \
+  "$python" scripts/check_tm2.py "$work/tm2_40um_run.gds" --out "$work/tm2_40um_run"
+expect tm2_missing_gds fail "missing GDS" \
+  "$python" scripts/check_tm2.py "$work/missing.gds" --out "$work/tm2_missing"
+
+# feed points: the layout's own fragment, one with a point moved, one without sources
+expect feed_generate pass "VDD [0-9]+ points" \
+  openroad -python scripts/feed_points.py "$base_odb" --out "$work/feed_points.toml"
+sed '0,/\["TopMetal1", [0-9.]*/s//["TopMetal1", 1.000/' "$work/feed_points.toml" > "$work/feed_moved.toml"
+printf '[power]\nmode = "func"\n' > "$work/feed_none.toml"
+expect feed_same pass "FEED POINTS PASS" \
+  openroad -python scripts/feed_points.py "$base_odb" --check "$work/feed_points.toml"
+expect feed_moved fail "FEED POINTS FAIL: VDD differ" \
+  openroad -python scripts/feed_points.py "$base_odb" --check "$work/feed_moved.toml"
+expect feed_none fail "has no \[power\] sources" \
+  openroad -python scripts/feed_points.py "$base_odb" --check "$work/feed_none.toml"
+
+# final layout
+if [ $final = 1 ]; then
+  expect final_clock_tree pass "CLOCK TREE PASS$" \
+    env CHECK_OUT="$work/final" openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
+  expect final_tm2 pass "TM2 PASS" \
+    "$python" scripts/check_tm2.py "$results/6_final.gds" --out "$work/final"
+  expect final_feed_points pass "FEED POINTS PASS" \
+    openroad -python scripts/feed_points.py "$results/6_final.odb" --check signoff/rosarno_drx.toml
+fi
+
+[ $failed -ne 0 ] && echo "failed: ${failures[*]}"
+echo "layout checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]
