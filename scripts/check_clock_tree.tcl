@@ -35,7 +35,11 @@ set sdc_file [setting CHECK_SDC $root/constraints/func.sdc]
 set out_dir  [setting CHECK_OUT $root/build/layoutchk]
 set mode     [setting CHECK_PARASITICS auto]
 set spef_file [setting CHECK_SPEF ""]
-if {$spef_file eq "" && $mode in {auto spef} && $odb_file eq "$results/6_final.odb"} {
+if {$spef_file ne "" && $mode eq "auto"} {
+  set mode spef
+}
+# The final database comes with the flow's SPEF, where the flow wrote one.
+if {$spef_file eq "" && $odb_file eq "$results/6_final.odb"} {
   set spef_file $results/6_final.spef
 }
 
@@ -76,7 +80,7 @@ if {[catch {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
   }
   if {$mode eq "auto"} {
-    if {$spef_file ne "" && [file exists $spef_file]} {
+    if {[file exists $spef_file]} {
       set mode spef
     } elseif {$routed} {
       set mode extract
