@@ -42,18 +42,17 @@ Power
 
 The block's supply pins are its TopMetal1 straps, which run north to south.
 The block draws nothing on TopMetal2, which belongs to the chip. We assume that
-the chip's TopMetal2 straps run east to west, 10 um wide, with one VDD and one
-VSS strap in every 180 um, and that they connect to our TopMetal1 straps
-wherever they cross. The straps are placed as follows, with y measured from the
-south edge of the block to the strap centre and k = 0, 1, 2 and so on while the
-strap lies on the block.
+the chip's TopMetal2 straps run east to west, 10 um wide, and that they connect
+to our TopMetal1 straps wherever they cross. One VDD and one VSS strap lie in
+every 180 um, centred at the heights below, which are measured from the south
+edge of the block (k = 0, 1, 2 and so on, while the strap lies on the block).
 
-====== ================ ============
-strap  centre y (um)    width (um)
-====== ================ ============
-VDD    45 + 180 k       10
-VSS    135 + 180 k      10
-====== ================ ============
+====== ==================
+strap  centre y (um)
+====== ==================
+VDD    45 + 180 k
+VSS    135 + 180 k
+====== ==================
 
 Eight VDD and seven VSS straps cross the present outline. The static IR-drop
 analysis feeds the grid only at their crossings with the TopMetal1 straps of
