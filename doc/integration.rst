@@ -56,7 +56,7 @@ VSS    135 + 180 k
 
 Eight VDD and seven VSS straps cross the present outline. The static IR-drop
 analysis feeds the grid only at their crossings with the TopMetal1 straps of
-the same net, and it holds each rail within 3% of the supply. A chip that
+the same net, and each rail must stay within 3% of the supply there. A chip that
 places its straps differently must repeat that analysis. The chip's own drop
 adds to the block's, so the chip-level budget must leave room for it.
 
