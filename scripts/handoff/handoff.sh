@@ -79,7 +79,7 @@ manifest() {
 
   local commit
   commit=$(git rev-parse --short=12 HEAD)
-  if ! git diff --quiet HEAD -- flow constraints scripts/handoff; then
+  if ! git diff --quiet HEAD -- flow/handoff.mk constraints scripts/handoff; then
     commit="$commit+modified"
   fi
   {
