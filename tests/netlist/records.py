@@ -34,7 +34,7 @@ def read_source(folder):
     return json.loads(path.read_text()) if path.is_file() else None
 
 
-def describe(source):
+def describe(source, caveat=True):
     """One paragraph on where a netlist came from, with the caveat for a database that is not the final one."""
     if not source:
         return "The source of the netlist was not recorded."
@@ -46,7 +46,7 @@ def describe(source):
             f"with the repository at {commit}.")
     if source.get("removed"):
         text += f" The writer left out {source['removed']}."
-    if not source.get("final"):
+    if caveat and not source.get("final"):
         text += (f" This is not the final database, so the figures stand only until a run on "
                  f"``{source['final_path']}`` replaces them.")
     return text

@@ -1,43 +1,46 @@
 #!/usr/bin/env bash
 # Scan shift simulation of rosarno_drx through every chain, on a netlist of the physical database
-# Usage: run.sh [netlist.v]   (ODB, FLOW_LOG and RESULTS override the defaults below)
+# Usage: run.sh [placed] | run.sh netlist [database.odb | netlist.v] | run.sh bad [database.odb | netlist.v]
+# Without an argument the placed database runs with its broken copy, netlist
+# defaults to the final database, and bad runs only the broken copy, whose exit
+# status says whether it failed. FLOW_LOG names the placement log with the
+# stitched chain lengths, BUILD_ROOT the build folder.
 set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/tests/scan_shift
-BUILD=$ROOT/build/scan_shift
-FLOW=$ROOT/build/flow
-ODB=${ODB:-$FLOW/results/ihp-sg13g2/rosarno_drx/base/3_place.odb}
-FLOW_LOG=${FLOW_LOG:-$FLOW/logs/ihp-sg13g2/rosarno_drx/base/3_3_place_gp.log}
-RESULTS=${RESULTS:-$HERE/results.rst}
-LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BUILD_ROOT=$(mkdir -p "${BUILD_ROOT:-$ROOT/build}" && cd "${BUILD_ROOT:-$ROOT/build}" && pwd)
 export TMPDIR=/tmp
+source "$ROOT/tests/netlist/netlist.sh"
+
+mode=${1:-placed}
+case "$mode" in
+  placed) input=${2:-$ROOT/build/flow/results/ihp-sg13g2/rosarno_drx/base/3_place.odb} ;;
+  netlist|bad) input=${2:-$FINAL_ODB} ;;
+  *)
+    echo "usage: $0 [placed] | netlist [database.odb | netlist.v] | bad [database.odb | netlist.v]" >&2
+    exit 2
+    ;;
+esac
+BUILD=$BUILD_ROOT/scan_shift/$mode
 mkdir -p "$BUILD"
-commit=$(git -C "$ROOT" rev-parse --short HEAD)
 
 # netlist
-if [ $# -ge 1 ]; then
-  netlist=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
-  [ -f "$netlist" ] || { echo "scan_shift: no netlist $1"; exit 1; }
-  source_name=${netlist#$ROOT/}
-else
-  [ -f "$ODB" ] || { echo "scan_shift: no database $ODB"; exit 1; }
-  netlist=$BUILD/netlist.v
-  ODB=$ODB NETLIST=$netlist openroad -no_init -exit "$HERE/write_netlist.tcl" > "$BUILD/write_netlist.log" 2>&1 \
-    && [ -s "$netlist" ] || { tail -20 "$BUILD/write_netlist.log"; echo "scan_shift: write_verilog failed"; exit 1; }
-  source_name=${ODB#$ROOT/}
+netlist_from "$input" "$BUILD" || { echo "scan_shift: no netlist, nothing simulated"; exit 1; }
+liberty_cells "$BUILD" || exit 1
+
+# The reference lengths are the ones the flow printed when it stitched the
+# chains, in the placement log beside the database's results folder.
+if [ -z "${FLOW_LOG:-}" ]; then
+  FLOW_LOG=$(echo "$input" | sed -n 's|/results/\([^/]*/[^/]*/[^/]*\)/[^/]*\.odb$|/logs/\1/3_3_place_gp.log|p')
 fi
-[ -f "$FLOW_LOG" ] || echo "scan_shift: no flow log $FLOW_LOG, so the traced lengths are the reference"
+if [ -f "$FLOW_LOG" ]; then
+  FLOW_LOG=$(cd "$(dirname "$FLOW_LOG")" && pwd)/$(basename "$FLOW_LOG")
+else
+  echo "scan_shift: no flow log ${FLOW_LOG:-beside $input}, so the traced lengths are the reference"
+fi
 
-# cell models
-# The kit's Verilog cells clock their flops through the delayed nets of their
-# timing checks, which Verilator leaves undriven. The cells are written from
-# the Liberty file instead, and the clock gate comes from its own model.
-yosys -q -p "read_liberty -ignore_miss_func $LIBERTY; write_verilog -noattr $BUILD/cells.v" \
-  > "$BUILD/cells.log" 2>&1 || { cat "$BUILD/cells.log"; echo "scan_shift: cell models failed"; exit 1; }
-
-# One pass builds and shifts a netlist. Its reference lengths are the ones
-# the flow printed when it stitched the chains.
+# One pass builds and shifts a netlist.
 shift_netlist() {
   local name=$1 file=$2 start
   local work=$BUILD/$name
@@ -56,7 +59,7 @@ print(' '.join('+length%d=%d' % (c['chain'], c['recorded'] if c['recorded'] is n
     --timescale 1ns/1ps -DFUNCTIONAL --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift_tb \
     "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    "$BUILD/cells.v" "$ROOT/tests/netlist/sg13g2_slgcp_1.sv" "$file" "$HERE/scan_shift_tb.sv" \
+    "$BUILD/cells.v" "$CLOCK_GATE_MODEL" "$file" "$HERE/scan_shift_tb.sv" \
     > "$work/build.log" 2>&1
   if [ $? -ne 0 ]; then
     tail -30 "$work/build.log"
@@ -77,35 +80,47 @@ print('%x' % sum(1 << c['chain'] for c in trace['chains'] if c['clock'] == '$clo
   echo $((SECONDS - start)) > "$work/run_time"
 }
 
+# One record a pass, in the table of results.
+record() {
+  local section=$1 work=$2 fault=${3:-}
+  local unmet=""
+  [ -f "$FLOW_LOG" ] || unmet="The flow log with the stitched chain lengths was missing, so the lengths traced in the netlist were the reference."
+  python3 "$HERE/scan_chains.py" record "$section" --table "$work/table.json" --trace "$work/trace.json" \
+    --source "$BUILD/source.json" --build "$(cat "$work/build_time" 2>/dev/null || echo '?')" \
+    --runtime "$(cat "$work/run_time" 2>/dev/null || echo '?')" --fault "$fault" --unmet "$unmet" \
+    || echo "scan_shift: no results written"
+}
+
 # shift
-echo "scan_shift: $source_name"
-shift_netlist good "$netlist"
-python3 "$HERE/scan_chains.py" check "$BUILD/good/trace.json" "$BUILD/good" --out "$BUILD/good/table.json"
-good=$?
-echo "build $(cat "$BUILD/good/build_time" 2>/dev/null) s, run $(cat "$BUILD/good/run_time" 2>/dev/null) s"
+good=0
+if [ "$mode" != bad ]; then
+  echo "scan_shift: $input"
+  shift_netlist good "$BUILD/netlist.v"
+  python3 "$HERE/scan_chains.py" check "$BUILD/good/trace.json" "$BUILD/good" --out "$BUILD/good/table.json"
+  good=$?
+  echo "build $(cat "$BUILD/good/build_time" 2>/dev/null) s, run $(cat "$BUILD/good/run_time" 2>/dev/null) s"
+  record "$mode" "$BUILD/good"
+  [ "$mode" = netlist ] && exit $good
+fi
 
 # broken netlist, which must fail
 # SCD of the middle flop of chain 7 moves two flops back, so the chain is one flop short.
-python3 "$HERE/scan_chains.py" break "$netlist" --chain 7 --out "$BUILD/broken.v" > "$BUILD/break.log"
+python3 "$HERE/scan_chains.py" break "$BUILD/netlist.v" --chain 7 --out "$BUILD/broken.v" > "$BUILD/break.log" \
+  || { cat "$BUILD/break.log"; exit 1; }
 fault=$(sed 's/^break: //' "$BUILD/break.log")
 echo "scan_shift: broken copy, $fault"
+# A broken copy that did not build has not been seen to fail.
 shift_netlist broken "$BUILD/broken.v"
+built=$?
 python3 "$HERE/scan_chains.py" check "$BUILD/broken/trace.json" "$BUILD/broken" --out "$BUILD/broken/table.json"
 broken=$?
-bad_table=$BUILD/broken/table.json
-[ -f "$bad_table" ] || bad_table=""
+[ $built -eq 0 ] || broken=0
+section=bad
+[ "$mode" = placed ] && section=bad_placed
+record $section "$BUILD/broken" "$fault"
 if [ $broken -eq 0 ]; then
-  echo "scan_shift: the broken netlist passed"
+  echo "scan_shift: the broken netlist passed or did not run"
+else
+  echo "scan_shift: the broken netlist failed, as it must"
 fi
-
-# results
-unmet=""
-[ -f "$FLOW_LOG" ] || unmet="The flow log with the stitched chain lengths was missing, so the lengths traced in the netlist were the reference."
-[ $broken -eq 0 ] && unmet="$unmet The broken netlist passed, so the test was not seen to fail."
-python3 "$HERE/scan_chains.py" record --good "$BUILD/good/table.json" --bad "$bad_table" \
-  --source "$source_name" --commit "$commit" \
-  --cycles "$(( $(python3 -c "import json; print(max(c['recorded'] or c['traced'] for c in json.load(open('$BUILD/good/trace.json'))['chains']))") + 256 ))" \
-  --build "$(cat "$BUILD/good/build_time" 2>/dev/null || echo '?')" --runtime "$(cat "$BUILD/good/run_time" 2>/dev/null || echo '?')" \
-  --fault "$fault" --unmet "$unmet" --out "$RESULTS" || { echo "scan_shift: no results written"; exit 1; }
-echo "scan_shift: results in $RESULTS"
 [ $good -eq 0 ] && [ $broken -ne 0 ]
