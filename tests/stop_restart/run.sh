@@ -2,8 +2,9 @@
 # Stop-restart simulation of rosarno_drx: every stoppable clock at 16 phases.
 # Usage: run.sh rtl | run.sh netlist [database.odb | netlist.v] | run.sh bad [database.odb | netlist.v]
 # The netlist default is the final database. JOBS sets the parallel runs (4),
-# BUILD_ROOT the build folder, RTL_DIR another copy of rtl/, SR_PROBES another
-# probe file for a netlist, BUILD_ONLY=1 stops after the build.
+# BUILD_ROOT the build folder, RTL_DIR another copy of rtl/, SR_PROBES a probe
+# file in place of the one written from the netlist, BUILD_ONLY=1 stops after
+# the build.
 set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/tests/stop_restart
@@ -44,8 +45,11 @@ case "$mode" in
       netlist=$BUILD/bad.v
     fi
     design=("$BUILD/cells.v" "$CLOCK_GATE_MODEL" "$netlist")
-    defines=(-DNETLIST)
-    [ -n "${SR_PROBES:-}" ] && defines+=("-DSR_PROBES=\"$SR_PROBES\"")
+    if [ -z "${SR_PROBES:-}" ]; then
+      SR_PROBES=$BUILD/sr_probes.svh
+      python3 "$HERE/probes.py" "$netlist" --out "$SR_PROBES" || exit 1
+    fi
+    defines=(-DNETLIST "-DSR_PROBES=\"$SR_PROBES\"")
     ;;
   *)
     echo "usage: $0 rtl | netlist [database.odb | netlist.v] | bad [database.odb | netlist.v]" >&2
