@@ -49,7 +49,7 @@ case "$mode" in
       SR_PROBES=$BUILD/sr_probes.svh
       python3 "$HERE/probes.py" "$netlist" --out "$SR_PROBES" || exit 1
     fi
-    defines=(-DNETLIST "-DSR_PROBES=\"$SR_PROBES\"")
+    defines=("-DSR_PROBES=\"$SR_PROBES\"")
     ;;
   *)
     echo "usage: $0 rtl | netlist [database.odb | netlist.v] | bad [database.odb | netlist.v]" >&2
