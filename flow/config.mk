@@ -65,10 +65,16 @@ export ENABLE_DPO           = 0
 export CTS_CLUSTER_SIZE     = 8
 export CTS_BUF_DISTANCE     = 100
 export HOLD_SLACK_MARGIN    = 0.03
+export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
+# CLK_RX trunk from the PHY pins, and the tree built below the listed nets
+export DRX_CLK_RX_TRUNK     ?= 1
+export DRX_TREE_NETS        ?= 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

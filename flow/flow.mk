@@ -18,3 +18,17 @@ place:
 .PHONY: ci-flow
 ci-flow:
 	FLOW_WORK=$(FLOW_WORK) bash scripts/ci_flow.sh
+
+# clock trees, routing and the final layout
+.PHONY: cts grt route finish
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
