@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rosarno_drx.toml
 
-.PHONY: all test bench clean
+.PHONY: all test bench signoff clean
 
 all: place
 
@@ -13,8 +13,13 @@ test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# the whole flow to the final layout, then sign-off and the own checks
+signoff: finish
+	bash scripts/signoff.sh
+
 include model/murphi/Makefile.inc
 -include flow/flow.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf build/*

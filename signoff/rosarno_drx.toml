@@ -1,4 +1,4 @@
-include = "signoff/rosarno_drx.limits.toml"
+include = ["signoff/rosarno_drx.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]

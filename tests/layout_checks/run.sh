@@ -111,7 +111,7 @@ if [ $final = 1 ]; then
   expect final_tm2 pass "TM2 PASS" \
     "$python" scripts/check_tm2.py "$results/6_final.gds" --out "$work/final"
   expect final_feed_points pass "FEED POINTS PASS" \
-    openroad -python scripts/feed_points.py "$results/6_final.odb" --check signoff/rosarno_drx.toml
+    openroad -python scripts/feed_points.py "$results/6_final.odb" --check signoff/feed_points.toml
 fi
 
 [ $failed -ne 0 ] && echo "failed: ${failures[*]}"

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Sign-off of the final layout: the signoff command in full, then the
+# project's own checks. Run by 'make signoff' after the flow.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+jobs=${SIGNOFF_CORES:-8}
+results=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/base
+out=build/signoff_own
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+  fi
+  tail -n 15 "$out/$name.log"
+}
+
+# every check of the signoff command, both modes and both corners, recorded
+step signoff signoff run signoff/rosarno_drx.toml -j "$jobs" --record
+
+# floorplan targets on the final layout
+step floorplan env DESIGN="$results/6_final.odb" SYNTH="$results/1_synth.odb" \
+  openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
+
+# clock tree, TopMetal2 spacing and feed points, each also on a doctored input
+step layout bash tests/layout_checks/run.sh final
+
+# scan shift, four-state and stop-restart simulations on the final netlist
+step netlist bash scripts/netlist_sims.sh "$results/6_final.odb"
+
+echo
+[ "$failed" -ne 0 ] && echo "failed: ${failures[*]}"
+echo "make signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
