@@ -70,8 +70,10 @@ set_max_delay 20.0 -ignore_clock_latency -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 
 # clock-domain crossings
-# The domains stay asynchronous in shift mode, and no chain crosses between
-# them. Functional crossings are bounded by one shift cycle.
+# The domains stay asynchronous in shift mode. A chain passes into the next
+# domain only through a lockup latch, which holds its bit while the launching
+# clock is high, so these paths are bounded by one shift cycle with the
+# functional crossings and need no hold check.
 foreach from $clock_ports {
   foreach to $clock_ports {
     if {$from eq $to} continue

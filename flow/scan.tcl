@@ -1,9 +1,12 @@
 # Scan of rosarno_drx: flops become scan flops after the floorplan, and eight
 # chains are stitched by location after global placement
 #
-# Each chain stays in one clock domain, in this order of scan_in and scan_out
-# bits (the test constraints use the same table):
-set scan_clocks {clk_rx clk_rx clk_rx clk_rx clk_pix_a clk_pix_b pclk clk_ref}
+# The chains run through the domains in this order and are cut into equal
+# lengths. Where a chain passes into the next domain, a lockup latch holds the
+# last bit of the first domain for half a cycle. The shift simulation takes
+# the segments and lengths printed at the end as its reference.
+set scan_domains {clk_rx clk_pix_a clk_pix_b pclk clk_ref}
+set chain_count 8
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -110,9 +113,8 @@ proc scan_units {flops} {
   return $units
 }
 
-# Chains of one domain split its flops into columns of equal count, and each
-# chain runs through its column in a serpentine of 40 um bands from north to
-# south, starting near the scan pins.
+# A chain runs through each of its segments in a serpentine of 40 um bands
+# from north to south, starting near the scan pins.
 proc unit_location {unit} {
   lassign [[lindex $unit 0] getLocation] x y
   return [list [expr {$x / 1e3}] [expr {$y / 1e3}]]
@@ -135,53 +137,106 @@ proc unit_size {units} {
   return $count
 }
 
-set chain_lengths {}
-dict for {clock flops} $domains {
-  set chains [lsearch -all $scan_clocks $clock]
-  if {![llength $chains]} {
-    error "scan: no chain for the [llength $flops] flops of $clock"
-  }
-  set units [lsort -real -index 0 [lmap unit [scan_units $flops] { list [lindex [unit_location $unit] 0] $unit }]]
-  set units [lmap item $units { lindex $item 1 }]
-  set total [llength $flops]
-  set taken 0
-  foreach chain $chains {
-    # columns by count
-    set share [expr {round(double($total) * ([lsearch $chains $chain] + 1) / [llength $chains])}]
-    set column {}
-    while {[llength $units] && $taken < $share} {
-      set units [lassign $units unit]
-      lappend column $unit
-      incr taken [llength $unit]
-    }
-    set order [concat {*}[order_chain $column]]
+# Every lockup latch is clocked by the last flop of its segment and is
+# transparent while that clock is low, so the first flop of the next domain
+# samples the bit that was launched one edge before. RESET_B is tied high.
+proc lockup {block flop data name} {
+  set db [ord::get_db]
+  lassign [$flop getLocation] x y
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$name]
+  $latch setOrient [$flop getOrient]
+  $latch setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
+  $latch setPlacementStatus PLACED
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_tie_$name]
+  $tie setOrient [$flop getOrient]
+  $tie setLocation [expr {$x + [[$flop getMaster] getWidth] + [[$latch getMaster] getWidth]}] $y
+  $tie setPlacementStatus PLACED
 
-    # scan_in, flop to flop, scan_out
-    set previous [port_net $block "scan_in\[$chain\]"]
-    foreach inst $order {
+  set high [odb::dbNet_create $block scan_tie_${name}_hi]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [[$flop findITerm CLK] getNet]
+  set q [odb::dbNet_create $block scan_lockup_${name}_q]
+  [$latch findITerm Q] connect $q
+  return $q
+}
+
+# units of every domain, west to east, in chain order
+foreach clock [dict keys $domains] {
+  if {$clock ni $scan_domains} {
+    error "scan: no chain for the [llength [dict get $domains $clock]] flops of $clock"
+  }
+}
+set queue {}
+foreach clock $scan_domains {
+  if {![dict exists $domains $clock]} continue
+  set units [lsort -real -index 0 [lmap unit [scan_units [dict get $domains $clock]] { list [lindex [unit_location $unit] 0] $unit }]]
+  foreach item $units {
+    lappend queue [list $clock [lindex $item 1]]
+  }
+}
+
+set total [llength $scan_flops]
+set taken 0
+set chain_lengths {}
+set lockups {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  # segments by count
+  # A segment is a column of one domain's flops, so that the chains stay
+  # balanced across the domain boundaries.
+  set share [expr {round(double($total) * ($chain + 1) / $chain_count)}]
+  set segments {}
+  while {[llength $queue] && $taken < $share} {
+    set queue [lassign $queue item]
+    lassign $item clock unit
+    dict lappend segments $clock $unit
+    incr taken [llength $unit]
+  }
+
+  # scan_in, flop to flop and lockup latches, scan_out
+  set previous [port_net $block "scan_in\[$chain\]"]
+  set length 0
+  set summary {}
+  set last ""
+  dict for {clock units} $segments {
+    if {$last ne ""} {
+      set name ${chain}_[expr {[llength $summary] / 2}]
+      set previous [lockup $block $last $previous $name]
+      lappend lockups scan_lockup_$name
+    }
+    foreach inst [concat {*}[order_chain $units]] {
       [$inst findITerm SCD] connect $previous
       set q [$inst findITerm Q]
       if {[$q getNet] eq "NULL"} {
         $q connect [odb::dbNet_create $block "scan_q_[$inst getName]"]
       }
       set previous [$q getNet]
+      set last $inst
+      incr length
     }
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tie [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
-
-    # The RTL ties scan_out low. Its tie cell goes once it drives nothing else.
-    if {$tie ne "NULL" && ![llength [$tie getBTerms]]} {
-      set iterms [$tie getITerms]
-      if {[llength $iterms] == 1 && [[[lindex $iterms 0] getMTerm] getIoType] eq "OUTPUT"} {
-        odb::dbInst_destroy [[lindex $iterms 0] getInst]
-      }
-      if {![llength [$tie getITerms]]} {
-        odb::dbNet_destroy $tie
-      }
-    }
-    dict set chain_lengths $chain [llength $order]
+    lappend summary $clock [unit_size $units]
   }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+
+  # The RTL ties scan_out low. Its tie cell goes once it drives nothing else.
+  if {$tie ne "NULL" && ![llength [$tie getBTerms]]} {
+    set iterms [$tie getITerms]
+    if {[llength $iterms] == 1 && [[[lindex $iterms 0] getMTerm] getIoType] eq "OUTPUT"} {
+      odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    }
+    if {![llength [$tie getITerms]]} {
+      odb::dbNet_destroy $tie
+    }
+  }
+  puts "scan: chain $chain segments $summary"
+  dict set chain_lengths $chain $length
 }
+if {[llength $queue]} {
+  error "scan: [llength $queue] units left over"
+}
+puts "scan: lockup latches $lockups"
 puts "scan: chain lengths $chain_lengths"

@@ -8,7 +8,6 @@ set srams {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 set target_utilization 52.0
 set halo 30.0
-set scan_clocks {clk_rx clk_rx clk_rx clk_rx clk_pix_a clk_pix_b pclk clk_ref}
 set phy_order {}
 for {set bit 31} {$bit >= 0} {incr bit -1} { lappend phy_order "phy_rx_data\[$bit\]" }
 lappend phy_order phy_rx_valid clk_rx phy_lock phy_tx_valid
@@ -211,7 +210,7 @@ foreach net [$block getNets] {
 verdict [expr {![dict size $top_shapes]}] "TopMetal2 empty" "[dict size $top_shapes] nets with TopMetal2 shapes"
 
 # scan chains: walk each from scan_in to scan_out, through the buffers that
-# repair adds on the way
+# repair adds and the lockup latches
 proc buffer_output {iterm} {
   set master [[$iterm getInst] getMaster]
   if {![regexp {^sg13g2_(buf_|dlygate)} [$master getName]] || [[$iterm getMTerm] getIoType] ne "INPUT"} {
@@ -230,7 +229,8 @@ proc next_in_chain {net} {
     set nets [lassign $nets net]
     if {$net eq "" || $net eq "NULL"} continue
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* [[[$iterm getInst] getMaster] getName]])} {
         return [list [$iterm getInst] ""]
       }
       lappend nets [buffer_output $iterm]
@@ -243,42 +243,68 @@ proc next_in_chain {net} {
   }
   return {"" ""}
 }
-# scan chains: walk each from scan_in to scan_out
-source $project/constraints/func.sdc
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-    incr scan_flops
+proc pin_clock {inst pin} {
+  set clocks [get_property [get_pins [$inst getName]/$pin] clocks]
+  if {[llength $clocks] != 1} {
+    return "[llength $clocks] clocks"
   }
+  return [get_name [lindex $clocks 0]]
 }
-set plain 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
-    incr plain
-  }
-}
-verdict [expr {$plain == 0 && $scan_flops > 0}] "scan flops" "$scan_flops scan flops, $plain plain flops"
-set visited 0
-set lengths {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  set clock [lindex $scan_clocks $chain]
+
+# A chain may change domain only through a lockup latch that its launching
+# flop's clock holds while high (sg13g2_dllrq, RESET_B tied high), and only
+# into a flop of another domain.
+proc walk_chain {block chain limit} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set domains {}
+  set latches 0
   set problem ""
+  set clock ""
+  set latch ""
   set last ""
   while {$problem eq ""} {
     lassign [next_in_chain $net] next port
     if {$next eq ""} break
-    incr length
-    set clocks [get_property [get_pins [$next getName]/CLK] clocks]
-    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
-      set problem "[$next getName] is not clocked by $clock"
+    set master [[$next getMaster] getName]
+    if {[string match sg13g2_dl* $master]} {
+      set reset [[$next findITerm RESET_B] getNet]
+      set tied [expr {$reset ne "NULL" && [llength [lsearch -all -inline [lmap iterm [$reset getITerms] {
+        [[$iterm getInst] getMaster] getName }] sg13g2_tiehi]] == 1}]
+      if {$latch ne "" || $last eq ""} {
+        set problem "latch [$next getName] follows no flop"
+      } elseif {![string match sg13g2_dllrq* $master] || !$tied} {
+        set problem "latch [$next getName] is a $master with RESET_B [expr {$tied ? "high" : "not tied high"}]"
+      } elseif {[pin_clock $next GATE_N] ne $clock} {
+        set problem "latch [$next getName] is clocked by [pin_clock $next GATE_N], not by $clock"
+      }
+      set latch $next
+      incr latches
+      set net [[$next findITerm Q] getNet]
+      continue
     }
+    incr length
+    set flop_clock [pin_clock $next CLK]
+    if {$clock eq ""} {
+      lappend domains $flop_clock
+    } elseif {$flop_clock ne $clock} {
+      if {$latch eq ""} {
+        set problem "$clock to $flop_clock at [$next getName] without a lockup latch"
+      }
+      lappend domains $flop_clock
+    } elseif {$latch ne ""} {
+      set problem "lockup latch [$latch getName] inside $clock"
+    }
+    set clock $flop_clock
+    set latch ""
     set last $next
     set net [[$next findITerm Q] getNet]
-    if {$length > $scan_flops} {
+    if {$length > $limit} {
       set problem "loop"
     }
+  }
+  if {$problem eq "" && $latch ne ""} {
+    set problem "ends on lockup latch [$latch getName]"
   }
   if {$problem eq "" && $port ne "scan_out\[$chain\]"} {
     set problem "ends at '$port', not at scan_out\[$chain\]"
@@ -286,14 +312,67 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$problem eq "" && [regexp {stage1_q\M} [$last getName]]} {
     set problem "ends on a synchronizer's first stage [$last getName]"
   }
+  return [list $length $domains $latches $problem]
+}
+
+source $project/constraints/func.sdc
+set scan_flops 0
+set plain 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  } elseif {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+verdict [expr {$plain == 0 && $scan_flops > 0}] "scan flops" "$scan_flops scan flops, $plain plain flops"
+set visited 0
+set lengths {}
+set crossings 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  lassign [walk_chain $block $chain $scan_flops] length domains latches problem
   incr visited $length
+  incr crossings $latches
   lappend lengths $length
-  verdict [expr {$problem eq ""}] "scan chain $chain" "$length flops on $clock $problem"
+  verdict [expr {$problem eq ""}] "scan chain $chain" \
+    [string trim "$length flops on [join $domains {, }], lockup latches: $latches $problem"]
 }
 verdict [expr {$visited == $scan_flops}] "scan coverage" "$visited of $scan_flops scan flops on a chain"
-set rx [lrange $lengths 0 3]
-verdict [expr {[tcl::mathfunc::max {*}$lengths] == [tcl::mathfunc::max {*}$rx] && [tcl::mathfunc::max {*}$rx] - [tcl::mathfunc::min {*}$rx] <= 2}] \
-  "scan balance" "lengths $lengths: the clk_rx chains within 2 flops, none longer than they"
+set mean [expr {double($visited) / 8}]
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict [expr {$spread <= 0.02 * $mean}] "scan balance" \
+  [format "lengths %s, spread %d flops, within 2%% of the mean %.1f" $lengths $spread $mean]
+verdict [expr {$crossings <= 4}] "scan crossings" "$crossings lockup latches, at most 4 for five domains in one order"
+
+# bad case: a lockup latch taken out of its chain must fail the walk
+set bypassed ""
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dllrq* [[$inst getMaster] getName]] && [[$inst findITerm D] getNet] ne "NULL"} {
+    set bypassed $inst
+    break
+  }
+}
+if {$bypassed eq ""} {
+  verdict 0 "scan bad case" "no lockup latch to take out"
+} else {
+  set data [[$bypassed findITerm D] getNet]
+  [$bypassed findITerm D] disconnect
+  foreach iterm [[[$bypassed findITerm Q] getNet] getITerms] {
+    if {[$iterm getInst] ne $bypassed} {
+      $iterm disconnect
+      $iterm connect $data
+    }
+  }
+  set caught ""
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set problem [lindex [walk_chain $block $chain $scan_flops] 3]
+    if {$problem ne ""} {
+      set caught "chain $chain: $problem"
+    }
+  }
+  verdict [expr {[string match "*without a lockup latch*" $caught]}] "scan bad case" \
+    "[$bypassed getName] bypassed, [expr {$caught eq "" ? "not caught" : "caught at $caught"}]"
+}
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Scan shift simulation of rosarno_drx through every chain, on a netlist of the physical database
 # Usage: run.sh [placed] | run.sh netlist [database.odb | netlist.v] | run.sh bad [database.odb | netlist.v]
-# Without an argument the placed database runs with its broken copy, netlist
-# defaults to the final database, and bad runs only the broken copy, whose exit
-# status says whether it failed. FLOW_LOG names the placement log with the
+# Without an argument the placed database runs with its broken copies, netlist
+# defaults to the final database, and bad runs only the broken copies, whose exit
+# status says whether both failed. FLOW_LOG names the placement log with the
 # stitched chain lengths, BUILD_ROOT the build folder.
 set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -70,12 +70,9 @@ print(' '.join('+length%d=%d' % (c['chain'], c['recorded'] if c['recorded'] is n
   echo $((SECONDS - start)) > "$work/build_time"
   start=$SECONDS
   "$work/obj/scan_shift_tb" $lengths > "$work/sim.log" 2>&1
-  for clock in clk_rx clk_pix_a clk_pix_b pclk clk_ref; do
-    mask=$(python3 -c "
-import json
-trace = json.load(open('$work/trace.json'))
-print('%x' % sum(1 << c['chain'] for c in trace['chains'] if c['clock'] == '$clock'))")
-    "$work/obj/scan_shift_tb" $lengths +only=$clock +chains=$mask > "$work/sim_$clock.log" 2>&1
+  "$work/obj/scan_shift_tb" $lengths +skew=3 > "$work/sim_skew.log" 2>&1
+  python3 "$HERE/scan_chains.py" groups "$work/trace.json" | while read -r clocks chains; do
+    "$work/obj/scan_shift_tb" $lengths +clocks=$clocks +chains=$chains > "$work/sim_own_$clocks.log" 2>&1
   done
   echo $((SECONDS - start)) > "$work/run_time"
 }
@@ -103,24 +100,35 @@ if [ "$mode" != bad ]; then
   [ "$mode" = netlist ] && exit $good
 fi
 
-# broken netlist, which must fail
-# SCD of the middle flop of chain 7 moves two flops back, so the chain is one flop short.
-python3 "$HERE/scan_chains.py" break "$BUILD/netlist.v" --chain 7 --out "$BUILD/broken.v" > "$BUILD/break.log" \
-  || { cat "$BUILD/break.log"; exit 1; }
-fault=$(sed 's/^break: //' "$BUILD/break.log")
-echo "scan_shift: broken copy, $fault"
+# broken netlists, which must fail
 # A broken copy that did not build has not been seen to fail.
-shift_netlist broken "$BUILD/broken.v"
-built=$?
-python3 "$HERE/scan_chains.py" check "$BUILD/broken/trace.json" "$BUILD/broken" --out "$BUILD/broken/table.json"
+broken_run() {
+  local name=$1 section=$2
+  shift 2
+  python3 "$HERE/scan_chains.py" "$@" "$BUILD/netlist.v" --out "$BUILD/$name.v" > "$BUILD/$name.log" \
+    || { cat "$BUILD/$name.log"; return 0; }
+  local fault
+  fault=$(sed 's/^break: //' "$BUILD/$name.log")
+  echo "scan_shift: broken copy, $fault"
+  shift_netlist "$name" "$BUILD/$name.v"
+  local built=$?
+  python3 "$HERE/scan_chains.py" check "$BUILD/$name/trace.json" "$BUILD/$name" --out "$BUILD/$name/table.json"
+  local failed=$?
+  [ $built -eq 0 ] || failed=0
+  [ "$mode" = placed ] && section=${section}_placed
+  record "$section" "$BUILD/$name" "$fault"
+  if [ $failed -eq 0 ]; then
+    echo "scan_shift: the broken netlist $name passed or did not run"
+  else
+    echo "scan_shift: the broken netlist $name failed, as it must"
+  fi
+  [ $failed -ne 0 ]
+}
+
+# SCD of the middle flop of chain 7 moves two flops back, so the chain is one flop short.
+broken_run broken bad break --chain 7
 broken=$?
-[ $built -eq 0 ] || broken=0
-section=bad
-[ "$mode" = placed ] && section=bad_placed
-record $section "$BUILD/broken" "$fault"
-if [ $broken -eq 0 ]; then
-  echo "scan_shift: the broken netlist passed or did not run"
-else
-  echo "scan_shift: the broken netlist failed, as it must"
-fi
-[ $good -eq 0 ] && [ $broken -ne 0 ]
+# The first lockup latch of chain 5 is made transparent, so its crossing no longer holds.
+broken_run lockup lockup transparent --chain 5
+lockup=$?
+[ $good -eq 0 ] && [ $broken -eq 0 ] && [ $lockup -eq 0 ]

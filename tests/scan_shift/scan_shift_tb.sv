@@ -28,26 +28,32 @@ module scan_shift_tb;
 
   // clocks
   // Every clock port runs at the 25 MHz shift rate and in phase. With
-  // +only=<clock> the other four stay low, so a chain that strays into
-  // another domain stops shifting.
+  // +clocks=<bits> (clk_rx first) only the named clocks toggle, so a chain
+  // that strays into another domain stops shifting. With +skew=<ns> each
+  // domain's clock follows the one before it in chain order by that much, so a
+  // crossing without a lockup latch passes its bit on one edge early. clk_rx
+  // is delayed as well, because Verilator moved an edge with a zero delay to
+  // the next delayed one.
+  realtime skew = 0ns;
+  logic [4:0] delayed = '0;
   always #Half tick = ~tick;
-  assign {clk_rx, clk_pix_a, clk_pix_b, pclk, clk_ref} = {5{tick}} & running;
+  for (genvar i = 0; i < 5; i++) begin : g_skew
+    always begin
+      @(tick);
+      #(skew * (5 - i)) delayed[i] = tick;
+    end
+  end
+  assign {clk_rx, clk_pix_a, clk_pix_b, pclk, clk_ref} = (skew > 0ns ? delayed : {5{tick}}) & running;
 
-  string only;
   logic [Chains-1:0] checked = '1;
   initial begin
-    if ($value$plusargs("only=%s", only))
-      case (only)
-        "clk_rx":    running = 5'b10000;
-        "clk_pix_a": running = 5'b01000;
-        "clk_pix_b": running = 5'b00100;
-        "pclk":      running = 5'b00010;
-        "clk_ref":   running = 5'b00001;
-        default: begin
-          $display("scan_shift: unknown clock %s", only);
-          $finish;
-        end
-      endcase
+    int skew_ns;
+    void'($value$plusargs("clocks=%b", running));
+    if ($value$plusargs("skew=%d", skew_ns)) skew = skew_ns * 1ns;
+    if (skew * 5 >= Half) begin
+      $display("scan_shift: skew %0d ns too large for a %0t half period", skew_ns, Half);
+      $finish;
+    end
     void'($value$plusargs("chains=%h", checked));
   end
 
