@@ -14,7 +14,9 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # the whole flow to the final layout, then sign-off and the own checks
-signoff: finish
+signoff:
+	$(MAKE) finish
+	$(MAKE) eco
 	bash scripts/signoff.sh
 
 include model/murphi/Makefile.inc

@@ -75,6 +75,9 @@ export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# A routing cell between Metal5 strap pairs can read as full while the tracks
+# beside the straps are free, so a few overflows go on to the detailed router.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -69,7 +69,7 @@ foreach point $points {
   set inst [odb::dbInst_create $block $trunk_master clk_rx_trunk_$index]
   $inst setLocation [lindex $point 0] [lindex $point 1]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_rx_trunk_$index]
+  set net [odb::dbNet_create $block clk_rx_trunk_net_$index]
   $net setSigType CLOCK
   [$inst findITerm A] connect $upstream
   [$inst findITerm X] connect $net
