@@ -6,3 +6,4 @@ r04,2026-12-24,place,0.025,0.000,-0.405,19529,,642468,delay buffer upright at th
 r05,2026-12-24,place,0.305,0.000,-0.297,0,,644177,FIFO A1 and A3 upright as pillars over A0 and A2; trial global route without overflow (33% of resources); detailed placement optimizer off (DPL-0201 beside the R270 pillar)
 r06,2026-12-24,place,0.305,0.000,-0.297,,,644177,make ci-flow from an empty build folder: 9 min 17 s on 8 threads, 7 of 7 checks pass; keep-outs built from the placed boxes
 r07,2026-12-24,cts,0.028,0.000,0.030,,,717497,clock tree trial: constraints read again after the tree with reference pins; all clocks meet (clk_rx +0.212 ns); the FIFO A read path is clocked 0.88 ns later at the SRAM than at its capture flops; 296 hold buffers
+r08,2026-12-25,gds,-1.325,-22.12,-0.077,0,0,731406,first full pass: trunk nets named like their buffers broke SPEF and Yosys (7 checks stopped); long weak nets across FIFO A1 miss setup and slew; SRAM data-input hold; clkbuf_0_clk_ref fanout 16; scan ports unbuffered; no crossing entries
