@@ -1,7 +1,7 @@
 # Timing ECO on the routed database, run by 'make eco' inside the flow's
 # environment. It reads the base variant's final database, repairs what the
-# extracted wires show, routes the touched nets again and leaves 6_1_fill.odb
-# for the flow's final report and GDS.
+# extracted wires show, routes the design again from the updated global
+# routes and leaves 6_1_fill.odb for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set block [ord::get_db_block]
@@ -20,8 +20,8 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed"
 
 # parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
 proc extract {} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_eco.spef
   read_spef $::env(RESULTS_DIR)/6_eco.spef
@@ -34,24 +34,79 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# pins and places before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# port buffers
+# The scan ports come after the flow's port buffering, so their flops and
+# gates meet the port directly. Each such port gets a buffer beside its pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set logic {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      set logic {}
+      break
+    }
+    if {![string match sg13g2_antenna* $master]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic] || ([llength $logic] == 1
+      && [regexp {^sg13g2_(buf|dlygate)} [[[[lindex $logic 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  lassign [lindex [$bterm getBPins] 0] bpin
+  set box [$bpin getBBox]
+  set name "port_buffer_$buffered"
+  set inst [odb::dbInst_create $block $port_buffer $name]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set inner [odb::dbNet_create $block "${name}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  }
+  incr buffered
 }
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [llength [$net getITerms]]
-}
+puts "eco: $buffered ports buffered"
 
 # repair
-# Sign-off reads wire capacitance 12% above the nominal extraction at the slow
-# corner, so slew and capacitance are repaired with 20% margins, and setup
-# with 0.15 ns.
+# The repair sees wires as the global routes estimate them, which was about
+# 25% under the extraction for nets crossing FIFO A1 on Metal5, and sign-off
+# reads capacitance another 12% higher at the slow corner. So slew and
+# capacitance are repaired with 30% margins, and setup with 0.15 ns.
+# The detailed router does not take a routed database incrementally: it
+# routes every net of the guides again and shorts the old wires. The database
+# keeps no global routes either. So every signal wire is removed, and the
+# design is routed globally and then in detail again around the repair.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] grt_layers.tcl]
 remove_fillers
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco: wires of $removed nets removed"
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
 
@@ -107,40 +162,9 @@ puts "eco: $split clock nets split"
 detailed_placement
 check_placement
 
-# Every net that gained, lost or moved a pin loses its wires, so that the
-# router takes it again from new guides.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-# detailed routing of the touched nets, then antennas
+# detailed routing, then antennas
 set route_args [list -or_seed $::env(OR_SEED) -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
@@ -155,6 +179,11 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written before the extraction, which drops the router's
+# patches.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 set_propagated_clock [all_clocks]
 extract
 puts "eco: after repair"
@@ -162,6 +191,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

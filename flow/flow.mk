@@ -35,7 +35,8 @@ finish:
 
 # timing ECO on the routed database, a variant of its own
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/base
-ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/eco
+ECO_VARIANT ?= eco
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/$(ECO_VARIANT)
 .PHONY: eco
 eco:
 	test -s $(BASE_RESULTS)/6_final.odb
@@ -43,7 +44,7 @@ eco:
 	rm -f $(ECO_RESULTS)/6_*
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	$(ORFS) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds

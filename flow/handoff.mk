@@ -1,5 +1,5 @@
 # Hand-off views of rosarno_drx, included by the top Makefile
-HANDOFF_SOURCE ?= build/flow/results/ihp-sg13g2/rosarno_drx/base
+HANDOFF_SOURCE ?= build/flow/results/ihp-sg13g2/rosarno_drx/eco
 HANDOFF_WORK   ?= build/handoff
 HANDOFF_VIEWS  ?= $(HANDOFF_WORK)/views
 HANDOFF_LOGS   ?= $(HANDOFF_WORK)/logs

@@ -2,7 +2,7 @@
 #   openroad -threads 3 -exit -no_init scripts/check_clock_tree.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set results $root/build/flow/results/ihp-sg13g2/rosarno_drx/base
+set results $root/build/flow/results/ihp-sg13g2/rosarno_drx/eco
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

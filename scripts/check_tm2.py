@@ -10,7 +10,7 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FINAL_GDS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/rosarno_drx/base/6_final.gds")
+FINAL_GDS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/rosarno_drx/eco/6_final.gds")
 KLAYOUT_TECH = "ihp-sg13g2/libs.tech/klayout/tech"
 
 # TM2.bR, checked against the kit's rule values at every run

@@ -11,7 +11,7 @@ import tomllib
 import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-FINAL_ODB = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/rosarno_drx/base/6_final.odb")
+FINAL_ODB = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/rosarno_drx/eco/6_final.odb")
 
 # chip straps over the block (integration notes, section Power)
 STRAP_WIDTH_UM = 10.0

@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 jobs=${SIGNOFF_CORES:-8}
-results=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/base
+base=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/base
+results=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/eco
 out=build/signoff_own
 mkdir -p "$out"
 passed=0
@@ -32,7 +33,7 @@ step() {
 step signoff signoff run signoff/rosarno_drx.toml -j "$jobs" --record
 
 # floorplan targets on the final layout
-step floorplan env DESIGN="$results/6_final.odb" SYNTH="$results/1_synth.odb" \
+step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \
   openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
 
 # clock tree, TopMetal2 spacing and feed points, each also on a doctored input

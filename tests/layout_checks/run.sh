@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/layout_checks
 work=$root/build/layoutchk/tests
-results=$root/build/flow/results/ihp-sg13g2/rosarno_drx/base
+results=$root/build/flow/results/ihp-sg13g2/rosarno_drx/eco
 python=${PYTHON_EXE:-python3}
 threads=3
 
