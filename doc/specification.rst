@@ -453,21 +453,49 @@ Clock trees
 
 CLK_RX enters at the PHY pins in the southwest corner, while its heaviest
 loads, the six FIFO write ports and the decoder's delay buffer, spread across
-the block. The tree is therefore planned as a trunk from the pin on Metal4 and
-Metal5 at double width and spacing, north through the west column and east
-along the bands, with the macro clock pins hung on the register tree rather
-than on a tree of their own, and leaf clusters of at most eight sinks because
-of the kit's fanout limit. We aim at 2.2 ns of insertion at the slow corner
-against the specification's 2.7 ns and 0.5 ns of skew against 0.6 ns. The
-registers on the PHY ports then see about 1.7 ns of insertion, so the 0.5 ns
-input hold is met with delay cells on the 33 PHY inputs, placed at the pins.
-The constraints are read again after the tree is built, so that the port
-budgets follow the built tree.
+the block. Its tree is built in four steps by the flow's clock-tree hooks.
 
-The other four clocks enter at their own edges: the pixel clocks on the east
-edge next to their engines, PCLK and CLK_REF on the north edge next to the APB
-registers and the reference monitor. Their trees are built with the same
-cluster limit.
+1. A trunk of five ``sg13g2_buf_16`` buffers carries the clock from the pin
+   north through the west column and east to the centre of its sinks, about
+   (658, 622) um. The tree builder then works below the trunk's last net and
+   below each clock-gate output, with clusters of at most eight sinks because
+   of the kit's fanout limit. Every other clock gets the same treatment from
+   its own port.
+2. The SRAM clock pins are taken off before the tree is built, because the
+   builder would give the macros a tree of their own. Afterwards each pin is
+   fed by a buffer of its own (with a repeater every 400 um on the way), from
+   the net of its clock's tree whose arrival plus that chain comes nearest to
+   the median of the clock's registers.
+3. Since every listed net is balanced on its own, the branches behind the
+   tracker slot-bank and counter gates arrive up to 0.56 ns before the rest
+   of CLK_RX. A gate whose registers are more than 80 ps early gets a chain of
+   ``sg13g2_buf_1`` in front of its clock pin (121 buffers at 25 gates).
+4. The constraints are read again, so that the port budgets follow the built
+   tree, and setup and hold are repaired.
+
+The specification allows 2.7 ns of insertion to every CLK_RX sink, macros
+included, and 0.6 ns of skew in each domain. On the final layout of run r10,
+with the extracted wires and without the OCV derates, the arrivals are
+(``scripts/check_clock_tree.tcl``):
+
+========== ================ ================ ================ ================
+clock      slow, min to max slow, skew       fast, min to max fast, skew
+========== ================ ================ ================ ================
+CLK_RX     2.075 to 2.480   0.405            0.957 to 1.239   0.282
+CLK_PIXA   1.941 to 2.238   0.296            0.895 to 1.123   0.228
+CLK_PIXB   1.750 to 1.933   0.182            0.776 to 0.923   0.147
+PCLK       0.992 to 1.097   0.105            0.435 to 0.489   0.054
+CLK_REF    0.484 to 0.493   0.009            0.210 to 0.218   0.008
+========== ================ ================ ================ ================
+
+The registers on the PHY inputs see about 2.2 ns of insertion at the slow
+corner and 1.0 ns at the fast one, so the PHY's 0.5 ns input hold is met by
+the hold repair, which puts a delay cell (``sg13g2_dlygate4sd3_1``) on each of
+the 33 PHY inputs.
+
+The pixel clocks enter at the east edge next to their engines, and PCLK and
+CLK_REF at the north edge next to the APB registers and the reference
+monitor.
 
 Release budget
 ~~~~~~~~~~~~~~
@@ -659,10 +687,41 @@ positions a cycle) and its pipelined key equation. The planned size is
 therefore about 34,600 cells. W stays at 64 because of the link budget,
 and nothing is padded or cut to reach a size.
 
+The block is hardened as one flat level. Synthesis flattens the hierarchy,
+and sign-off times the whole layout at once, so no timing across partitions
+is needed and none is run. The IR-drop limit of 3% belongs to this one level.
+
 Test
 ----
 
-Full scan with eight chains. Chains stay within one clock domain, are balanced
-in length, and none ends on a synchronizer's first stage. In ``shift`` mode
-``test_mode`` and ``scan_en`` are 1, every clock port runs at 25 MHz, clock gates
-are transparent and internal resets are taken from ``rst_n``.
+Full scan with eight chains of 603 flops (one of 604), 4,825 flops in all.
+The flops are taken domain by domain in the order CLK_RX, CLK_PIXA, CLK_PIXB,
+PCLK and CLK_REF and cut into the eight chains, and each segment is ordered by
+position. A chain changes domain only through a lockup latch
+(``sg13g2_dllrq_1`` with its reset tied off, clocked by the launching flop's
+clock and transparent while that clock is low), so a chain tolerates skew
+between the clock ports during shift. There are four such latches, in chains
+5, 6 and 7 (two in chain 7). A synchronizer's first stage always travels with
+its second stage, so no chain ends on it.
+
+========== ========================================= =======
+chain      domains                                   flops
+========== ========================================= =======
+0 to 4     CLK_RX                                    603 (chain 3: 604)
+5          CLK_RX 242, CLK_PIXA 361                  603
+6          CLK_PIXA 163, CLK_PIXB 440                603
+7          CLK_PIXB 81, PCLK 453, CLK_REF 69         603
+========== ========================================= =======
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1, every clock port runs at
+25 MHz, clock gates are transparent and internal resets are taken from
+``rst_n``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6a504c6, the last change to ``rtl/`` and
+``design.json``. The two full passes to GDS (runs r08 and r09) asked for no
+RTL change: what they found lay in the flow, the clock-tree hooks and the
+sign-off configuration. A later RTL change needs a reason from a report, a
+review or a failing test, and is listed here with that reason.

@@ -7,3 +7,5 @@ r05,2026-12-24,place,0.305,0.000,-0.297,0,,644177,FIFO A1 and A3 upright as pill
 r06,2026-12-24,place,0.305,0.000,-0.297,,,644177,make ci-flow from an empty build folder: 9 min 17 s on 8 threads, 7 of 7 checks pass; keep-outs built from the placed boxes
 r07,2026-12-24,cts,0.028,0.000,0.030,,,717497,clock tree trial: constraints read again after the tree with reference pins; all clocks meet (clk_rx +0.212 ns); the FIFO A read path is clocked 0.88 ns later at the SRAM than at its capture flops; 296 hold buffers
 r08,2026-12-25,gds,-1.325,-22.12,-0.077,0,0,731406,first full pass: trunk nets named like their buffers broke SPEF and Yosys (7 checks stopped); long weak nets across FIFO A1 miss setup and slew; SRAM data-input hold; clkbuf_0_clk_ref fanout 16; scan ports unbuffered; no crossing entries
+r09,2026-12-25,eco,-0.518,-13.45,-0.149,0,40541,736284,balanced scan with four lockup latches; first ECO stage repaired without wire estimates and wrote the database after the extraction that drops the router's patches (9513 router and 40541 Min-area DRC markers); rtl equiv structure crossings gatesim power ir pass; IR 0.29%
+r10,2026-12-25,eco,-0.696,-11.4,-0.088,0,0,741377,ECO stage routes again in full after repairs with global-route estimates; DRC LVS routing antenna pass; setup and capacitance misses and clock slew on nets across FIFO A1; hold at two FIFO A3 inputs; IR 0.30% at 53.2 mW
