@@ -72,19 +72,22 @@ export HOLD_SLACK_MARGIN    = 0.03
 # path that met setup after the tree had -0.24 ns at global route; run r12:
 # +0.11 ns at global route and -0.18 ns extracted), so setup is repaired to
 # 0.6 ns, and hold repair may not take a path below that. Slew and
-# capacitance get 20% margins.
+# capacitance get 20% margins. The ECO stage repairs setup on the extracted
+# wires to 0.5 ns, since it routes every net again afterwards (run r13: to
+# 0.1 ns, +0.118 ns before routing and -0.031 ns after; a second round at
+# 0.5 ns on run r13's result reached +0.501 ns before routing).
 export SETUP_SLACK_MARGIN   = 0.6
-export DRX_ECO_SETUP_MARGIN ?= 0.1
+export DRX_ECO_SETUP_MARGIN ?= 0.5
 export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
 export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
 # CLK_RX trunk from the PHY pins, and the tree built below the listed nets
 export DRX_CLK_RX_TRUNK     ?= 1
 export DRX_TREE_NETS        ?= 1
-# a buffer per clock zone between the FIFO pillars, and SRAM clocks 0.5 ns
+# a buffer per clock zone between the FIFO pillars, and SRAM clocks 0.2 ns
 # ahead of their registers' median
 export DRX_CLOCK_ZONES      ?= 1
-export DRX_SRAM_CLOCK_LEAD  ?= 0.5
+export DRX_SRAM_CLOCK_LEAD  ?= 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 

@@ -96,6 +96,8 @@ puts "eco: $buffered ports buffered"
 # margin of DRX_ECO_SETUP_MARGIN, since the routing that follows moves it.
 remove_fillers
 repair_design -slew_margin 20 -cap_margin 20
+source [file join [file dirname [info script]] macro_inputs.tcl]
+drx_macro_input_slew 0.8 ""
 repair_timing -setup -setup_margin $::env(DRX_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
 detailed_placement
@@ -108,9 +110,11 @@ report_worst_slack -min -digits 3
 # The detailed router does not take a routed database incrementally (run
 # r11's trial): it routes every net that has guides, over the old wires. So
 # every signal wire is removed, and the design is routed globally again.
-# The new global routes are estimated about 25% low on long nets, so only
-# slew, capacitance and hold are repaired on them, with 30% margins, and
-# hold repair may not take a path below 0.3 ns of setup.
+# The new global routes are estimated low on long nets (run r13: a net
+# that passed the 30% capacitance margin here had 337 fF against 300 once
+# extracted and scaled), so only slew, capacitance and hold are repaired on
+# them, with 40% margins, and hold repair may not take a path below 0.3 ns
+# of setup.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] grt_layers.tcl]
 set removed 0
@@ -124,7 +128,8 @@ puts "eco: wires of $removed nets removed"
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 40 -cap_margin 40
+drx_macro_input_slew 0.75 -global_routing
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -repair_tns 100
 
 # clock nets over the fanout limit
