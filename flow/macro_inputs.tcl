@@ -38,6 +38,16 @@ proc drx_pin_slew {iterm} {
   return $slew
 }
 
+# the next free buffer name; the flow and the ECO stage both add them
+proc drx_slew_buffer_name {block} {
+  while {[$block findInst "sram_slew_buf_$::drx_macro_buffer_index"] ne "NULL"} {
+    incr ::drx_macro_buffer_index
+  }
+  set name "sram_slew_buf_$::drx_macro_buffer_index"
+  incr ::drx_macro_buffer_index
+  return $name
+}
+
 proc drx_buffer_before {block master iterm name} {
   set net [$iterm getNet]
   set box [[$iterm getInst] getBBox]
@@ -93,16 +103,14 @@ proc drx_macro_input_slew {fraction estimate} {
           if {[$input isInputSignal] && [$input getNet] ne "NULL"
               && [[$input getNet] getSigType] ni {POWER GROUND}
               && [drx_pin_slew $input] > $target} {
-            drx_buffer_before $block $master $input "sram_slew_buf_$::drx_macro_buffer_index"
-            incr ::drx_macro_buffer_index
+            drx_buffer_before $block $master $input [drx_slew_buffer_name $block]
             set buffered 1
           }
         }
       }
       if {!$buffered} {
         # the SRAM pins of the net behind one buffer of their own
-        set name "sram_slew_buf_$::drx_macro_buffer_index"
-        incr ::drx_macro_buffer_index
+        set name [drx_slew_buffer_name $block]
         set inner [odb::dbNet_create $block "${name}_net"]
         set buffer [odb::dbInst_create $block $master $name]
         # beside the SRAM pin, 20 um towards the driver
