@@ -473,18 +473,32 @@ unbuffered. The clock-tree hooks therefore build each tree in five steps.
    other clock ports and every clock-gate output. The tree builder then
    works below each zone buffer, with clusters of at most eight sinks
    because of the kit's fanout limit.
-3. The SRAM clock pins are taken off before the tree is built, because the
-   builder would give the macros a tree of their own. Afterwards each pin is
-   fed by a buffer of its own (with repeaters every 400 um, round any pillar
-   between), from the net of its clock's tree in its own zone whose arrival
-   plus that chain comes nearest to 0.5 ns before the median of the clock's
-   registers. The lead gives the write ports' hold (about 0.9 ns at the slow
-   corner) and the read paths' setup a margin that a clock on time leaves
-   out, and both have time to spare on the other side.
-4. Since every listed net is balanced on its own, zone roots and clock gates
-   with fewer registers arrive early. A zone root or gate whose registers are
-   more than 80 ps before the clock's ungated median gets a chain of
-   ``sg13g2_buf_1`` in front of it.
+3. Since every listed net is balanced on its own, a zone with fewer
+   registers, a branch below a clock gate and a zone fed round a pillar
+   arrive at different times. The balance points are the zone buffers and
+   the clock gates. Each point's subtree is judged by the latest median of
+   the register groups in it, and each clock is brought to its latest group,
+   top down: an early point gets a chain of ``sg13g2_buf_1`` in front of its
+   input, which shifts everything below it, and the arrivals are estimated
+   again before the next level is judged. Registers that hang beside a lower
+   point (a clock gate's enable register beside the gate) and leaf groups
+   that the tree builder left more than 0.12 ns early get a chain of their
+   own, in front of their leaf buffer or, where that net also feeds other
+   tree cells, from the net itself with a ``sg13g2_buf_4`` as last stage.
+   Two rounds are run. Delay is only added, so each clock's latest group
+   keeps its insertion.
+4. The SRAM clock pins are taken off before the tree is built, because the
+   builder would give the macros a tree of their own. After balancing each
+   pin is fed by a buffer of its own (with repeaters every 400 um, round any
+   pillar between), from the net of its clock's tree in its own zone whose
+   arrival plus that chain comes nearest to 0.2 ns before the median of all
+   the clock's registers; nets inside the delay chains are not used. Where
+   no net comes late enough, a chain of ``sg13g2_buf_1`` goes in front of the
+   feed's first buffer, in two rounds. The lead gives the write ports part of
+   their hold (about 0.9 ns at the slow corner) and the read paths' setup
+   some margin; it is kept small because the SRAMs count in the domain's
+   skew, and hold repair gives the write ports the rest. An earlier lead of
+   0.5 ns (run r13) broke the 0.6 ns skew target by itself.
 5. The constraints are read again, so that the port budgets follow the built
    tree, and setup and hold are repaired.
 

@@ -35,6 +35,11 @@ proc extract {} {
 }
 set_propagated_clock [all_clocks]
 extract
+
+# delay chains of the clock trees trimmed on the extracted wires
+source [file join [file dirname [info script]] clock_trim.tcl]
+trim_clock_chains 0.1
+
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
