@@ -504,6 +504,16 @@ unbuffered. The clock-tree hooks therefore build each tree in five steps.
 
 The CLK_RX trunk and the zone feeds are routed at double width and spacing.
 
+The tree step judges arrivals on placement estimates, which read the long
+tree wires slow, while a chain of ``sg13g2_buf_1`` hardly depends on its
+wiring: once routed, the branches behind chains come out late (run r14's
+base layout: CLK_PIXA's skew 0.706 ns with nominal extraction). The ECO stage
+therefore trims the chains on the extracted wires, upstream chains first:
+a chain whose sinks' median is more than 0.1 ns after its clock's register
+median loses as many stages from its head as its own delay per stage covers.
+On that layout this took 50 buffers out of 39 chains and the skews to 0.417,
+0.447 and 0.265 ns in CLK_RX, CLK_PIXA and CLK_PIXB.
+
 The specification allows 2.7 ns of insertion to every CLK_RX sink, macros
 included, and 0.6 ns of skew in each domain. On the final layout of run r13,
 with the extracted wires and without the OCV derates, the arrivals are
@@ -641,6 +651,16 @@ Macros in one row stand 10 um apart, and a 30 um keep-out surrounds each one.
 North-south wires pass through the west column and on both sides of each
 pillar. The trial global route of run r05 has no overflow and uses 33% of the
 routing resources, and the regions are 45% to 53% dense.
+
+The SRAM inputs allow 0.5952 ns of transition at the slow corner, much less
+than the standard cells. A small gate fed over a long net keeps a slow edge
+at an SRAM pin even when its own load is small (FIFO B0's write enable in run
+r13: a ``nor2_1`` fed over 1.2 mm from the parser, 0.823 ns), and the
+resizer, which repairs a driver against its own load, leaves it. After the
+tree step and again in the ECO stage, every SRAM input whose slew exceeds
+80% of the limit (75% on the ECO's global routes) gets a ``sg13g2_buf_4`` in
+front of each slow input of its driving gate, or between a driving register
+and the SRAM.
 
 Power grid
 ~~~~~~~~~~

@@ -4,8 +4,9 @@
 # and the subtrees behind delay chains of sg13g2_buf_1 (whose delay hardly
 # depends on wiring) arrive late (run r14's base layout: CLK_PIXA's clock
 # gate register 0.44 ns after the clock's median). Each chain whose sinks'
-# median is more than 0.1 ns after its clock's register median loses stages
-# from its head, as many as its own delay per stage covers.
+# median is more than 0.1 ns after its clock's register median (for a chain
+# in front of an SRAM clock pin: after that median less the SRAMs' lead)
+# loses stages from its head, as many as its own delay per stage covers.
 # Sourced by the ECO stage with the extracted parasitics read.
 
 proc trim_clock_cell {inst} {
@@ -148,11 +149,20 @@ proc trim_clock_chains {threshold_ns} {
     }
     set clock [dict get $clock_of [$input_net getName]]
     set median [dict get $medians $clock]
-    set late [trim_median [trim_sinks $output_net 0]]
+    # A chain in front of an SRAM feed is judged against the median less the
+    # SRAMs' lead.
+    set registers [trim_sinks $output_net 0]
+    set lead 0.0
+    if {[llength $registers]} {
+      set late [trim_median $registers]
+    } else {
+      set late [trim_median [trim_sinks $output_net 1]]
+      set lead $::env(DRX_SRAM_CLOCK_LEAD)
+    }
     if {$median eq "" || $late eq ""} {
       continue
     }
-    set excess [expr {($late - $median) * 1e9}]
+    set excess [expr {($late - $median) * 1e9 + $lead}]
     if {$excess <= $threshold_ns} {
       continue
     }
@@ -189,8 +199,8 @@ proc trim_clock_chains {threshold_ns} {
     incr trimmed
     incr removed $count
     sta::worst_slack_cmd max
-    puts [format "clock_trim: %s chain from %s, %d stages of %.3f ns, sinks %.3f ns after the median: %d removed" \
-      $clock $head_name [llength $stages] $per_stage $excess $count]
+    puts [format "clock_trim: %s chain from %s, %d stages of %.3f ns, sinks %.3f ns late%s: %d removed" \
+      $clock $head_name [llength $stages] $per_stage $excess [expr {[llength $registers] ? "" : " (SRAM)"}] $count]
   }
   puts "clock_trim: $removed delay buffers removed from $trimmed chains"
   return $removed
