@@ -33,19 +33,31 @@ route:
 finish:
 	$(ORFS) finish
 
-# timing ECO on the routed database, a variant of its own
+# timing ECO on the routed database, in two rounds
+# Each round repairs on the extracted wires and must then route every net
+# again, which moves setup by up to 0.4 ns (run r13: +0.118 ns before the
+# reroute, -0.031 ns after). A second round starts from the first one's
+# routed result, whose extraction covers the buffers that the first one
+# added (run r13's record: a second round took the r12 trial from -0.320
+# to +0.230 ns). 'make eco-round' runs one round from ECO_FROM into
+# ECO_VARIANT.
 ECO_FROM    ?= base
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/$(ECO_FROM)
 ECO_VARIANT ?= eco
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/$(ECO_VARIANT)
-.PHONY: eco
+.PHONY: eco eco-round
 eco:
-	test -s $(BASE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco-round ECO_FROM=base ECO_VARIANT=eco1 ECO_REPORT=0
+	$(MAKE) --no-print-directory eco-round ECO_FROM=eco1 ECO_VARIANT=eco
+
+ECO_REPORT ?= 1
+eco-round:
+	test -s $(firstword $(wildcard $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_1_fill.odb) $(BASE_RESULTS)/6_final.odb)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/6_*
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
+	cp $(firstword $(wildcard $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_1_fill.odb)) $(ECO_RESULTS)/6_eco_in.odb
 	cp $(firstword $(wildcard $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/6_1_fill.sdc)) $(ECO_RESULTS)/6_eco_in.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_LOG_NAME_STEM=6_0_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	test -s $(ECO_RESULTS)/6_final.gds
+	if [ "$(ECO_REPORT)" = 1 ]; then \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && test -s $(ECO_RESULTS)/6_final.gds; fi
