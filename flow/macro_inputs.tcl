@@ -121,7 +121,7 @@ proc drx_macro_input_slew {fraction estimate} {
         $buffer setLocation [expr {int($x + ($dx - $x) * $share)}] [expr {int($y + ($dy - $y) * $share)}]
         $buffer setPlacementStatus PLACED
         foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [[$load getInst] getMaster] isBlock} {
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
             $load disconnect
             $load connect $inner
           }
