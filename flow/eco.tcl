@@ -134,7 +134,6 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 40
-drx_macro_input_slew 0.75 -global_routing
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -repair_tns 100
 
 # clock nets over the fanout limit

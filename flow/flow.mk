@@ -33,22 +33,27 @@ route:
 finish:
 	$(ORFS) finish
 
-# timing ECO on the routed database, in two rounds
+# timing ECO on the routed database
 # Each round repairs on the extracted wires and must then route every net
 # again, which moves setup by up to 0.4 ns (run r13: +0.118 ns before the
 # reroute, -0.031 ns after). A second round starts from the first one's
 # routed result, whose extraction covers the buffers that the first one
 # added (run r13's record: a second round took the r12 trial from -0.320
-# to +0.230 ns). 'make eco-round' runs one round from ECO_FROM into
-# ECO_VARIANT.
+# to +0.230 ns). 'make eco' runs ECO_ROUNDS rounds (one by default, since a
+# round takes about 50 minutes at eight threads); 'make eco-round' runs one
+# round from ECO_FROM into ECO_VARIANT.
 ECO_FROM    ?= base
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/$(ECO_FROM)
 ECO_VARIANT ?= eco
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/$(ECO_VARIANT)
 .PHONY: eco eco-round
+ECO_ROUNDS ?= 1
 eco:
-	$(MAKE) --no-print-directory eco-round ECO_FROM=base ECO_VARIANT=eco1 ECO_REPORT=0
-	$(MAKE) --no-print-directory eco-round ECO_FROM=eco1 ECO_VARIANT=eco
+	if [ "$(ECO_ROUNDS)" = 2 ]; then \
+	  $(MAKE) --no-print-directory eco-round ECO_FROM=base ECO_VARIANT=eco1 ECO_REPORT=0 && \
+	  $(MAKE) --no-print-directory eco-round ECO_FROM=eco1 ECO_VARIANT=eco; \
+	else \
+	  $(MAKE) --no-print-directory eco-round ECO_FROM=base ECO_VARIANT=eco; fi
 
 ECO_REPORT ?= 1
 eco-round:
