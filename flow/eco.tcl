@@ -118,8 +118,11 @@ report_worst_slack -min -digits 3
 # The new global routes are estimated low on long nets (run r13: a net
 # that passed the 30% capacitance margin here had 337 fF against 300 once
 # extracted and scaled), so only slew, capacitance and hold are repaired on
-# them, with 40% margins, and hold repair may not take a path below 0.3 ns
-# of setup.
+# them, with 30% margins, and hold repair may not take a path below 0.3 ns
+# of setup. Margins of 40% (run r15) added 223 buffers, left ten drivers
+# over the fanout limit of 8 (up to 13, on buffers of the repair itself) and
+# took setup from +0.246 to -0.223 ns; a second pass repairs the fanout
+# that the first one leaves.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] grt_layers.tcl]
 set removed 0
@@ -133,7 +136,8 @@ puts "eco: wires of $removed nets removed"
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 40
+repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -repair_tns 100
 
 # clock nets over the fanout limit
