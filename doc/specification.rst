@@ -515,33 +515,29 @@ On that layout this took 50 buffers out of 39 chains and the skews to 0.417,
 0.447 and 0.265 ns in CLK_RX, CLK_PIXA and CLK_PIXB.
 
 The specification allows 2.7 ns of insertion to every CLK_RX sink, macros
-included, and 0.6 ns of skew in each domain. On the final layout of run r13,
+included, and 0.6 ns of skew in each domain. On the final layout of run r15,
 with the extracted wires and without the OCV derates, the arrivals are
 (``scripts/check_clock_tree.tcl``, macros included):
 
 ========== ================ ================ ================ ================
 clock      slow, min to max slow, skew       fast, min to max fast, skew
 ========== ================ ================ ================ ================
-CLK_RX     1.497 to 2.288   0.790            0.706 to 1.023   0.317
-CLK_PIXA   1.014 to 3.661   2.648            0.460 to 1.591   1.131
-CLK_PIXB   1.218 to 3.677   2.460            0.562 to 1.588   1.026
-PCLK       0.997 to 1.139   0.143            0.442 to 0.511   0.069
-CLK_REF    0.495 to 0.503   0.008            0.213 to 0.221   0.008
+CLK_RX     1.968 to 2.411   0.443            0.900 to 1.102   0.201
+CLK_PIXA   2.170 to 2.524   0.354            0.990 to 1.121   0.131
+CLK_PIXB   2.379 to 2.657   0.278            1.034 to 1.173   0.140
+PCLK       1.035 to 1.239   0.205            0.458 to 0.547   0.089
+CLK_REF    0.496 to 0.502   0.006            0.215 to 0.221   0.006
 ========== ================ ================ ================ ================
 
-This layout misses the skew target in three domains. In CLK_RX the earliest
-sinks are the SRAM clock pins, which the 0.5 ns lead places before the
-registers, so the lead breaks the skew target by construction and must come
-down to what the target leaves (about 0.2 ns). In the pixel domains the
-zones below each engine's clock gate are not balanced against each other:
-the SRAM read clocks arrive from 1.0 ns at the slow corner, and the east zone
-with the panel registers, fed from the gate round FIFO A3, at up to 3.7 ns. Both are open.
-CLK_RX stays within its 2.7 ns insertion cap.
+Every domain meets the skew target, and CLK_RX stays within its 2.7 ns
+insertion cap. In run r13, with a 0.5 ns SRAM lead and zones below the pixel
+clock gates that were not balanced against each other, the skews were
+0.790, 2.648 and 2.460 ns in CLK_RX, CLK_PIXA and CLK_PIXB at slow.
 
-The registers on the PHY inputs see about 2.2 ns of insertion at the slow
-corner and 1.0 ns at the fast one, so the PHY's 0.5 ns input hold is met by
-the hold repair, which puts a delay cell (``sg13g2_dlygate4sd3_1``) on each of
-the 33 PHY inputs.
+CLK_RX reaches its registers 2.30 ns after the pin on average at the slow
+corner and 1.05 ns at the fast one (run r15), so the PHY's 0.5 ns input hold
+is met by the hold repair, which in run r13 put a delay cell
+(``sg13g2_dlygate4sd3_1``) on each of the 33 PHY inputs.
 
 The pixel clocks enter at the east edge next to their engines, and PCLK and
 CLK_REF at the north edge next to the APB registers and the reference
@@ -657,10 +653,10 @@ than the standard cells. A small gate fed over a long net keeps a slow edge
 at an SRAM pin even when its own load is small (FIFO B0's write enable in run
 r13: a ``nor2_1`` fed over 1.2 mm from the parser, 0.823 ns), and the
 resizer, which repairs a driver against its own load, leaves it. After the
-tree step and again in the ECO stage, every SRAM input whose slew exceeds
-80% of the limit (75% on the ECO's global routes) gets a ``sg13g2_buf_4`` in
-front of each slow input of its driving gate, or between a driving register
-and the SRAM.
+tree step and again in the ECO stage on the extracted wires, every SRAM
+input whose slew exceeds 80% of the limit gets a ``sg13g2_buf_4`` in front
+of each slow input of its driving gate, or between a driving register and
+the SRAM. In run r15 no SRAM input is over the limit.
 
 Power grid
 ~~~~~~~~~~

@@ -119,10 +119,11 @@ report_worst_slack -min -digits 3
 # that passed the 30% capacitance margin here had 337 fF against 300 once
 # extracted and scaled), so only slew, capacitance and hold are repaired on
 # them, with 30% margins, and hold repair may not take a path below 0.3 ns
-# of setup. Margins of 40% (run r15) added 223 buffers, left ten drivers
-# over the fanout limit of 8 (up to 13, on buffers of the repair itself) and
-# took setup from +0.246 to -0.223 ns; a second pass repairs the fanout
-# that the first one leaves.
+# of setup. Margins of 40% (run r15) added 223 buffers and took setup from
+# +0.246 to -0.223 ns in the stage's own timing; OpenROAD's fanout report,
+# which counts antenna diodes as loads, then listed ten drivers over 8 (up to
+# 13, on buffers of the repair itself; sign-off, which sets diodes aside,
+# passed fanout). A second pass repairs what the first one leaves.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] grt_layers.tcl]
 set removed 0

@@ -12,3 +12,5 @@ r10,2026-12-25,eco,-0.696,-11.4,-0.088,0,0,741377,ECO stage routes again in full
 r11,2026-12-25,grt,-0.24,-2.24,,0,,727723,placement guide for the parser and both trackers; clock zones round the FIFO pillars; trunk rule; judged at global route (setup read at the flow's global-route estimate)
 r12,2026-12-25,route,-0.732,-21.5,0.047,0,,731455,setup margin 0.4 before routing; base routed clean; stopped in the ECO stage of r10; figures from the next ECO stage's extraction with sign-off's 1.12 scale
 r13,2026-12-25,eco,-0.031,-0.031,0.090,0,0,737115,release run: make signoff from a clean clone; ECO repairs on extracted wires then reroutes; SIGNOFF OPEN on setup (1 endpoint) slew and capacitance and pixel port skew; own clock-tree check fails on skew
+r14,2026-12-25,eco,-0.146,-1.535,0.046,0,0,,development run from r13's placement: tree balanced by subtree (skew at the tree step 0.374/0.331/0.349 ns); SRAM lead 0.2 ns; SRAM-input slew buffers; ECO clock-chain trim; ECO figures before repair from the stage's scaled extraction; its ECO rounds stopped on two script faults (fixed)
+r15,2026-12-25,eco,-0.146,-0.183,0.042,0,0,743599,make signoff from a clean clone resumed once by hand in its ECO stage; SIGNOFF OPEN on setup (2 uplink endpoints) and capacitance (3 pins) with the pending rows of commit after it; pixel port skew and own clock-tree check pass

@@ -9,77 +9,73 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout, run r13](runs/r13_final.png)
+![final layout, run r15](runs/r15_final.png)
 
-This is release 1.0 of Rosarno-DRX, commit 1452b79 (tag `v1.0`), whose
-`make signoff` from a clean checkout is run r13. The design is **not signed
-off**: the verdict of that run is SIGNOFF OPEN. Twenty-five checks pass,
-DRC and LVS among them, and three fail only on the rows of
-`signoff/pending`: one decoder path misses setup by 31 ps at the slow corner,
-four pins (FIFO B0's write enables among them) are over the slew limit and
-three over the capacitance limit, and the panel port registers arrive later than the port-skew limits
-allow. The project's own clock-tree check fails too, on skew in CLK_RX and
-both pixel clocks. Each miss is listed below with its cause. The RTL is
-frozen (see the specification, RTL freeze).
+The release is 1.0 (tag `v1.0`, run r13). Since then the clock trees are
+balanced by subtree, the SRAM clocks lead by 0.2 ns, slow SRAM inputs get
+buffers, and the ECO stage trims the trees' delay chains on the extracted
+wires. Run r15 (runs/r15.rst) built this layout from a clean clone; it was
+resumed by hand once in its ECO stage, so it is not one uninterrupted `make
+signoff`. The design is **not signed off**. On r15's layout the sign-off
+verdict is SIGNOFF OPEN with the pending list of this commit: two uplink
+paths from the scheduler's stream B picker miss setup by up to 146 ps at the
+slow corner, and three pins are over the capacitance limit (313 fF against
+300). The pixel port skew, the slew at FIFO B0 and the project's own
+clock-tree check, which r13 missed, now pass. The RTL is frozen (see the
+specification, RTL freeze).
 
 ## Targets and results
 
-Every figure is from run r13 (runs/r13.rst, runs/signoff.csv) unless the
+Every figure is from run r15 (runs/r15.rst, runs/signoff.csv) unless the
 last column names another source.
 
 | target (the specification's limit) | measured | from |
 |---|---|---|
-| setup at the slow corner, 3% uncertainty, 5% OCV | **-0.031 ns**, 1 of 10,061 endpoints (`u_rsdec.u_key_equation.locator[17]` to `u_rsdec.u_root_count.flags_q[19]`); typical +2.065 ns, fast +3.025 ns; shift mode +10.076 ns | signoff |
-| hold at every corner, 50 ps | +0.090 ns at fast, +0.142 ns at typical, +0.168 ns at slow | signoff |
-| PHY, display and APB port budgets, port skew | PHY and APB met; **panel registers 0.587 ns after the CLK_PIXA mean (limit 0.5) and 0.703 ns after the CLK_PIXB mean (limit 0.667)** | signoff |
-| CLK_RX insertion at most 2.7 ns | 2.288 ns at most at slow, 1.023 ns at fast | scripts/check_clock_tree.tcl |
-| skew within 0.6 ns in each domain, macros included | **0.790 ns in CLK_RX, 2.648 ns in CLK_PIXA, 2.460 ns in CLK_PIXB at slow**; PCLK 0.143, CLK_REF 0.008 | scripts/check_clock_tree.tcl |
-| clock-pin slew at typical, 150 ps | met, 56.7 ps at most (figure `clock_slew_ps`) | signoff |
-| slew, capacitance, fanout | **4 pins over slew at slow (FIFO B0 `A_MEN`, `A_WEN` 0.823 ns against 0.595), 3 over capacitance (337 fF against 300)**; fanout met | signoff |
+| setup at the slow corner, 3% uncertainty, 5% OCV | **-0.146 ns**, 2 of 10,061 endpoints (`u_sched.u_pick_b.pick_position_q[4]` to `u_sched.phy_tx_data[12]`); typical +2.158 ns, fast +3.063 ns; shift mode +10.062 ns | signoff |
+| hold at every corner, 50 ps | +0.042 ns at fast, +0.128 ns at typical, +0.270 ns at slow | signoff |
+| PHY, display and APB port budgets, port skew | met; port registers within 0.110 ns of their clock's mean | signoff |
+| CLK_RX insertion at most 2.7 ns | 2.411 ns at most at slow, 1.102 ns at fast | scripts/check_clock_tree.tcl |
+| skew within 0.6 ns in each domain, macros included | 0.443 ns in CLK_RX, 0.354 in CLK_PIXA, 0.278 in CLK_PIXB, 0.205 in PCLK, 0.006 in CLK_REF at slow; 0.201 at most at fast | scripts/check_clock_tree.tcl |
+| clock-pin slew at typical, 150 ps | met, 56.6 ps at most (figure `clock_slew_ps`) | signoff |
+| slew, capacitance, fanout | slew and fanout met; **3 pins over capacitance at slow (313 fF against 300)** | signoff |
 | retry turnaround at most 160 CLK_RX cycles | 130 | bench `+test=workload` |
 | containers delivered at peak load, 100% | 100% | bench `+test=workload` |
 | stop-restart at 16 phases, release within 32 cycles | 64 of 64 pass on the RTL and on the final netlist, release within 20 cycles | tests/stop_restart/results.rst |
-| die at most 3,000,000 um2, 1.6:1 at 52% starting utilization | die 2,182.08 x 1,372.14 um (2,994,119 um2), core 1.602:1, 52.1% at the start, 59.5% at the end with the macros | signoff, scripts/check_floorplan.tcl |
+| die at most 3,000,000 um2, 1.6:1 at 52% starting utilization | die 2,182.08 x 1,372.14 um (2,994,119 um2), core 1.602:1, 52.1% at the start | signoff, scripts/check_floorplan.tcl |
 | pin edges, PHY pin order, macro orientation | as planned | scripts/check_floorplan.tcl |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, no router marker; nothing on TopMetal2 | signoff |
-| static IR drop within 3% per rail, fed at the chip's TopMetal2 strap crossings | 0.17% (2.0 mV, VSS) and 0.12% (VDD) at 50.7 mW | signoff |
+| static IR drop within 3% per rail, fed at the chip's TopMetal2 strap crossings | 0.18% (2.2 mV, VSS) and 0.12% (VDD) at 52.6 mW | signoff |
 | TopMetal2 spacing (TM2.bR) | no violation with the chip's straps over the block | scripts/check_tm2.py |
 | DRC and LVS | pass, pass | signoff |
 | scan, eight balanced chains | 603 flops each (one of 604), four lockup latches timed in shift mode; shift passes through every chain of the final netlist | tests/scan_shift/results.rst |
 | four-state check | no unknown control output after reset, on the RTL and the final netlist | tests/four_state/results.rst |
 | coverage at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff |
 | mutants | 29 of 30 caught in the general draw, 16 of 20 in the control draw | signoff |
-| planned size | 44,098 cells at synthesis, 34,574 without buffers and ties; 47,440 placed cells and 737,115 um2 of cells at the end | signoff |
+| planned size | 44,098 cells at synthesis, 34,574 without buffers and ties; 743,599 um2 of cells at the end | signoff |
 
-What closed since run r10: setup went from -0.696 ns at 37 endpoints to
--0.031 ns at one, hold from -88 ps to +90 ps, the clock-pin slew misses and
-four of the seven capacitance misses are gone, and no clock net crosses a
-FIFO pillar. What opened: the pixel port skew, the slew at FIFO B0's control
-pins, and the clock skew of the own check.
+What closed since run r13: the pixel port skew (0.587 and 0.703 ns over the
+mean, now 0.110 at most), the slew at FIFO B0's write enables (0.823 ns,
+now within 0.595), the capacitance miss at typical, and the own clock-tree
+check (CLK_RX skew 0.790 ns, pixel skews 2.6 ns; now 0.443, 0.354 and
+0.278). What got worse: setup, from -0.031 ns at one decoder path to
+-0.146 ns at two uplink paths, and hold at fast, from +0.090 to +0.042 ns.
 
 ## Open items and their causes
 
-- Setup, 31 ps at one decoder path. The ECO stage repairs on the extracted
-  wires (to +0.118 ns here) and must then route the whole design again,
-  since the router cannot take a repaired database incrementally (run record
-  r11: DRT-1010 on its own extended path ends, 605,017 markers with the
-  flow's guides on every net, 159,763 with guides only on the rerouted nets).
-  The reroute moves setup by up to 0.4 ns. A second round of the stage
-  (`make eco ECO_FROM=eco DRX_ECO_SETUP_MARGIN=0.5`) took the trial database
-  of run r12 from -0.320 ns to +0.230 ns of setup and +0.086 ns of hold in
-  sign-off's timing groups, whose slack check then passes (electrical and
-  clocks still fail there on the same pins). `make signoff` does not run that
-  round yet, and r13 has not been through it.
-- Slew and capacitance: the FIFO B write-enable net into B0 and two nets that
-  the ECO stage buffered on global-route estimates after its reroute.
-- Pixel port skew and pixel clock skew: each clock root with sinks on both
-  sides of a pillar gets a buffer per zone, and the zones below the pixel
-  engines' clock gates are not balanced against each other. The east zone
-  with the panel registers is fed from its gate round FIFO A3 and arrives
-  late, while the SRAM read clocks arrive early.
-- CLK_RX skew: the SRAM clock pins hang 0.5 ns ahead of the registers' median
-  to give the FIFO write ports their hold, which by itself breaks the 0.6 ns
-  skew target. The lead has to come down to about 0.2 ns.
+- Setup, 146 ps at two paths from the scheduler's stream B picker to the
+  uplink output registers. The picker lies between the FIFO pillars, away
+  from the PHY pins on the south edge, since the placement guide leaves the
+  scheduler out. The ECO stage repairs on the extracted wires (to +0.246 ns
+  here) and must then route the whole design again, since the router cannot
+  take a repaired database incrementally (run record r11: DRT-1010 on its own
+  extended path ends, 605,017 markers with the flow's guides on every net,
+  159,763 with guides only on the rerouted nets). In r15 the repair on the new
+  global routes, at 40% margins, added 223 buffers, and the reroute took
+  setup to -0.223 ns in the stage's own timing. The margins are back at 30%,
+  and a second round (`make eco ECO_ROUNDS=2`) is the next trial; see run
+  record r15 for what it read.
+- Capacitance: three long nets that the ECO stage judged on its new global
+  routes, which read long nets low.
 
 ## Known weaknesses
 
@@ -114,6 +110,14 @@ pins, and the clock skew of the own check.
   between the pillars.
 - Setup is repaired to 0.6 ns before routing, and hold repair may not take a
   path below that, so most hold buffers come from the ECO stage.
+- The trees are balanced on placement estimates with chains of
+  `sg13g2_buf_1` (705 buffers in r15), which the ECO stage trims on the
+  extracted wires (63 removed in r15). The chains' delay moves with the
+  corner more than the wire-dominated branches do, and the clock network
+  takes 23.2 of the 52.6 mW.
+- On the extracted wires the ECO stage's setup repair cannot rebuffer
+  (RSZ-0075, "makeBufferedNet failed", on every try in run r14), so it
+  repairs mostly by sizing.
 - The detailed placement optimizer is off: on the legal placement it stops
   with DPL-0201 and "bad optional access" (run record r11).
 - The kit's TM2.bR check in its DRC deck does not flag two 6 um TopMetal2
@@ -153,7 +157,9 @@ ends with a line of passed and failed steps (12). A clean clone of commit
 
 `make signoff` runs the whole flow to the final layout (synthesis, floorplan,
 scan, placement, clock trees, global and detailed routing with antenna repair,
-fill and GDS), the ECO stage (`make eco`), then `signoff run
+fill and GDS), the ECO stage (`make eco`, one round; `make eco
+ECO_ROUNDS=2` runs two, and `make eco-round ECO_FROM=... ECO_VARIANT=...`
+one from a named variant), then `signoff run
 signoff/rosarno_drx.toml --record`, which writes runs/signoff.csv, and the
 project's own checks on the final layout (scripts/signoff.sh): the floorplan
 targets, the clock-tree insertion and skew at both corners, clock nets across
@@ -161,14 +167,15 @@ the FIFO pillars, TopMetal2 spacing with the chip's straps, the IR feed
 points, and the scan shift, four-state and stop-restart simulations on the
 final netlist. Each own check is also run on a doctored input that must
 fail. It fails if any step fails, and it runs outside CI. For run r13 it took
-150 minutes on eight threads from a clean clone.
+150 minutes on eight threads from a clean clone; run r15 took 52 minutes to
+the base GDS, 35 for one ECO round and 46 for sign-off and the own checks.
 
-`make handoff RUN=r13` writes the hand-off views of the final layout into
+`make handoff RUN=r15` writes the hand-off views of the final layout into
 build/handoff/views (GDS, abstract LEF, three netlists, the pin table, SPEF
 and Liberty for the slow, typical and fast corners with the extraction that
 sign-off times at each, both modes' SDC and the stop-restart results) with a
-manifest, and reads every view back. `make integration-figures RUN=r13`
-writes the tables of the integration notes from the signed-off layout.
+manifest, and reads every view back. `make integration-figures RUN=r15`
+writes the tables of the integration notes from the final layout.
 
 Other targets: `make place` (synthesis to detailed placement in build/flow),
 `make cts`, `make grt`, `make route`, `make finish`, `make eco`, `make bench`,
