@@ -108,20 +108,19 @@ shift.
 
 For balancing, the registers that face each interface matter more than the
 whole tree. The budgets count from the mean arrival of each clock, so these
-registers should lie near it. In run r13 the PHY and APB registers do, but
-the panel registers arrive 0.59 ns (CLK_PIXA) and 0.70 ns (CLK_PIXB) after
-their clock's mean at the slow corner, over the sign-off's port-skew limits
-of 0.5 and 0.667 ns. This is an open item of the block: the chip team should
-balance the display transmitter against the panel rows of the table below,
-not against the mean, until a later layout brings them back.
+registers should lie near it. In run r15 they do: the panel registers
+arrive within 0.06 ns of their clock's mean at the slow corner, and the
+sign-off's port-skew check passes with 0.110 ns at most (in run r13 the panel
+registers were 0.59 and 0.70 ns late, over the limits of 0.5 and 0.667 ns).
 
 .. include:: integration_figures.rst
    :start-after: .. begin ports
    :end-before: .. end ports
 
 The PHY needs no balancing against the block, since its budgets hold at the
-pins and the block absorbs its own insertion. Each PHY input carries a delay
-cell that keeps the hold check met against the 0.5 ns minimum. The display
+pins and the block absorbs its own insertion. The hold repair puts delay
+cells on the PHY inputs where the hold check against the 0.5 ns minimum
+needs them. The display
 transmitter and the APB master, on the other hand, see budgets that start at
 the block's mean register arrival (see Port budgets). Their capture and
 launch clocks must therefore arrive about the listed mean later than the
