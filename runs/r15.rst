@@ -134,3 +134,10 @@ four-state, scan shift          pass, 8 of 8 chains
 
 ``make signoff`` as resumed (scripts/signoff.sh) therefore ends with 3
 passed and 1 failed, the failure being the sign-off verdict above.
+
+``make handoff RUN=r15`` built 18 views from this database and read all of
+them back (14 of 14 checks; manifest ``runs/r15_handoff_manifest.tsv``), and
+``make integration-figures RUN=r15`` wrote the tables of the integration
+notes. With this commit's pending list, sign-off's timing groups alone
+(``--only timing``) on this layout read clocks PASS and slack and electrical
+OPEN on the two rows.
