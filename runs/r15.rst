@@ -141,3 +141,39 @@ them back (14 of 14 checks; manifest ``runs/r15_handoff_manifest.tsv``), and
 notes. With this commit's pending list, sign-off's timing groups alone
 (``--only timing``) on this layout read clocks PASS and slack and electrical
 OPEN on the two rows.
+
+Second ECO round, trial
+-----------------------
+
+A second round on r15's result (``make eco-round ECO_FROM=eco
+ECO_VARIANT=eco2``, at commit 35e0736: 30% margins on the new global routes
+and a second repair pass) read::
+
+    eco: before repair
+    worst slack max -0.223
+    eco: after repair on the extracted wires
+    worst slack max 0.240
+    worst slack min 0.103
+    [INFO RSZ-0038] Inserted 17 buffers in 19 nets.
+    [INFO RSZ-0032] Inserted 20 hold buffers.
+    eco: after repair
+    worst slack max -0.220
+    worst slack min 0.047
+    tns max -2.141
+
+Sign-off's timing groups alone on that database agree::
+
+    OPEN  electrical   17 of 19 items passed, 109 s
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout17343/X 329.5 fF (at most 300), u_rsdec.u_delay.u_macro/B_DOUT[12] 65.08 fF (at most 64)
+    OPEN  slack        35 of 36 items passed, 109 s
+            fail setup/func/slow_1p08V_125C: -0.21982 ns (at least 0), u_sched.u_pick_a.skip_near_q[28]$_DFF_PN0_/Q to u_sched.u_pick_b.skip_near_q[31]$_DFF_PN0_/D; 17 of 10061 endpoints miss, by 2.141 ns in all
+    PASS  clocks       16 of 16 items passed, 181 s
+
+So the second round adds few buffers on the new global routes (17, against
+223 in the first round at 40%), and its reroute alone still takes setup from
++0.240 to -0.220 ns. The repair on the extracted wires does not survive a
+full reroute, whatever the margins; and both rounds end on the scheduler's
+two pickers, which the placement guide leaves out (picker B between the
+pillars). The next attempt is the scheduler in the guided group, so that
+the base comes to the ECO stage with setup met on the extracted wires. This
+layout is not the release; r15's first-round layout is.

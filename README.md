@@ -71,9 +71,12 @@ check (CLK_RX skew 0.790 ns, pixel skews 2.6 ns; now 0.443, 0.354 and
   extended path ends, 605,017 markers with the flow's guides on every net,
   159,763 with guides only on the rerouted nets). In r15 the repair on the new
   global routes, at 40% margins, added 223 buffers, and the reroute took
-  setup to -0.223 ns in the stage's own timing. The margins are back at 30%,
-  and a second round (`make eco ECO_ROUNDS=2`) is the next trial; see run
-  record r15 for what it read.
+  setup to -0.223 ns in the stage's own timing. A second round on r15's
+  result, at 30% margins, added only 17 buffers there and still went from
+  +0.240 to -0.220 ns (17 endpoints, all between the two pickers; run record
+  r15), so the full reroute loses the repair whatever the margins. The next
+  attempt is the scheduler in the placement guide, so that the base reaches
+  the ECO stage with setup met on the extracted wires.
 - Capacitance: three long nets that the ECO stage judged on its new global
   routes, which read long nets low.
 
