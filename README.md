@@ -16,12 +16,16 @@ balanced by subtree, the SRAM clocks lead by 0.2 ns, slow SRAM inputs get
 buffers, and the ECO stage trims the trees' delay chains on the extracted
 wires. Run r15 (runs/r15.rst) built this layout from a clean clone; it was
 resumed by hand once in its ECO stage, so it is not one uninterrupted `make
-signoff`. The design is **not signed off**. On r15's layout the sign-off
-verdict is SIGNOFF OPEN with the pending list of this commit: two uplink
-paths from the scheduler's stream B picker miss setup by up to 146 ps at the
-slow corner, and three pins are over the capacitance limit (313 fF against
-300). The pixel port skew, the slew at FIFO B0 and the project's own
-clock-tree check, which r13 missed, now pass. The RTL is frozen (see the
+signoff`; and this commit's ECO stage uses 30% margins on its new global
+routes and a second repair pass there, which only a trial on r15's result
+ran (runs/r15.rst). The design is **not signed off**. The full sign-off run
+on r15's layout read SIGNOFF FAIL, only because the port-skew row that the
+layout had made obsolete was still pending; with this commit's pending list
+its timing groups read clocks PASS and slack and electrical OPEN, and every
+other group had passed. Open: two uplink paths from the scheduler's stream B
+picker miss setup by up to 146 ps at the slow corner, and three pins are over
+the capacitance limit (313 fF against 300). The pixel port skew, the slew at
+FIFO B0 and the project's own clock-tree check, which r13 missed, now pass. The RTL is frozen (see the
 specification, RTL freeze).
 
 ## Targets and results
