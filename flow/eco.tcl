@@ -1,8 +1,9 @@
 # Timing ECO on the routed database, run by 'make eco' inside the flow's
 # environment. It reads the base variant's final database, repairs what the
-# extracted wires show, routes the design again, repairs slew, capacitance
-# and hold on the new global routes, and leaves 6_1_fill.odb for the flow's
-# final report and GDS.
+# extracted wires show, routes the changed nets globally, repairs slew,
+# capacitance and hold on the global routes, routes the design in detail
+# again along them, and leaves 6_1_fill.odb for the flow's final report and
+# GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set block [ord::get_db_block]
@@ -35,6 +36,76 @@ proc extract {} {
 }
 set_propagated_clock [all_clocks]
 extract
+
+# incremental global routing from the base's guides
+# The database keeps the global routes that the base was routed from. The
+# global router follows every edit from here on and routes only the nets
+# that change, so the detailed router later follows the base's routes for
+# every other net. Its routes are loaded before the first edit.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] grt_layers.tcl]
+remove_fillers
+global_route -start_incremental
+if {![grt::have_routes]} {
+  error "eco: the database holds no global routes"
+}
+array set ::routed_place {}
+foreach inst [$block getInsts] {
+  set ::routed_place([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# The base's global routes end before the antenna diodes that its router
+# added. A diode outside its net's guides is moved and put back, so that the
+# global router routes that net again.
+set nudged 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set covered 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 1}] $y
+      $inst setLocation $x $y
+      incr nudged
+    }
+  }
+}
+puts "eco: $nudged antenna diodes outside their nets' global routes"
+
+# Legalization moves only new and resized cells: every cell that is still
+# as routed is locked around it, so that its nets keep their routes.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists ::routed_place($name)]
+        && $::routed_place($name) eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  puts "eco: [llength $locked] cells locked during legalization"
+}
 
 # delay chains of the clock trees trimmed on the extracted wires
 source [file join [file dirname [info script]] clock_trim.tcl]
@@ -99,33 +170,20 @@ puts "eco: $buffered ports buffered"
 # The nets that the repair makes have no wire load until they are routed,
 # so slew and capacitance get 20% margins and hold 0.1 ns. Setup gets the
 # margin of DRX_ECO_SETUP_MARGIN, since the routing that follows moves it.
-remove_fillers
 repair_design -slew_margin 20 -cap_margin 20
 source [file join [file dirname [info script]] macro_inputs.tcl]
 drx_macro_input_slew 0.8 ""
 repair_timing -setup -setup_margin $::env(DRX_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
-detailed_placement
-check_placement
+legalize
 puts "eco: after repair on the extracted wires"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# route again, then repair on the new global routes
-# The detailed router does not take a routed database incrementally (run
-# r11's trial): it routes every net that has guides, over the old wires. So
-# every signal wire is removed, and the design is routed globally again.
-# The new global routes are estimated low on long nets (run r13: a net
-# that passed the 30% capacitance margin here had 337 fF against 300 once
-# extracted and scaled), so only slew, capacitance and hold are repaired on
-# them, with 30% margins, and hold repair may not take a path below 0.3 ns
-# of setup. Margins of 40% (run r15) added 223 buffers and took setup from
-# +0.246 to -0.223 ns in the stage's own timing; OpenROAD's fanout report,
-# which counts antenna diodes as loads, then listed ten drivers over 8 (up to
-# 13, on buffers of the repair itself; sign-off, which sets diodes aside,
-# passed fanout). A second pass repairs what the first one leaves.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source [file join [file dirname [info script]] grt_layers.tcl]
+# global routes of the changed nets
+# Every signal wire is then removed, and the detailed router routes the
+# design again along the global routes.
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 set removed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -134,9 +192,17 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $removed nets removed"
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# repair on the global routes
+# The repair's new nets had no wires on the extracted layout, so slew, capacitance
+# and hold are repaired once more on the global-route estimate, with 30%
+# margins, and hold repair may not take a path below 0.3 ns of setup. A
+# second pass repairs what the first one leaves.
 global_route -start_incremental
 estimate_parasitics -global_routing
+puts "eco: on the global routes"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 repair_design -slew_margin 30 -cap_margin 30
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -repair_tns 100
@@ -190,10 +256,22 @@ foreach net [$block getNets] {
 }
 puts "eco: $split clock nets split"
 
-detailed_placement
-check_placement
+legalize
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+puts "eco: after repair on the global routes"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
-global_route -end_incremental
+# detailed routing
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+puts "eco: $guided nets with guides for the detailed router"
 
 # detailed routing, then antennas
 set route_args [list -or_seed $::env(OR_SEED) -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
