@@ -173,6 +173,8 @@ puts "eco: $buffered ports buffered"
 repair_design -slew_margin 20 -cap_margin 20
 source [file join [file dirname [info script]] macro_inputs.tcl]
 drx_macro_input_slew 0.8 ""
+source [file join [file dirname [info script]] cap_split.tcl]
+split_long_nets sg13g2_buf_4
 repair_timing -setup -setup_margin $::env(DRX_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
 legalize

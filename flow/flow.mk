@@ -34,14 +34,13 @@ finish:
 	$(ORFS) finish
 
 # timing ECO on the routed database
-# Each round repairs on the extracted wires and must then route every net
-# again, which moves setup by up to 0.4 ns (run r13: +0.118 ns before the
-# reroute, -0.031 ns after). A second round starts from the first one's
-# routed result, whose extraction covers the buffers that the first one
-# added (run r13's record: a second round took the r12 trial from -0.320
-# to +0.230 ns). 'make eco' runs ECO_ROUNDS rounds (one by default, since a
-# round takes about 50 minutes at eight threads); 'make eco-round' runs one
-# round from ECO_FROM into ECO_VARIANT.
+# Each round repairs on the extracted wires, routes the changed nets
+# globally from the base's own global routes, repairs slew, capacitance and
+# hold there, and routes the design in detail again along those routes
+# (flow/eco.tcl). A second round starts from the first one's routed result.
+# 'make eco' runs ECO_ROUNDS rounds (one by default, since a round takes
+# about 50 minutes at eight threads); 'make eco-round' runs one round from
+# ECO_FROM into ECO_VARIANT.
 ECO_FROM    ?= base
 BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/$(ECO_FROM)
 ECO_VARIANT ?= eco
