@@ -14,3 +14,4 @@ r12,2026-12-25,route,-0.732,-21.5,0.047,0,,731455,setup margin 0.4 before routin
 r13,2026-12-25,eco,-0.031,-0.031,0.090,0,0,737115,release run: make signoff from a clean clone; ECO repairs on extracted wires then reroutes; SIGNOFF OPEN on setup (1 endpoint) slew and capacitance and pixel port skew; own clock-tree check fails on skew
 r14,2026-12-25,eco,-0.146,-1.535,0.046,0,0,,development run from r13's placement: tree balanced by subtree (skew at the tree step 0.374/0.331/0.349 ns); SRAM lead 0.2 ns; SRAM-input slew buffers; ECO clock-chain trim; ECO figures before repair from the stage's scaled extraction; its ECO rounds stopped on two script faults (fixed)
 r15,2026-12-25,eco,-0.146,-0.183,0.042,0,0,743599,make signoff from a clean clone resumed once by hand in its ECO stage; SIGNOFF OPEN on setup (2 uplink endpoints) and capacitance (3 pins) with the pending rows of commit after it; pixel port skew and own clock-tree check pass
+r16,2026-12-25,eco,0.130,0.000,0.075,0,0,739638,make signoff in one command from a clean clone at 0fb1277 with the incremental ECO stage; setup met at every corner; SIGNOFF FAIL on the obsolete pending setup row and OPEN on one pin over capacitance (310.5 fF); own checks pass
