@@ -153,7 +153,7 @@ judges a wire by its own estimate from the pins, which reads this route low.
 In r15 the full reroute had routed this net anew, and the repair on the new
 global routes had fixed it.
 
-The next commit (flow/cap_split.tcl) gives each driver that the timer still
+Commit 1a33233 (flow/cap_split.tcl) gives each driver that the timer still
 reports over its capacitance limit after the repair a buffer halfway to its
 far loads. A trial on r16's final database (its extraction, then the step,
 then the incremental global router) read::

@@ -15,3 +15,4 @@ r13,2026-12-25,eco,-0.031,-0.031,0.090,0,0,737115,release run: make signoff from
 r14,2026-12-25,eco,-0.146,-1.535,0.046,0,0,,development run from r13's placement: tree balanced by subtree (skew at the tree step 0.374/0.331/0.349 ns); SRAM lead 0.2 ns; SRAM-input slew buffers; ECO clock-chain trim; ECO figures before repair from the stage's scaled extraction; its ECO rounds stopped on two script faults (fixed)
 r15,2026-12-25,eco,-0.146,-0.183,0.042,0,0,743599,make signoff from a clean clone resumed once by hand in its ECO stage; SIGNOFF OPEN on setup (2 uplink endpoints) and capacitance (3 pins) with the pending rows of commit after it; pixel port skew and own clock-tree check pass
 r16,2026-12-25,eco,0.130,0.000,0.075,0,0,739638,make signoff in one command from a clean clone at 0fb1277 with the incremental ECO stage; setup met at every corner; SIGNOFF FAIL on the obsolete pending setup row and OPEN on one pin over capacitance (310.5 fF); own checks pass
+r17,2026-12-25,eco,0.172,0.000,0.076,0,0,739822,make signoff in one command from a clean clone at 1a33233 with the capacitance split in the ECO stage; SIGNOFF FAIL on one pin over capacitance (delay SRAM B_DOUT[12] 65.08 fF against 64) with an empty pending list; every other group and own check passes

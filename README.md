@@ -9,80 +9,77 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout, run r15](runs/r15_final.png)
+![final layout, run r17](runs/r17_final.png)
 
 The release is 1.0 (tag `v1.0`, run r13). Since then the clock trees are
 balanced by subtree, the SRAM clocks lead by 0.2 ns, slow SRAM inputs get
 buffers, and the ECO stage trims the trees' delay chains on the extracted
-wires. Run r15 (runs/r15.rst) built this layout from a clean clone; it was
-resumed by hand once in its ECO stage, so it is not one uninterrupted `make
-signoff`; and this commit's ECO stage uses 30% margins on its new global
-routes and a second repair pass there, which only a trial on r15's result
-ran (runs/r15.rst). The design is **not signed off**. The full sign-off run
-on r15's layout read SIGNOFF FAIL, only because the port-skew row that the
-layout had made obsolete was still pending; with this commit's pending list
-its timing groups read clocks PASS and slack and electrical OPEN, and every
-other group had passed. Open: two uplink paths from the scheduler's stream B
-picker miss setup by up to 146 ps at the slow corner, and three pins are over
-the capacitance limit (313 fF against 300). The pixel port skew, the slew at
-FIFO B0 and the project's own clock-tree check, which r13 missed, now pass. The RTL is frozen (see the
-specification, RTL freeze).
+wires, keeps the base's global routes for every net it does not change
+(run record r16), and splits long nets that its repair leaves over the
+capacitance limit. Run r17 (runs/r17.rst) built this layout with one `make
+signoff` from a clean clone at commit 1a33233. The design is **not signed
+off**: sign-off read SIGNOFF FAIL on a single item, one pin over capacitance
+at the slow corner (the delay buffer SRAM's read data output `B_DOUT[12]`,
+65.08 fF against the SRAM's 64 fF), which this commit lists as pending.
+Setup and hold are met at every corner and in both modes (+0.172 ns of
+setup at the slow corner, +0.076 ns of hold at the fast one), and every
+other sign-off group and every own check passed. The RTL is
+frozen (see the specification, RTL freeze).
 
 ## Targets and results
 
-Every figure is from run r15 (runs/r15.rst, runs/signoff.csv) unless the
+Every figure is from run r17 (runs/r17.rst, runs/signoff.csv) unless the
 last column names another source.
 
 | target (the specification's limit) | measured | from |
 |---|---|---|
-| setup at the slow corner, 3% uncertainty, 5% OCV | **-0.146 ns**, 2 of 10,061 endpoints (`u_sched.u_pick_b.pick_position_q[4]` to `u_sched.phy_tx_data[12]`); typical +2.158 ns, fast +3.063 ns; shift mode +10.062 ns | signoff |
-| hold at every corner, 50 ps | +0.042 ns at fast, +0.128 ns at typical, +0.270 ns at slow | signoff |
-| PHY, display and APB port budgets, port skew | met; port registers within 0.110 ns of their clock's mean | signoff |
-| CLK_RX insertion at most 2.7 ns | 2.411 ns at most at slow, 1.102 ns at fast | scripts/check_clock_tree.tcl |
-| skew within 0.6 ns in each domain, macros included | 0.443 ns in CLK_RX, 0.354 in CLK_PIXA, 0.278 in CLK_PIXB, 0.205 in PCLK, 0.006 in CLK_REF at slow; 0.201 at most at fast | scripts/check_clock_tree.tcl |
-| clock-pin slew at typical, 150 ps | met, 56.6 ps at most (figure `clock_slew_ps`) | signoff |
-| slew, capacitance, fanout | slew and fanout met; **3 pins over capacitance at slow (313 fF against 300)** | signoff |
+| setup at the slow corner, 3% uncertainty, 5% OCV | +0.172 ns (`u_fifo_a.g_bank[3]` read data to `u_pix_a.u_unpack.data_q[26]`); typical +2.165 ns, fast +3.072 ns; shift mode +10.049 ns | signoff |
+| hold at every corner, 50 ps | +0.076 ns at fast, +0.111 ns at typical, +0.180 ns at slow | signoff |
+| PHY, display and APB port budgets, port skew | met; port registers within 0.108 ns of their clock's mean | signoff |
+| CLK_RX insertion at most 2.7 ns | 2.396 ns at most at slow, 1.094 ns at fast | scripts/check_clock_tree.tcl |
+| skew within 0.6 ns in each domain, macros included | 0.417 ns in CLK_RX, 0.380 in CLK_PIXA, 0.276 in CLK_PIXB, 0.205 in PCLK, 0.007 in CLK_REF at slow; 0.183 at most at fast | scripts/check_clock_tree.tcl |
+| clock-pin slew at typical, 150 ps | met, 57.0 ps at most (figure `clock_slew_ps`) | signoff |
+| slew, capacitance, fanout | slew and fanout met; **1 pin over capacitance at slow: the delay buffer SRAM's `B_DOUT[12]`, 65.08 fF against 64** (pending) | signoff |
 | retry turnaround at most 160 CLK_RX cycles | 130 | bench `+test=workload` |
 | containers delivered at peak load, 100% | 100% | bench `+test=workload` |
 | stop-restart at 16 phases, release within 32 cycles | 64 of 64 pass on the RTL and on the final netlist, release within 20 cycles | tests/stop_restart/results.rst |
 | die at most 3,000,000 um2, 1.6:1 at 52% starting utilization | die 2,182.08 x 1,372.14 um (2,994,119 um2), core 1.602:1, 52.1% at the start | signoff, scripts/check_floorplan.tcl |
 | pin edges, PHY pin order, macro orientation | as planned | scripts/check_floorplan.tcl |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, no router marker; nothing on TopMetal2 | signoff |
-| static IR drop within 3% per rail, fed at the chip's TopMetal2 strap crossings | 0.18% (2.2 mV, VSS) and 0.12% (VDD) at 52.6 mW | signoff |
+| static IR drop within 3% per rail, fed at the chip's TopMetal2 strap crossings | 0.18% (2.2 mV, VSS) and 0.12% (VDD) at 52.5 mW | signoff |
 | TopMetal2 spacing (TM2.bR) | no violation with the chip's straps over the block | scripts/check_tm2.py |
 | DRC and LVS | pass, pass | signoff |
 | scan, eight balanced chains | 603 flops each (one of 604), four lockup latches timed in shift mode; shift passes through every chain of the final netlist | tests/scan_shift/results.rst |
 | four-state check | no unknown control output after reset, on the RTL and the final netlist | tests/four_state/results.rst |
 | coverage at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff |
 | mutants | 29 of 30 caught in the general draw, 16 of 20 in the control draw | signoff |
-| planned size | 44,098 cells at synthesis, 34,574 without buffers and ties; 743,599 um2 of cells at the end | signoff |
+| planned size | 44,098 cells at synthesis, 34,574 without buffers and ties; 739,822 um2 of cells at the end | signoff |
 
-What closed since run r13: the pixel port skew (0.587 and 0.703 ns over the
-mean, now 0.110 at most), the slew at FIFO B0's write enables (0.823 ns,
-now within 0.595), the capacitance miss at typical, and the own clock-tree
-check (CLK_RX skew 0.790 ns, pixel skews 2.6 ns; now 0.443, 0.354 and
-0.278). What got worse: setup, from -0.031 ns at one decoder path to
--0.146 ns at two uplink paths, and hold at fast, from +0.090 to +0.042 ns.
+What closed since run r15: setup at the slow corner (-0.146 ns at two
+uplink paths, now +0.172 ns), and the three capacitance misses at flops
+(313 fF against 300). The ECO stage's repair on the extracted wires now
+holds through routing (run record r16). Hold at the fast corner rose from
++0.042 to +0.076 ns.
 
 ## Open items and their causes
 
-- Setup, 146 ps at two paths from the scheduler's stream B picker to the
-  uplink output registers. The picker lies between the FIFO pillars, away
-  from the PHY pins on the south edge, since the placement guide leaves the
-  scheduler out. The ECO stage repairs on the extracted wires (to +0.246 ns
-  here) and must then route the whole design again, since the router cannot
-  take a repaired database incrementally (run record r11: DRT-1010 on its own
-  extended path ends, 605,017 markers with the flow's guides on every net,
-  159,763 with guides only on the rerouted nets). In r15 the repair on the new
-  global routes, at 40% margins, added 223 buffers, and the reroute took
-  setup to -0.223 ns in the stage's own timing. A second round on r15's
-  result, at 30% margins, added only 17 buffers there and still went from
-  +0.240 to -0.220 ns (17 endpoints, all between the two pickers; run record
-  r15), so the full reroute loses the repair whatever the margins. The next
-  attempt is the scheduler in the placement guide, so that the base reaches
-  the ECO stage with setup met on the extracted wires.
-- Capacitance: three long nets that the ECO stage judged on its new global
-  routes, which read long nets low.
+- Capacitance, one pin at the slow corner: the delay buffer SRAM's read data
+  output `B_DOUT[12]`, 65.08 fF against the SRAM's 64 fF (run r17; pending).
+  The ECO stage keeps the global route of every net it does not change, but
+  its detailed router routes every net again along those routes, and this
+  wire came out 14% heavier than in the base (47.2 to 53.9 fF before the slow
+  corner's scaling). In the base the net was at about 89% of the limit, which
+  the repair's own estimate did not flag, and the split step acts only on nets
+  already over the limit. A trial that split every net within 15% of its
+  limit before the repair caught this net but took setup to -0.087 ns in the
+  stage's own timing after routing (134 splits; runs/r17.rst, Next attempt),
+  so it was not committed; the record names what is left to try.
+
+The detailed router does not keep the wires of unchanged nets: a repaired
+database routed with its old wires in place stopped on DRT-1010 and left
+hundreds of thousands of markers (run record r11), so the ECO stage destroys
+every wire and reroutes along the kept global routes. Setup held through that
+(r16 and r17), but a net's wire can change by some percent.
 
 ## Known weaknesses
 
@@ -118,10 +115,22 @@ check (CLK_RX skew 0.790 ns, pixel skews 2.6 ns; now 0.443, 0.354 and
 - Setup is repaired to 0.6 ns before routing, and hold repair may not take a
   path below that, so most hold buffers come from the ECO stage.
 - The trees are balanced on placement estimates with chains of
-  `sg13g2_buf_1` (705 buffers in r15), which the ECO stage trims on the
-  extracted wires (63 removed in r15). The chains' delay moves with the
+  `sg13g2_buf_1` (705 buffers in r15 to r17), which the ECO stage trims on the
+  extracted wires (63 removed in each). The chains' delay moves with the
   corner more than the wire-dominated branches do, and the clock network
-  takes 23.2 of the 52.6 mW.
+  takes 23.2 of the 52.5 mW (r17).
+- The ECO stage's split step (flow/cap_split.tcl) runs after the repair
+  and reads the nets that the repair has just buffered with the parasitics
+  of the whole net as extracted, so in r17 it split some nets that were not
+  over the limit (one with its loads 4 um away). It places the buffer at the
+  midpoint of the driver and the far loads, without regard to timing.
+- Every `repair_design` and `repair_timing` call on the extracted wires
+  prints EST-0027 ("no estimated parasitics. Using wire load models."): the
+  nets that a repair makes have no wires until they are routed, which is why
+  the stage repairs them once more on the global routes.
+- In r17 sign-off's worst slew at the slow corner is the D input of
+  `u_track_b.pending[5]`, 2.322 ns against that pin's 2.507 ns; it passes,
+  and the cause of so slow an edge was not looked into.
 - On the extracted wires the ECO stage's setup repair cannot rebuffer
   (RSZ-0075, "makeBufferedNet failed", on every try in run r14), so it
   repairs mostly by sizing.
@@ -173,15 +182,16 @@ targets, the clock-tree insertion and skew at both corners, clock nets across
 the FIFO pillars, TopMetal2 spacing with the chip's straps, the IR feed
 points, and the scan shift, four-state and stop-restart simulations on the
 final netlist. Each own check is also run on a doctored input that must
-fail. It fails if any step fails, and it runs outside CI. For run r13 it took
-150 minutes on eight threads from a clean clone; run r15 took 52 minutes to
-the base GDS, 35 for one ECO round and 46 for sign-off and the own checks.
+fail. It fails if any step fails, and it runs outside CI. Run r16 took 75
+minutes to the base GDS (with the test command running beside it for 24 of
+them), 52 for one ECO round and 48 for sign-off and the own checks, on eight
+threads from a clean clone.
 
-`make handoff RUN=r15` writes the hand-off views of the final layout into
+`make handoff RUN=r17` writes the hand-off views of the final layout into
 build/handoff/views (GDS, abstract LEF, three netlists, the pin table, SPEF
 and Liberty for the slow, typical and fast corners with the extraction that
 sign-off times at each, both modes' SDC and the stop-restart results) with a
-manifest, and reads every view back. `make integration-figures RUN=r15`
+manifest, and reads every view back. `make integration-figures RUN=r17`
 writes the tables of the integration notes from the final layout.
 
 Other targets: `make place` (synthesis to detailed placement in build/flow),
