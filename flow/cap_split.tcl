@@ -7,7 +7,86 @@
 # that the timer still reports over its capacitance limit gets a buffer
 # halfway to its far loads, which then drives them. The buffer is moved and
 # put back, so that the incremental global router routes both nets again.
-proc split_long_nets {buffer_cell} {
+#
+# SRAM outputs get a margin as well. The detailed router routes every net
+# again in the ECO stage, and in run r17 the wires of the SRAM output nets
+# whose pins it left alone came out between 0.69 and 1.48 times their base
+# figures (133 nets); B_DOUT[12] of the delay buffer grew by 1.14 and ended
+# at 65.08 fF against the SRAM's 64 fF. Each SRAM output whose load at the
+# slow corner is above (1 - macro_margin) of its Liberty limit is split too,
+# and the gate that then meets the SRAM output gets an antenna diode, as the
+# SRAM boundary has everywhere else (pre_grt.tcl).
+
+# The smallest max_capacitance in each SRAM's slow-corner Liberty view.
+proc macro_cap_limit {master} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match "${master}_slow_*" [file tail $lib]]} {
+      continue
+    }
+    set fh [open $lib]
+    set limits [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $fh]]
+    close $fh
+    set limit {}
+    foreach {all value} $limits {
+      if {$limit eq {} || $value < $limit} {
+        set limit $value
+      }
+    }
+    if {$limit eq {}} {
+      error "cap_split: no max_capacitance in $lib"
+    }
+    return $limit
+  }
+  error "cap_split: no slow-corner Liberty view for $master"
+}
+
+# The largest figure of report_net's total capacitance at the slow corner.
+proc net_total_cap {net_name} {
+  sta::redirect_string_begin
+  report_net -digits 5 -corner slow $net_name
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "cap_split: no total capacitance for $net_name in: $text"
+  }
+  if {$high eq {}} {
+    return $low
+  }
+  return [expr {max($low, $high)}]
+}
+
+proc macro_pins_near_limit {margin} {
+  set block [ord::get_db_block]
+  set pins {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match RM_IHPSG13_2P_* $master]} {
+      continue
+    }
+    set limit [macro_cap_limit $master]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr checked
+      set cap [net_total_cap [$net getName]]
+      if {$cap > (1.0 - $margin) * $limit} {
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        puts [format "cap_split: %s carries %.1f fF, above %.0f%% of its %.1f fF limit" \
+          $pin [expr {$cap * 1e3}] [expr {(1.0 - $margin) * 100}] [expr {$limit * 1e3}]]
+        lappend pins $pin
+      }
+    }
+  }
+  if {$checked == 0} {
+    error "cap_split: no SRAM output pins found"
+  }
+  puts "cap_split: [llength $pins] of $checked SRAM outputs above [expr {round((1.0 - $margin) * 100)}]% of their limits"
+  return $pins
+}
+
+proc split_long_nets {buffer_cell {macro_margin 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
@@ -19,6 +98,10 @@ proc split_long_nets {buffer_cell} {
       lappend pins $pin
     }
   }
+  if {$macro_margin > 0} {
+    lappend pins {*}[macro_pins_near_limit $macro_margin]
+  }
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set split 0
   foreach pin [lsort -unique $pins] {
     if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} {
@@ -75,6 +158,12 @@ proc split_long_nets {buffer_cell} {
     }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $outer
+    if {[string match RM_IHPSG13_2P_* [[[$driver getInst] getMaster] getName]]} {
+      set diode [odb::dbInst_create $block $diode_master "${name}_diode"]
+      $diode setLocation $mx $my
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
     # a move marks the buffer's nets for the incremental global router
     $inst setLocation [expr {$mx + 1}] $my
     $inst setLocation $mx $my
