@@ -72,7 +72,8 @@ proc macro_pins_near_limit {margin} {
       incr checked
       set cap [net_total_cap [$net getName]]
       if {$cap > (1.0 - $margin) * $limit} {
-        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        # the timer's form of the name, as report_check_types prints it
+        set pin "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
         puts [format "cap_split: %s carries %.1f fF, above %.0f%% of its %.1f fF limit" \
           $pin [expr {$cap * 1e3}] [expr {(1.0 - $margin) * 100}] [expr {$limit * 1e3}]]
         lappend pins $pin
