@@ -175,3 +175,108 @@ proc split_long_nets {buffer_cell {macro_margin 0}} {
   }
   puts "cap_split: $split nets split"
 }
+
+# Drivers near their capacitance limit on the extracted wires
+# The detailed routing that follows changes the wire of a net that the stage
+# leaves alone: in run r17, nets of more than 0.2 pF came out up to 1.25
+# times their base figure (163 nets), and a scan flop's output in a trial
+# after it ended at 301.6 fF against 300. The slow corner's parasitics are
+# read once more with their capacitance divided by (1 - margin), so that the
+# timer reports each driver whose load is above (1 - margin) of its limit
+# (pin capacitances are not scaled, which makes the test a little lenient),
+# and then read back as they were. The slew limits are read on the same
+# scaled wires: a slow edge grows with the load (in run r17, a one-sized
+# and-or-invert gate drove 400 um of wire to u_track_b.pending[5] at 2.32 ns
+# against 2.507, and 2.345 ns in the trial after it).
+proc drivers_near_limit {margin} {
+  set spef $::env(RESULTS_DIR)/6_eco.spef
+  set scaled [file rootname $spef]_margin.spef
+  exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [expr {1.12 / (1.0 - $margin)}] PF/" $spef > $scaled
+  read_spef -corner slow $scaled
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  read_spef -corner slow [file rootname $spef]_slow.spef
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Each standard cell that drives a signal net above (1 - margin) of its limits
+# takes the next drive strength of its family, whose limit is twice as high
+# (sg13g2_sdfrbpq_1 0.3 pF, sg13g2_sdfrbpq_2 0.6 pF). The cell keeps its
+# place and its pins' names; legalization moves it if it no longer fits. A
+# driver without a larger size is left to split_long_nets.
+proc upsize_near_limit {margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set upsized 0
+  set kept 0
+  foreach pin [drivers_near_limit $margin] {
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      error "cap_split: no instance $inst_name in the database"
+    }
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      # a slow edge at an input: its driver takes the larger size
+      set inst "NULL"
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set inst [$other getInst]
+        }
+      }
+      if {$inst eq "NULL"} {
+        incr kept
+        continue
+      }
+    }
+    set master [[$inst getMaster] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$inst isDoNotTouch]
+        || ![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> family size]} {
+      incr kept
+      continue
+    }
+    set larger "NULL"
+    foreach next {2 4 8 16} {
+      if {$next <= $size} {
+        continue
+      }
+      set name "${family}_$next"
+      set candidate [$db findMaster $name]
+      if {$candidate eq "NULL"} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        set larger $candidate
+        break
+      }
+    }
+    if {$larger eq "NULL"} {
+      incr kept
+      continue
+    }
+    if {[info exists done([$inst getName])]} {
+      continue
+    }
+    set done([$inst getName]) 1
+    $inst swapMaster $larger
+    puts "cap_split: $pin near its limit, [$inst getName] from $master to [$larger getName]"
+    incr upsized
+  }
+  puts "cap_split: $upsized drivers upsized, $kept near their limit left as they are"
+}
