@@ -177,9 +177,11 @@ source [file join [file dirname [info script]] cap_split.tcl]
 # SRAM outputs are split above 70% of their limit: the detailed routing
 # below can take an unchanged SRAM output's wire up to 1.48 times its base
 # figure (run r17), and 0.7 x 64 fF leaves room for that on the nets seen.
-# Standard cells above 75% of their limit take a larger size first: nets of
-# more than 0.2 pF grew by up to 1.25 in the same routing.
-upsize_near_limit 0.25
+# Standard cells above 60% of their limit take a larger size first. Nets of
+# more than 0.2 pF grew by up to 1.25 in r17's routing, and in a trial with a
+# 25% margin a scan flop's output at 74% of its limit gained an antenna
+# diode and a detour, and grew by 1.38 to 300 fF.
+upsize_near_limit 0.4
 split_long_nets sg13g2_buf_4 0.3
 repair_timing -setup -setup_margin $::env(DRX_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
