@@ -102,5 +102,5 @@ export MAX_ROUTING_LAYER    = Metal5
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
 
 # run
-export NUM_CORES            = 8
+export NUM_CORES            = 12
 export OR_SEED              = 42

@@ -177,11 +177,12 @@ source [file join [file dirname [info script]] cap_split.tcl]
 # SRAM outputs are split above 70% of their limit: the detailed routing
 # below can take an unchanged SRAM output's wire up to 1.48 times its base
 # figure (run r17), and 0.7 x 64 fF leaves room for that on the nets seen.
-# Standard cells above 60% of their limit take a larger size first. Nets of
+# Standard cells above 70% of their limits take a larger size first. Nets of
 # more than 0.2 pF grew by up to 1.25 in r17's routing, and in a trial with a
 # 25% margin a scan flop's output at 74% of its limit gained an antenna
-# diode and a detour, and grew by 1.38 to 300 fF.
-upsize_near_limit 0.4
+# diode and a detour, and grew by 1.38 to 303 fF. A trial at 60% upsized
+# 503 cells and lost 0.18 ns of setup against the one at 75% (202 cells).
+upsize_near_limit 0.3
 split_long_nets sg13g2_buf_4 0.3
 repair_timing -setup -setup_margin $::env(DRX_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -repair_tns 100
@@ -205,16 +206,18 @@ puts "eco: wires of $removed nets removed"
 
 # repair on the global routes
 # The repair's new nets had no wires on the extracted layout, so slew, capacitance
-# and hold are repaired once more on the global-route estimate, with 30%
-# margins, and hold repair may not take a path below 0.3 ns of setup. A
-# second pass repairs what the first one leaves.
+# and hold are repaired once more on the global-route estimate, with margins
+# of 30% on slew and 40% on capacitance, and hold repair may not take a path
+# below 0.3 ns of setup. A second pass repairs what the first one leaves.
+# (With 30% on capacitance, a buffer that this repair placed, fanout17020,
+# read 306.9 fF against 300 at sign-off after routing, in a trial.)
 global_route -start_incremental
 estimate_parasitics -global_routing
 puts "eco: on the global routes"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design -slew_margin 30 -cap_margin 30
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 40
+repair_design -slew_margin 30 -cap_margin 40
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -repair_tns 100
 
 # clock nets over the fanout limit
