@@ -108,9 +108,9 @@ shift.
 
 For balancing, the registers that face each interface matter more than the
 whole tree. The budgets count from the mean arrival of each clock, so these
-registers should lie near it. In run r17 they do: the panel registers
-arrive within 0.07 ns of their clock's mean at the slow corner, and the
-sign-off's port-skew check passes with 0.108 ns at most (in run r13 the panel
+registers should lie near it. In run r18 they do: the panel registers
+arrive within 0.06 ns of their clock's mean at the slow corner, and the
+sign-off's port-skew check passes with 0.107 ns at most (in run r13 the panel
 registers were 0.59 and 0.70 ns late, over the limits of 0.5 and 0.667 ns).
 
 .. include:: integration_figures.rst

@@ -515,18 +515,18 @@ On that layout this took 50 buffers out of 39 chains and the skews to 0.417,
 0.447 and 0.265 ns in CLK_RX, CLK_PIXA and CLK_PIXB.
 
 The specification allows 2.7 ns of insertion to every CLK_RX sink, macros
-included, and 0.6 ns of skew in each domain. On the final layout of run r17,
+included, and 0.6 ns of skew in each domain. On the final layout of run r18,
 with the extracted wires and without the OCV derates, the arrivals are
 (``scripts/check_clock_tree.tcl``, macros included):
 
 ========== ================ ================ ================ ================
 clock      slow, min to max slow, skew       fast, min to max fast, skew
 ========== ================ ================ ================ ================
-CLK_RX     1.979 to 2.396   0.417            0.911 to 1.094   0.183
-CLK_PIXA   2.160 to 2.540   0.380            0.983 to 1.121   0.137
-CLK_PIXB   2.385 to 2.661   0.276            1.034 to 1.175   0.141
-PCLK       1.034 to 1.239   0.205            0.457 to 0.547   0.090
-CLK_REF    0.495 to 0.502   0.007            0.215 to 0.221   0.006
+CLK_RX     1.973 to 2.399   0.427            0.904 to 1.091   0.187
+CLK_PIXA   2.164 to 2.539   0.374            0.987 to 1.125   0.138
+CLK_PIXB   2.380 to 2.653   0.273            1.035 to 1.173   0.138
+PCLK       1.034 to 1.239   0.205            0.457 to 0.547   0.089
+CLK_REF    0.493 to 0.503   0.010            0.214 to 0.222   0.008
 ========== ================ ================ ================ ================
 
 Every domain meets the skew target, and CLK_RX stays within its 2.7 ns
@@ -535,7 +535,7 @@ clock gates that were not balanced against each other, the skews were
 0.790, 2.648 and 2.460 ns in CLK_RX, CLK_PIXA and CLK_PIXB at slow.
 
 CLK_RX reaches its registers 2.29 ns after the pin on average at the slow
-corner and 1.04 ns at the fast one (run r17), so the PHY's 0.5 ns input hold
+corner and 1.04 ns at the fast one (run r18), so the PHY's 0.5 ns input hold
 is met by the hold repair, which in run r13 put a delay cell
 (``sg13g2_dlygate4sd3_1``) on each of the 33 PHY inputs.
 
@@ -656,7 +656,7 @@ resizer, which repairs a driver against its own load, leaves it. After the
 tree step and again in the ECO stage on the extracted wires, every SRAM
 input whose slew exceeds 80% of the limit gets a ``sg13g2_buf_4`` in front
 of each slow input of its driving gate, or between a driving register and
-the SRAM. In run r17 no SRAM input is over the limit.
+the SRAM. In run r18 no SRAM input is over the limit.
 
 Power grid
 ~~~~~~~~~~

@@ -16,3 +16,7 @@ r14,2026-12-25,eco,-0.146,-1.535,0.046,0,0,,development run from r13's placement
 r15,2026-12-25,eco,-0.146,-0.183,0.042,0,0,743599,make signoff from a clean clone resumed once by hand in its ECO stage; SIGNOFF OPEN on setup (2 uplink endpoints) and capacitance (3 pins) with the pending rows of commit after it; pixel port skew and own clock-tree check pass
 r16,2026-12-25,eco,0.130,0.000,0.075,0,0,739638,make signoff in one command from a clean clone at 0fb1277 with the incremental ECO stage; setup met at every corner; SIGNOFF FAIL on the obsolete pending setup row and OPEN on one pin over capacitance (310.5 fF); own checks pass
 r17,2026-12-25,eco,0.172,0.000,0.076,0,0,739822,make signoff in one command from a clean clone at 1a33233 with the capacitance split in the ECO stage; SIGNOFF FAIL on one pin over capacitance (delay SRAM B_DOUT[12] 65.08 fF against 64) with an empty pending list; every other group and own check passes
+t19,2026-12-25,eco,0.221,0.000,0.060,0,0,,trial: ECO stage alone on r17's base at 622719e (8 threads); SRAM outputs over 70% split; figures from the stage's own timing; sign-off electrical only: SRAM outputs pass; one scan flop output 302.8 fF against 300
+t20,2026-12-25,eco,0.156,0.000,0.037,0,0,,trial: ECO stage alone on r17's base at feec782 (8 threads); plus cells over 75% of a limit upsized (202); figures from the stage's own timing; sign-off electrical only: u_track_b.advance[7] 303.2 fF against 300
+t21,2026-12-26,eco,-0.024,-0.025,0.049,0,0,,trial: ECO stage alone on r17's base at e65a3cf (8 threads); upsizing at 60% (503 cells); sign-off electrical and slack: setup -0.0236 ns and fanout17020/X 306.9 fF against 300
+r18,2026-12-26,eco,0.078,0.000,0.024,0,0,740919,make signoff in one command from a clean clone at 500809e (12 threads) with margins before the ECO stage's routing (SRAM outputs over 70% split; cells over 70% of a capacitance or slew limit upsized; 40% capacitance margin on global routes); SIGNOFF PASS with an empty pending list; own checks pass

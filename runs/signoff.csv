@@ -5,16 +5,16 @@ rosarno_drx,bench_delivered_pct,100
 rosarno_drx,bench_new_lead_cycles,2839
 rosarno_drx,bench_retry_lead_cycles,866
 rosarno_drx,bench_turnaround_cycles,130
-rosarno_drx,cell_area_um2,739822
+rosarno_drx,cell_area_um2,740919
 rosarno_drx,core_area_um2,2.91742e+06
 rosarno_drx,die_area_um2,2.99412e+06
-rosarno_drx,excepted_endpoints,12510
+rosarno_drx,excepted_endpoints,12516
 rosarno_drx,exceptions,31
-rosarno_drx,hold_slack_ns,0.07589
+rosarno_drx,hold_slack_ns,0.02369
 rosarno_drx,max_delays_ns,126.656
 rosarno_drx,period_ns,8.333
-rosarno_drx,power_mw,52.5241
-rosarno_drx,setup_slack_ns,0.171767
+rosarno_drx,power_mw,52.5894
+rosarno_drx,setup_slack_ns,0.077853
 rosarno_drx,synth_cells,44098
-rosarno_drx,timed_endpoints,30016
-rosarno_drx,wire_length_um,4.04784e+06
+rosarno_drx,timed_endpoints,30019
+rosarno_drx,wire_length_um,4.04275e+06

@@ -9,77 +9,71 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout, run r17](runs/r17_final.png)
+![final layout, run r18](runs/r18_final.png)
 
 The release is 1.0 (tag `v1.0`, run r13). Since then the clock trees are
 balanced by subtree, the SRAM clocks lead by 0.2 ns, slow SRAM inputs get
 buffers, and the ECO stage trims the trees' delay chains on the extracted
 wires, keeps the base's global routes for every net it does not change
-(run record r16), and splits long nets that its repair leaves over the
-capacitance limit. Run r17 (runs/r17.rst) built this layout with one `make
-signoff` from a clean clone at commit 1a33233. The design is **not signed
-off**: sign-off read SIGNOFF FAIL on a single item, one pin over capacitance
-at the slow corner (the delay buffer SRAM's read data output `B_DOUT[12]`,
-65.08 fF against the SRAM's 64 fF), which this commit lists as pending.
-Setup and hold are met at every corner and in both modes (+0.172 ns of
-setup at the slow corner, +0.076 ns of hold at the fast one), and every
-other sign-off group and every own check passed. The RTL is
-frozen (see the specification, RTL freeze).
+(run record r16), and leaves room before its detailed routing: SRAM outputs
+above 70% of their capacitance limit are split, standard cells above 70% of a
+capacitance or slew limit take the next drive strength, and its repair on the
+global routes keeps 40% of the capacitance limit free (run record r18). Run
+r18 (runs/r18.rst) built this layout with one `make signoff` from a clean
+clone at commit 500809e, with twelve threads, and sign-off read **SIGNOFF
+PASS** at `rosarno_drx` with an empty pending list; every own check passed.
+Setup and hold are met at every corner and in both modes (+0.078 ns of setup
+at the slow corner, +0.024 ns of hold at the fast one). The RTL is frozen
+(see the specification, RTL freeze).
 
 ## Targets and results
 
-Every figure is from run r17 (runs/r17.rst, runs/signoff.csv) unless the
+Every figure is from run r18 (runs/r18.rst, runs/signoff.csv) unless the
 last column names another source.
 
 | target (the specification's limit) | measured | from |
 |---|---|---|
-| setup at the slow corner, 3% uncertainty, 5% OCV | +0.172 ns (`u_fifo_a.g_bank[3]` read data to `u_pix_a.u_unpack.data_q[26]`); typical +2.165 ns, fast +3.072 ns; shift mode +10.049 ns | signoff |
-| hold at every corner, 50 ps | +0.076 ns at fast, +0.111 ns at typical, +0.180 ns at slow | signoff |
-| PHY, display and APB port budgets, port skew | met; port registers within 0.108 ns of their clock's mean | signoff |
-| CLK_RX insertion at most 2.7 ns | 2.396 ns at most at slow, 1.094 ns at fast | scripts/check_clock_tree.tcl |
-| skew within 0.6 ns in each domain, macros included | 0.417 ns in CLK_RX, 0.380 in CLK_PIXA, 0.276 in CLK_PIXB, 0.205 in PCLK, 0.007 in CLK_REF at slow; 0.183 at most at fast | scripts/check_clock_tree.tcl |
-| clock-pin slew at typical, 150 ps | met, 57.0 ps at most (figure `clock_slew_ps`) | signoff |
-| slew, capacitance, fanout | slew and fanout met; **1 pin over capacitance at slow: the delay buffer SRAM's `B_DOUT[12]`, 65.08 fF against 64** (pending) | signoff |
+| setup at the slow corner, 3% uncertainty, 5% OCV | +0.078 ns (`u_fifo_a.g_bank[3]` read data to `u_pix_a.u_unpack.data_q[26]`); typical +2.171 ns, fast +3.075 ns; shift mode +9.949 ns | signoff |
+| hold at every corner, 50 ps | +0.024 ns at fast, +0.094 ns at typical, +0.210 ns at slow | signoff |
+| PHY, display and APB port budgets, port skew | met; port registers within 0.107 ns of their clock's mean | signoff |
+| CLK_RX insertion at most 2.7 ns | 2.399 ns at most at slow, 1.091 ns at fast | scripts/check_clock_tree.tcl |
+| skew within 0.6 ns in each domain, macros included | 0.427 ns in CLK_RX, 0.374 in CLK_PIXA, 0.273 in CLK_PIXB, 0.205 in PCLK, 0.010 in CLK_REF at slow; 0.187 at most at fast | scripts/check_clock_tree.tcl |
+| clock-pin slew at typical, 150 ps | met, 63.2 ps at most (figure `clock_slew_ps`) | signoff |
+| slew, capacitance, fanout | met at every corner; worst capacitance at slow 47.75 fF of 64 (an SRAM read data output), worst slew at slow 2.342 ns of 2.507 (`u_track_b.pending[5]`) | signoff |
 | retry turnaround at most 160 CLK_RX cycles | 130 | bench `+test=workload` |
 | containers delivered at peak load, 100% | 100% | bench `+test=workload` |
 | stop-restart at 16 phases, release within 32 cycles | 64 of 64 pass on the RTL and on the final netlist, release within 20 cycles | tests/stop_restart/results.rst |
 | die at most 3,000,000 um2, 1.6:1 at 52% starting utilization | die 2,182.08 x 1,372.14 um (2,994,119 um2), core 1.602:1, 52.1% at the start | signoff, scripts/check_floorplan.tcl |
 | pin edges, PHY pin order, macro orientation | as planned | scripts/check_floorplan.tcl |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, no router marker; nothing on TopMetal2 | signoff |
-| static IR drop within 3% per rail, fed at the chip's TopMetal2 strap crossings | 0.18% (2.2 mV, VSS) and 0.12% (VDD) at 52.5 mW | signoff |
+| static IR drop within 3% per rail, fed at the chip's TopMetal2 strap crossings | 0.18% (2.2 mV, VSS) and 0.12% (VDD) at 52.6 mW | signoff |
 | TopMetal2 spacing (TM2.bR) | no violation with the chip's straps over the block | scripts/check_tm2.py |
 | DRC and LVS | pass, pass | signoff |
 | scan, eight balanced chains | 603 flops each (one of 604), four lockup latches timed in shift mode; shift passes through every chain of the final netlist | tests/scan_shift/results.rst |
 | four-state check | no unknown control output after reset, on the RTL and the final netlist | tests/four_state/results.rst |
 | coverage at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff |
 | mutants | 29 of 30 caught in the general draw, 16 of 20 in the control draw | signoff |
-| planned size | 44,098 cells at synthesis, 34,574 without buffers and ties; 739,822 um2 of cells at the end | signoff |
+| planned size | 44,098 cells at synthesis, 34,574 without buffers and ties; 740,919 um2 of cells at the end | signoff |
 
-What closed since run r15: setup at the slow corner (-0.146 ns at two
-uplink paths, now +0.172 ns), and the three capacitance misses at flops
-(313 fF against 300). The ECO stage's repair on the extracted wires now
-holds through routing (run record r16). Hold at the fast corner rose from
-+0.042 to +0.076 ns.
+What closed since run r17: the one pin over capacitance (the delay buffer
+SRAM's `B_DOUT[12]`, 65.08 fF against 64), with margins that the ECO stage
+now leaves before its detailed routing (run record r18, with three trials
+on r17's base that each still missed: t19 and t20 on a flop output's
+capacitance, t21 on a buffer's capacitance and on setup). Setup at the slow corner fell from
++0.172 to +0.078 ns and hold at the fast corner from +0.076 to +0.024 ns.
 
 ## Open items and their causes
 
-- Capacitance, one pin at the slow corner: the delay buffer SRAM's read data
-  output `B_DOUT[12]`, 65.08 fF against the SRAM's 64 fF (run r17; pending).
-  The ECO stage keeps the global route of every net it does not change, but
-  its detailed router routes every net again along those routes, and this
-  wire came out 14% heavier than in the base (47.2 to 53.9 fF before the slow
-  corner's scaling). In the base the net was at about 89% of the limit, which
-  the repair's own estimate did not flag, and the split step acts only on nets
-  already over the limit. A trial that split every net within 15% of its
-  limit before the repair caught this net but took setup to -0.087 ns in the
-  stage's own timing after routing (134 splits; runs/r17.rst, Next attempt),
-  so it was not committed; the record names what is left to try.
+None against the specification's limits: run r18 reads SIGNOFF PASS with an
+empty pending list, and every own check passes. The margins that closed the
+last capacitance miss lower the odds of a miss in the ECO stage's routing but
+do not rule one out (see the weaknesses below), so a rebuild on another
+machine or thread count is a new draw and has to be signed off again.
 
 The detailed router does not keep the wires of unchanged nets: a repaired
 database routed with its old wires in place stopped on DRT-1010 and left
 hundreds of thousands of markers (run record r11), so the ECO stage destroys
-every wire and reroutes along the kept global routes. Setup held through that
-(r16 and r17), but a net's wire can change by some percent.
+every wire and reroutes along the kept global routes.
 
 ## Known weaknesses
 
@@ -115,22 +109,41 @@ every wire and reroutes along the kept global routes. Setup held through that
 - Setup is repaired to 0.6 ns before routing, and hold repair may not take a
   path below that, so most hold buffers come from the ECO stage.
 - The trees are balanced on placement estimates with chains of
-  `sg13g2_buf_1` (705 buffers in r15 to r17), which the ECO stage trims on the
+  `sg13g2_buf_1` (705 buffers in r15 to r18), which the ECO stage trims on the
   extracted wires (63 removed in each). The chains' delay moves with the
   corner more than the wire-dominated branches do, and the clock network
-  takes 23.2 of the 52.5 mW (r17).
-- The ECO stage's split step (flow/cap_split.tcl) runs after the repair
-  and reads the nets that the repair has just buffered with the parasitics
-  of the whole net as extracted, so in r17 it split some nets that were not
-  over the limit (one with its loads 4 um away). It places the buffer at the
-  midpoint of the driver and the far loads, without regard to timing.
+  takes 23.2 of the 52.6 mW (r18).
+- The ECO stage routes every net again in detail, and a net's wire then
+  changes by chance: across r17's base and ECO results, unchanged nets of more
+  than 10 fF stayed within a ratio of 1.30 in 99 cases of 100, but single nets
+  grew by up to 1.89, and in three trials one net each ended just over its
+  capacitance limit (runs/r18.rst). flow/cap_split.tcl therefore works with
+  margins before the routing: SRAM outputs above 70% of their 64 fF limit are
+  split, and standard cells above 70% of a capacitance or slew limit take the
+  next drive strength. A margin lowers the odds of a miss but does not rule
+  one out, and a routed database cannot be repaired without routing it again
+  (run record r11).
+- The split and upsizing steps run after the repair and read the nets that
+  the repair has just buffered with the parasitics of the whole net as
+  extracted, so they act on some nets that are not near a limit (one with
+  its loads 4 um away). A split buffer sits at the midpoint of the driver and
+  the far loads, without regard to timing. Their re-read of the slow corner's
+  parasitics warns about the nets that the stage's clock trim removed
+  (STA-1650, STA-1651). The count of drivers that the upsizing step leaves
+  counts pins, so a driver is counted again at each further pin.
+- Some cells near a limit have no larger size in the library
+  (`sg13g2_a221oi_1`, `sg13g2_nand3_1`, `sg13g2_o21ai_1`). Among them are the
+  drivers of `u_track_b.pending`: its flops sit about 400 um from the logic
+  that feeds them, so a one-sized and-or-invert gate drives the whole wire
+  (118 fF). Its rising edge, whose pull-up has three transistors in series,
+  is the slow one: 2.33 ns against 1.14 ns falling at the slow corner, read
+  with OpenSTA on r17's layout and sign-off parasitics for `pending[5]`.
+  Sign-off read 2.322 ns there in r17 (2.345 in trial t19) against the pin's
+  limit of 2.507 ns.
 - Every `repair_design` and `repair_timing` call on the extracted wires
   prints EST-0027 ("no estimated parasitics. Using wire load models."): the
   nets that a repair makes have no wires until they are routed, which is why
   the stage repairs them once more on the global routes.
-- In r17 sign-off's worst slew at the slow corner is the D input of
-  `u_track_b.pending[5]`, 2.322 ns against that pin's 2.507 ns; it passes,
-  and the cause of so slow an edge was not looked into.
 - On the extracted wires the ECO stage's setup repair cannot rebuffer
   (RSZ-0075, "makeBufferedNet failed", on every try in run r14), so it
   repairs mostly by sizing.
@@ -182,16 +195,16 @@ targets, the clock-tree insertion and skew at both corners, clock nets across
 the FIFO pillars, TopMetal2 spacing with the chip's straps, the IR feed
 points, and the scan shift, four-state and stop-restart simulations on the
 final netlist. Each own check is also run on a doctored input that must
-fail. It fails if any step fails, and it runs outside CI. Run r16 took 75
-minutes to the base GDS (with the test command running beside it for 24 of
-them), 52 for one ECO round and 48 for sign-off and the own checks, on eight
-threads from a clean clone.
+fail. It fails if any step fails, and it runs outside CI. Run r18 took 49
+minutes to the base GDS, 34 for one ECO round with its report and GDS, and 49
+for sign-off and the own checks, with the flow on twelve threads (its pinned
+count, `NUM_CORES` in flow/config.mk) from a clean clone.
 
-`make handoff RUN=r17` writes the hand-off views of the final layout into
+`make handoff RUN=r18` writes the hand-off views of the final layout into
 build/handoff/views (GDS, abstract LEF, three netlists, the pin table, SPEF
 and Liberty for the slow, typical and fast corners with the extraction that
 sign-off times at each, both modes' SDC and the stop-restart results) with a
-manifest, and reads every view back. `make integration-figures RUN=r17`
+manifest, and reads every view back. `make integration-figures RUN=r18`
 writes the tables of the integration notes from the final layout.
 
 Other targets: `make place` (synthesis to detailed placement in build/flow),
