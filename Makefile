@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/rosarno_drx.toml
 
-.PHONY: all test bench signoff clean
+.PHONY: all test bench signoff release results clean
 
 all: place
 
@@ -18,6 +18,20 @@ signoff:
 	$(MAKE) finish
 	$(MAKE) eco
 	bash scripts/signoff.sh
+
+# a release run: the whole flow, sign-off with the release bars (nothing may
+# be open) and recorded, the own checks, then the hand-off views with their
+# manifest, all from the work tree as committed; RUN names the run
+release:
+	test -n "$(RUN)" || { echo "make release: name the run, RUN=rNN"; exit 1; }
+	$(MAKE) finish
+	$(MAKE) eco
+	SIGNOFF_RELEASE=1 bash scripts/signoff.sh
+	$(MAKE) handoff RUN=$(RUN) HANDOFF_SIGNOFF_PARASITICS=build/signoff/rosarno_drx/parasitics
+
+# copy a run's result tables from build/results over the committed ones
+results:
+	bash scripts/copy_results.sh
 
 include model/murphi/Makefile.inc
 -include flow/flow.mk

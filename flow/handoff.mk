@@ -49,7 +49,7 @@ HANDOFF_FILES = $(handoff_stem).gds $(handoff_physical) $(handoff_corners) $(han
   $(handoff_constraints) $(handoff_results)
 
 handoff_odb = $(HANDOFF_SOURCE)/6_final.odb
-handoff_run = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+handoff_run = HANDOFF_RESULTS=$(abspath $(HANDOFF_RESULTS)) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   HANDOFF_ODB=$(abspath $(handoff_odb)) HANDOFF_VIEWS=$(abspath $(HANDOFF_VIEWS)) \
   HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_SLOW)" HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_FAST)" \
   HANDOFF_LIBS_TYP="$(HANDOFF_LIBS_TYP)" HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" \
@@ -109,6 +109,10 @@ $(handoff_constraints): $(HANDOFF_VIEWS)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(handoff_results): $(HANDOFF_VIEWS)/stop_restart/%: tests/stop_restart/%
+# The stop-restart results of the run that made the database, which the own
+# checks write under build/results (committed copies are made from them by
+# 'make results' after a run).
+HANDOFF_RESULTS ?= build/results/stop_restart
+$(handoff_results): $(HANDOFF_VIEWS)/stop_restart/%: $(HANDOFF_RESULTS)/%
 	@mkdir -p $(@D)
 	cp $< $@

@@ -29,8 +29,21 @@ step() {
   tail -n 15 "$out/$name.log"
 }
 
-# every check of the signoff command, both modes and both corners, recorded
-step signoff signoff run signoff/rosarno_drx.toml -j "$jobs" --record
+# every check of the signoff command, both modes and both corners, recorded;
+# SIGNOFF_RELEASE=1 applies the release bars as well, so that nothing may be open
+flags=(--record)
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && flags+=(--release)
+echo "signoff flags: ${flags[*]}"
+# The run's figures go to build/results/signoff.csv. The signoff command
+# writes them into runs/signoff.csv, which is put back as committed when it
+# was clean before, so the run leaves the work tree clean; 'make results'
+# copies the run's table over the committed one.
+csv_clean=0
+git diff --quiet HEAD -- runs/signoff.csv 2> /dev/null && csv_clean=1
+mkdir -p build/results
+step signoff signoff run signoff/rosarno_drx.toml -j "$jobs" "${flags[@]}"
+cp runs/signoff.csv build/results/signoff.csv
+[ "$csv_clean" = 1 ] && git checkout -q HEAD -- runs/signoff.csv
 
 # floorplan targets on the final layout
 step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \

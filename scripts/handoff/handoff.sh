@@ -7,6 +7,8 @@ set -euo pipefail
 : "${FLOW_HOME:?FLOW_HOME is not set}" "${PDK_ROOT:?PDK_ROOT is not set}"
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+# the stop-restart results of the run, written by the own checks under build/
+results=${HANDOFF_RESULTS:-$root/build/results/stop_restart}
 
 # one OpenROAD session, then every output it owes
 session() {
@@ -48,8 +50,8 @@ check_command() {
     copies) argv=(python3 "$here/check_views.py" copies "$views" "$HANDOFF_ODB"
       "$views/constraints/func.sdc=$root/constraints/func.sdc"
       "$views/constraints/shift.sdc=$root/constraints/shift.sdc"
-      "$views/stop_restart/results.rst=$root/tests/stop_restart/results.rst"
-      "$views/stop_restart/results.json=$root/tests/stop_restart/results.json") ;;
+      "$views/stop_restart/results.rst=$results/results.rst"
+      "$views/stop_restart/results.json=$results/results.json") ;;
     signoff) argv=(python3 "$here/check_views.py" signoff "$views" $HANDOFF_SIGNOFF_SPEFS) ;;
     *) return 1 ;;
   esac
@@ -124,7 +126,7 @@ describe() {
     constraints/func.sdc) printf '%s\t%s\t%s' "constraints/func.sdc" "copy, sources /opt/signoff/sdc.tcl" "-" ;;
     constraints/shift.sdc) printf '%s\t%s\t%s' "constraints/shift.sdc" "copy" "-" ;;
     stop_restart/*)
-      printf '%s\t%s\t%s' "tests/stop_restart/${file#stop_restart/}" \
+      printf '%s\t%s\t%s' "build/results/stop_restart/${file#stop_restart/}" \
         "copy, scripts/netlist_sims.sh on the netlist of $(results_source)" "typ" ;;
     *) printf '%s\t%s\t%s' "-" "-" "-" ;;
   esac
@@ -144,7 +146,7 @@ scale_of() {
 results_source() {
   python3 -c 'import json, sys; source = json.load(open(sys.argv[1]))["netlist"]["source"]
 print(f"database sha1 {source['\''sha1'\'']}, commit {source['\''commit'\'']}")' \
-    "$root/tests/stop_restart/results.json"
+    "$results/results.json"
 }
 
 # every view present and non-empty, then the manifest
@@ -169,7 +171,7 @@ manifest() {
   local commit tree=clean
   database=$(sha1sum "$source/6_final.odb" | cut -c 1-12)
   commit=$(git -C "$root" rev-parse HEAD)
-  if ! git -C "$root" diff --quiet HEAD -- flow/handoff.mk constraints scripts/handoff tests/stop_restart; then
+  if ! git -C "$root" diff --quiet HEAD; then
     tree=modified
   fi
   {

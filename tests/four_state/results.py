@@ -10,7 +10,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(HERE.parent / "netlist"))
 import records  # noqa: E402
 
-RECORD = HERE / "results.json"
+RECORD, TABLE = records.build_record("four_state")
 GENERATOR = "tests/four_state/results.py from the logs of tests/four_state/run.sh"
 RUNS = {
     "rtl": "RTL",
@@ -124,7 +124,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--fault", default="")
     parser.add_argument("--record", default=str(RECORD))
-    parser.add_argument("--out", default=str(HERE / "results.rst"))
+    parser.add_argument("--out", default=str(TABLE))
     args = parser.parse_args()
     with records.locked(args.record):
         return update(args)

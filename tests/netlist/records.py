@@ -60,3 +60,24 @@ def table(header, rows):
     lines += ["  ".join(c.ljust(w) for c, w in zip(r, widths)).rstrip() for r in rows]
     lines.append(rule)
     return lines
+
+
+def build_record(name):
+    """The record and table of one test in the build folder, as (json, rst).
+
+    Runs write their results under $BUILD_ROOT/results/NAME (build/ by
+    default), never into the committed copies in tests/NAME, so a run leaves
+    the work tree clean. A build record starts as a copy of the committed one,
+    so that sections which a run does not repeat keep their own source lines;
+    'make results' copies the build's files back over the committed ones.
+    """
+    import os
+    import shutil
+    root = Path(__file__).resolve().parents[2]
+    build = Path(os.environ.get("BUILD_ROOT") or root / "build") / "results" / name
+    build.mkdir(parents=True, exist_ok=True)
+    record = build / "results.json"
+    committed = root / "tests" / name / "results.json"
+    if not record.exists() and committed.is_file():
+        shutil.copyfile(committed, record)
+    return record, build / "results.rst"

@@ -267,7 +267,7 @@ def command_check(args):
 
 RUNS = {"placed": "placed", "netlist": "final"}
 BROKEN = {"bad_placed": "placed", "bad": "final", "lockup_placed": "placed", "lockup": "final"}
-RECORD = Path(__file__).resolve().parent / "results.json"
+RECORD, TABLE = records.build_record("scan_shift")
 GENERATOR = "tests/scan_shift/run.sh (tests/scan_shift/scan_chains.py)"
 
 
@@ -432,7 +432,7 @@ def main():
     for name in ("table", "trace", "source", "build", "runtime", "fault", "unmet"):
         record.add_argument("--" + name, default="")
     record.add_argument("--record", default=str(RECORD))
-    record.add_argument("--out", default=str(RECORD.with_suffix(".rst")))
+    record.add_argument("--out", default=str(TABLE))
     args = parser.parse_args()
     dict(trace=command_trace, groups=command_groups, check=command_check, record=command_record,
          transparent=command_transparent)[args.command](args) if args.command != "break" else command_break(args)

@@ -13,7 +13,7 @@ import records  # noqa: E402
 CLOCKS = ["clk_rx", "clk_pix_a", "clk_pix_b", "pclk"]
 PHASES = 16
 FIELD = re.compile(r"(\w+)=(\S+)")
-RECORD = HERE / "results.json"
+RECORD, TABLE = records.build_record("stop_restart")
 GENERATOR = "tests/stop_restart/results.py from the run logs of tests/stop_restart/run.sh"
 
 
@@ -154,7 +154,7 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--fault", default="", help="what was cut in the bad netlist")
     parser.add_argument("--record", default=str(RECORD))
-    parser.add_argument("--out", default=str(HERE / "results.rst"))
+    parser.add_argument("--out", default=str(TABLE))
     args = parser.parse_args()
     with records.locked(args.record):
         return update(args)

@@ -11,6 +11,7 @@ HERE=$ROOT/tests/stop_restart
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 JOBS=${JOBS:-4}
 BUILD_ROOT=$(mkdir -p "${BUILD_ROOT:-$ROOT/build}" && cd "${BUILD_ROOT:-$ROOT/build}" && pwd)
+export BUILD_ROOT
 export TMPDIR=/tmp
 source "$ROOT/tests/netlist/netlist.sh"
 

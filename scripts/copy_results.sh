@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Copies the result tables of the last run from build/results over the
+# committed copies that the documents quote: the netlist simulations' records
+# and tables (tests/NAME/results.json and .rst) and the sign-off figures
+# (runs/signoff.csv). Runs write only under build/, so this is the one step
+# that changes committed results; run it after a run, then commit.
+set -u
+cd "$(dirname "$0")/.."
+results=${BUILD_ROOT:-build}/results
+copied=0
+missing=()
+for name in stop_restart four_state scan_shift; do
+  for file in results.json results.rst; do
+    if [ -s "$results/$name/$file" ]; then
+      cp "$results/$name/$file" "tests/$name/$file"
+      echo "copied $results/$name/$file to tests/$name/$file"
+      copied=$((copied + 1))
+    else
+      missing+=("$results/$name/$file")
+    fi
+  done
+done
+if [ -s "$results/signoff.csv" ]; then
+  cp "$results/signoff.csv" runs/signoff.csv
+  echo "copied $results/signoff.csv to runs/signoff.csv"
+  copied=$((copied + 1))
+else
+  missing+=("$results/signoff.csv")
+fi
+echo "make results: $copied files copied${missing[*]:+, not found: ${missing[*]}}"
+[ ${#missing[@]} -eq 0 ]

@@ -200,6 +200,17 @@ minutes to the base GDS, 34 for one ECO round with its report and GDS, and 49
 for sign-off and the own checks, with the flow on twelve threads (its pinned
 count, `NUM_CORES` in flow/config.mk) from a clean clone.
 
+`make release RUN=rNN` is the release run: `make signoff` with the release
+bars applied as well (`signoff run --release --record`: nothing may be open),
+then `make handoff` with sign-off's extraction. The run writes its results
+only under build/: the netlist simulations' records and tables in
+build/results/NAME, and the sign-off figures in build/results/signoff.csv
+(the signoff command writes runs/signoff.csv, and scripts/signoff.sh puts the
+committed file back when it was clean before the run), so the hand-off
+manifest is made from a clean work tree. `make results` then copies those
+files over the committed tables (tests/NAME/results.json and .rst,
+runs/signoff.csv), to be committed with the run's record.
+
 `make handoff RUN=r18` writes the hand-off views of the final layout into
 build/handoff/views (GDS, abstract LEF, three netlists, the pin table, SPEF
 and Liberty for the slow, typical and fast corners with the extraction that
