@@ -27,6 +27,7 @@ CORNERS = {
 }
 SRAMS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 MODES = ("func", "shift")
+SLACK_CORNERS = ("slow", "fast")
 CLOCKS = ("clk_rx", "clk_pix_a", "clk_pix_b", "pclk", "clk_ref")
 INTERFACES = {
     "phy_downlink": "PHY downlink (``phy_rx_data``, ``phy_rx_valid``)",
@@ -109,6 +110,7 @@ def session(corner, mode, arguments, work):
         "INTEGRATION_LIBS": " ".join(libraries(corner)),
         "INTEGRATION_PARASITICS": arguments.parasitics,
         "INTEGRATION_PINS": "1" if (corner, mode) == ("slow", "func") else "0",
+        "INTEGRATION_SLACK": "1" if corner in SLACK_CORNERS else "0",
     })
     if arguments.parasitics == "spef":
         env["INTEGRATION_SPEF"] = os.path.join(arguments.signoff, "parasitics", CORNERS[corner][2] + ".spef")
@@ -118,6 +120,8 @@ def session(corner, mode, arguments, work):
     outputs = [os.path.join(work, f"{kind}_{corner}_{mode}.tsv") for kind in ("insertion", "ports")]
     if env["INTEGRATION_PINS"] == "1":
         outputs += [os.path.join(work, "pins.tsv"), os.path.join(work, "straps.tsv")]
+    if env["INTEGRATION_SLACK"] == "1":
+        outputs.append(os.path.join(work, f"slack_{corner}_{mode}.tsv"))
     for file in outputs:
         if os.path.exists(file):
             os.remove(file)
@@ -267,6 +271,52 @@ def port_table(work, run):
     return lines
 
 
+def slack_table(work, run, report, wires):
+    """Worst setup and hold slack per clock at the slow and fast corners."""
+    worst = {}
+    for corner in SLACK_CORNERS:
+        for mode in MODES:
+            for row in read_tsv(os.path.join(work, f"slack_{corner}_{mode}.tsv")):
+                worst[(mode, row["side"], corner, row["clock"])] = float(row["worst_ns"])
+    clocks = list(CLOCKS)
+    if any(key[3] == "-" for key in worst):
+        clocks.append("-")
+    unknown = {key[3] for key in worst} - set(clocks)
+    if unknown:
+        raise FigureError("slack of clocks outside the notes: " + " ".join(sorted(unknown)))
+
+    # On the sign-off's own wires, the least figure of each column must be the sign-off's.
+    if wires.startswith("the sign-off's"):
+        for mode in MODES:
+            for corner in SLACK_CORNERS:
+                for side, word in (("max", "setup"), ("min", "hold")):
+                    found = [value for key, value in worst.items() if key[:3] == (mode, side, corner)]
+                    signed = report["figures"].get(f"{word}_slack_{mode}_{CORNERS[corner][2]}_ns")
+                    if signed is None:
+                        raise FigureError(f"the sign-off report has no {word} slack of {mode} at {corner}")
+                    if not found or abs(min(found) - signed) > 1e-4:
+                        raise FigureError(f"worst {word} slack of {mode} at {corner} is "
+                                          f"{min(found) if found else 'missing'} ns, sign-off's {signed} ns")
+
+    rows = []
+    for mode in MODES:
+        for clock in clocks:
+            cells = [f"``{clock}``" if clock != "-" else "none", mode]
+            for corner in SLACK_CORNERS:
+                for side in ("max", "min"):
+                    value = worst.get((mode, side, corner, clock))
+                    cells.append("-" if value is None else f"{value:+.3f}")
+            rows.append(cells)
+    lines = [".. begin slack", "", ".. table:: Worst slack per clock", ""]
+    lines += ["   " + line for line in table(["clock", "mode", "setup, slow", "hold, slow", "setup, fast",
+                                                "hold, fast"], rows)]
+    lines += ["", f"Run {run}, in ns, with the OCV derates and uncertainties as signed off, wires from {wires}. "
+              "A path counts under the clock that captures it, or else under the clock that launches it. "
+              "The paths without either run from a bounded input port to a pin that no clock captures, "
+              "such as an antenna diode.", "", ".. end slack", ""]
+    return lines
+
+
 def strap_tables(work, die_height, run):
     straps = read_tsv(os.path.join(work, "straps.tsv"))
     lines = [".. begin straps", ""]
@@ -402,6 +452,7 @@ def main():
         insertion_lines, insertion = insertion_tables(work, arguments.run)
         parasitics = {row["parasitics"] for row in insertion.values()}
         port_lines = port_table(work, arguments.run)
+        slack_lines = slack_table(work, arguments.run, report, wire_source(parasitics))
         strap_lines, crossings = strap_tables(work, die_height, arguments.run)
         ir_lines = ir_table(report, arguments.run, crossings)
         outline_lines = outline_table(report, arguments.run)
@@ -415,10 +466,11 @@ def main():
         f"   Layout {source} (sha256 {digest[:12]}), wires from {wire_source(parasitics)},",
         "   constraints " + " and ".join(f"{mode}.sdc (sha256 {sha256(file)[:12]})"
                                           for mode, file in arguments.constraints.items())
-        + " as signed off, after the tree, without the OCV derates.",
+        + " as signed off, after the tree, clock figures without the OCV derates.",
         "",
     ]
-    text = "\n".join(header + outline_lines + pin_lines + insertion_lines + port_lines + strap_lines + ir_lines)
+    text = "\n".join(header + outline_lines + pin_lines + insertion_lines + port_lines + slack_lines + strap_lines
+                     + ir_lines)
     out = path(arguments.out)
     with open(out, "w") as handle:
         handle.write(text)

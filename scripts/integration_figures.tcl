@@ -1,4 +1,5 @@
-# Clock insertion at one corner in one mode, and the pin table, for the integration notes
+# Clock insertion and worst slack per clock at one corner in one mode, and the pin table,
+# for the integration notes
 #   run by scripts/integration_figures.py, one OpenROAD session per corner and mode
 
 proc setting {name} {
@@ -150,6 +151,42 @@ unset -nocomplain ::env(TEST_INPUTS_FREE)
 set ::clock_tree_built 1
 source $sdc_file
 set_propagated_clock [all_clocks]
+
+# worst slack per clock, with the derates, as sign-off times it
+# The SPEF is read again after the constraints, as sign-off reads it, because
+# the mean-arrival budgets already time the design while the constraints load.
+if {[info exists ::env(INTEGRATION_SLACK)] && $::env(INTEGRATION_SLACK) eq "1"} {
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_spef $spef_file
+  set table [open $out_dir/slack_${corner}_${mode}.tsv w]
+  puts $table "corner\tmode\tside\tclock\tendpoints\tworst_ns\tendpoint"
+  set count {}
+  foreach side {max min} {
+    # A path counts under its capture clock, or else under its launch clock.
+    # A bounded path from an input port to an unclocked pin has neither ("-").
+    set worst {}
+    foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+      set clock [$end target_clk]
+      if {$clock eq "NULL"} { set clock [get_property $end startpoint_clock] }
+      set name [expr {$clock in {"" NULL} ? "-" : [get_name $clock]}]
+      set slack [expr {[$end slack] * 1e9}]
+      dict incr count $side,$name
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+        dict set worst $name [list $slack [get_full_name [$end pin]]]
+      }
+    }
+    dict for {name found} $worst {
+      lassign $found slack pin
+      puts $table [format "%s\t%s\t%s\t%s\t%d\t%.6f\t%s" $corner $mode $side $name [dict get $count $side,$name] \
+        $slack $pin]
+    }
+    puts [format "integration figures: worst %s slack %.6f ns" $side [expr {[sta::worst_slack_cmd $side] * 1e9}]]
+  }
+  close $table
+}
+
 unset_timing_derate
 sta::worst_slack_cmd max
 
