@@ -19,15 +19,15 @@ signoff:
 	$(MAKE) eco
 	bash scripts/signoff.sh
 
-# a release run: the whole flow, sign-off with the release bars (nothing may
-# be open) and recorded, the own checks, then the hand-off views with their
-# manifest, all from the work tree as committed; RUN names the run
+# a release run: the whole flow, a recorded sign-off, then sign-off with the
+# release bars (nothing may be open), the own checks and the hand-off views
+# with their manifest side by side, all from the work tree as committed; RUN
+# names the run
 release:
 	test -n "$(RUN)" || { echo "make release: name the run, RUN=rNN"; exit 1; }
 	$(MAKE) finish
 	$(MAKE) eco
-	SIGNOFF_RELEASE=1 bash scripts/signoff.sh
-	$(MAKE) handoff RUN=$(RUN) HANDOFF_SIGNOFF_PARASITICS=build/signoff/rosarno_drx/parasitics
+	SIGNOFF_RELEASE=1 HANDOFF_RUN=$(RUN) bash scripts/signoff.sh
 
 # copy a run's result tables from build/results over the committed ones
 results:
@@ -37,6 +37,8 @@ include model/murphi/Makefile.inc
 -include flow/flow.mk
 -include flow/handoff.mk
 -include integration.mk
+-include eco/eco.mk
+-include eco/layout.mk
 
 clean:
 	rm -rf build/*

@@ -3,17 +3,21 @@
 # committed copies that the documents quote: the netlist simulations' records
 # and tables (tests/NAME/results.json and .rst) and the sign-off figures
 # (runs/signoff.csv). Runs write only under build/, so this is the one step
-# that changes committed results; run it after a run, then commit.
+# that changes committed results; run it after a run, then commit. An ECO's
+# run keeps its own build folder and tables (BUILD_ROOT=build/sync
+# RESULTS_DEST=eco/results).
 set -u
 cd "$(dirname "$0")/.."
 results=${BUILD_ROOT:-build}/results
+dest=${RESULTS_DEST:-tests}
 copied=0
 missing=()
 for name in stop_restart four_state scan_shift; do
   for file in results.json results.rst; do
     if [ -s "$results/$name/$file" ]; then
-      cp "$results/$name/$file" "tests/$name/$file"
-      echo "copied $results/$name/$file to tests/$name/$file"
+      mkdir -p "$dest/$name"
+      cp "$results/$name/$file" "$dest/$name/$file"
+      echo "copied $results/$name/$file to $dest/$name/$file"
       copied=$((copied + 1))
     else
       missing+=("$results/$name/$file")

@@ -5,9 +5,13 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 jobs=${SIGNOFF_CORES:-8}
+config=${SIGNOFF_CONFIG:-signoff/rosarno_drx.toml}
 base=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/base
-results=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/eco
-out=build/signoff_own
+variant=${FINAL_VARIANT:-eco}
+results=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/$variant
+# An ECO's own checks keep their results apart from the release's.
+own_build=${OWN_BUILD:-build}
+out=$own_build/signoff_own
 mkdir -p "$out"
 passed=0
 failed=0
@@ -29,31 +33,81 @@ step() {
   tail -n 15 "$out/$name.log"
 }
 
-# every check of the signoff command, both modes and both corners, recorded;
-# SIGNOFF_RELEASE=1 applies the release bars as well, so that nothing may be open
-flags=(--record)
-[ "${SIGNOFF_RELEASE:-0}" = 1 ] && flags+=(--release)
-echo "signoff flags: ${flags[*]}"
+# every check of the signoff command, both modes and both corners
 # The run's figures go to build/results/signoff.csv. The signoff command
 # writes them into runs/signoff.csv, which is put back as committed when it
 # was clean before, so the run leaves the work tree clean; 'make results'
 # copies the run's table over the committed one.
+name=$(basename "$config" .toml)
 csv_clean=0
 git diff --quiet HEAD -- runs/signoff.csv 2> /dev/null && csv_clean=1
-mkdir -p build/results
-step signoff signoff run signoff/rosarno_drx.toml -j "$jobs" "${flags[@]}"
-cp runs/signoff.csv build/results/signoff.csv
-[ "$csv_clean" = 1 ] && git checkout -q HEAD -- runs/signoff.csv
+mkdir -p "$own_build/results"
+release_pid=""
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  # A release run compares its figures with the record, which must come from
+  # a run of its own. The record is written first, and the release bars are
+  # then applied beside the own checks, against the committed record, or
+  # against this run's where the committed one has no rows of this
+  # configuration yet.
+  step signoff_record signoff run "$config" -j "$jobs" --record --out "$own_build/signoff_record/$name"
+  cp runs/signoff.csv "$own_build/results/signoff.csv"
+  if [ "$csv_clean" = 1 ] && git show HEAD:runs/signoff.csv | grep -q "^$name,"; then
+    git checkout -q HEAD -- runs/signoff.csv
+    echo "signoff: the release run compares with the committed record"
+  else
+    echo "signoff: the committed record has no rows of $name, so the release run compares with this run's"
+  fi
+  echo "=== signoff_release (beside the own checks)"
+  (signoff run "$config" -j "$jobs" --release > "$out/signoff_release.log" 2>&1
+    echo $? > "$out/signoff_release.status") &
+  release_pid=$!
+else
+  step signoff signoff run "$config" -j "$jobs" --record
+  cp runs/signoff.csv "$own_build/results/signoff.csv"
+  [ "$csv_clean" = 1 ] && git checkout -q HEAD -- runs/signoff.csv
+fi
 
 # floorplan targets on the final layout
 step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \
   openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
 
 # clock tree, TopMetal2 spacing and feed points, each also on a doctored input
-step layout bash tests/layout_checks/run.sh final
+step layout env LAYOUT_RESULTS="$results" bash tests/layout_checks/run.sh final
 
 # scan shift, four-state and stop-restart simulations on the final netlist
-step netlist bash scripts/netlist_sims.sh "$results/6_final.odb"
+# An ECO's scan chains are checked against the lengths its own log gives.
+final_odb=$(realpath -m "$results/6_final.odb")
+sims_env=(FINAL_ODB="$final_odb")
+if [ "$variant" != eco ]; then
+  sims_env+=(BUILD_ROOT="$(realpath -m "$own_build")" RESULTS_SEED=0 DRX_ID="${DRX_ID:-}"
+    FLOW_LOG="$(realpath -m "${FLOW_WORK:-build/flow}/logs/ihp-sg13g2/rosarno_drx/$variant/6_0_$variant.log")")
+fi
+step netlist env "${sims_env[@]}" bash scripts/netlist_sims.sh "$results/6_final.odb"
+
+# hand-off views of a release run, with the stop-restart results above and the
+# record run's extraction
+if [ -n "$release_pid" ] && [ -n "${HANDOFF_RUN:-}" ]; then
+  step handoff make handoff RUN="$HANDOFF_RUN" \
+    HANDOFF_SIGNOFF_PARASITICS="$own_build/signoff_record/$name/parasitics"
+fi
+
+# the release bars, which ran beside the own checks
+for background in signoff_release:$release_pid; do
+  step_name=${background%%:*}
+  pid=${background#*:}
+  [ -n "$pid" ] || continue
+  wait "$pid"
+  if [ "$(cat "$out/$step_name.status" 2> /dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+    echo "--- $step_name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$step_name")
+    echo "--- $step_name FAILED"
+  fi
+  tail -n 15 "$out/$step_name.log"
+done
+[ "$csv_clean" = 1 ] && git checkout -q HEAD -- runs/signoff.csv
 
 echo
 [ "$failed" -ne 0 ] && echo "failed: ${failures[*]}"

@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/layout_checks
 work=$root/build/layoutchk/tests
-results=$root/build/flow/results/ihp-sg13g2/rosarno_drx/eco
+results=${LAYOUT_RESULTS:-$root/build/flow/results/ihp-sg13g2/rosarno_drx/eco}
 python=${PYTHON_EXE:-python3}
 threads=3
 
@@ -115,7 +115,8 @@ expect feed_none fail "has no \[power\] sources" \
 # final layout
 if [ $final = 1 ]; then
   expect final_clock_tree pass "CLOCK TREE PASS$" \
-    env CHECK_OUT="$work/final" openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
+    env CHECK_OUT="$work/final" CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
+    openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
   expect final_clock_span pass "CLOCK SPAN PASS" \
     openroad -python -exit scripts/check_clock_span.py "$results/6_final.odb"
   expect final_tm2 pass "TM2 PASS" \

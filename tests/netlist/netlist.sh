@@ -1,7 +1,7 @@
 # Netlist and cell models for the netlist simulations, sourced by their run.sh
 # with ROOT set
 
-FINAL_ODB=$ROOT/build/flow/results/ihp-sg13g2/rosarno_drx/eco/6_final.odb
+FINAL_ODB=${FINAL_ODB:-$ROOT/build/flow/results/ihp-sg13g2/rosarno_drx/eco/6_final.odb}
 LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CLOCK_GATE_MODEL=$ROOT/tests/netlist/sg13g2_slgcp_1.sv
 

@@ -68,7 +68,8 @@ def build_record(name):
     Runs write their results under $BUILD_ROOT/results/NAME (build/ by
     default), never into the committed copies in tests/NAME, so a run leaves
     the work tree clean. A build record starts as a copy of the committed one,
-    so that sections which a run does not repeat keep their own source lines;
+    so that sections which a run does not repeat keep their own source lines
+    (RESULTS_SEED=0 starts it empty, for a layout other than the release's);
     'make results' copies the build's files back over the committed ones.
     """
     import os
@@ -78,6 +79,6 @@ def build_record(name):
     build.mkdir(parents=True, exist_ok=True)
     record = build / "results.json"
     committed = root / "tests" / name / "results.json"
-    if not record.exists() and committed.is_file():
+    if not record.exists() and committed.is_file() and os.environ.get("RESULTS_SEED", "1") != "0":
         shutil.copyfile(committed, record)
     return record, build / "results.rst"

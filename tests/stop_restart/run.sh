@@ -58,6 +58,9 @@ case "$mode" in
     ;;
 esac
 
+# An ECO of the layout may change the ID register's value.
+[ -n "${DRX_ID:-}" ] && defines+=("-DDRX_ID=$DRX_ID")
+
 # build
 rm -f "$BUILD"/case_*.log "$BUILD"/fault_*.log "$BUILD/times.json"
 start=$SECONDS

@@ -7,6 +7,10 @@
   `include "sr_probes.svh"
 `endif
 
+`ifndef DRX_ID
+  `define DRX_ID 32'h5244_5801
+`endif
+
 module stop_restart_tb;
   import drx_tb_pkg::*;
 
@@ -362,7 +366,7 @@ module stop_restart_tb;
     if (data[stop_index] !== 1'b1 || data[3 + stop_index] !== 1'b0)
       fail($sformatf("STATUS %02h during the %s stop", data[7:0], CLOCK_NAME[stop_index]));
     apb_read_reg(FIRST_COUNTER[stop_index], data, 1'b1);
-    apb_expect(REG_ID, 32'h5244_5801);
+    apb_expect(REG_ID, `DRX_ID);
     apb_write_reg(REG_IRQ_MASK, 32'h5);
     apb_expect(REG_IRQ_MASK, 32'h5);
     apb_write_reg(REG_IRQ_MASK, 32'h0);
