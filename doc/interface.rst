@@ -18,8 +18,8 @@ port                dir   width  domain   function
 ``phy_tx_valid``    out   1      rx       high on the 42 words of the uplink window
 ``clk_pix_a``       in    1      pixa     panel A pixel clock, 99 MHz
 ``pa_rgb``          out   24     pixa     R in 23:16, G in 15:8, B in 7:0
-``pa_hsync``        out   1      pixa     horizontal sync, active high
-``pa_vsync``        out   1      pixa     vertical sync, active high
+``pa_hsync``        out   1      pixa     horizontal sync, active high by default
+``pa_vsync``        out   1      pixa     vertical sync, active high by default
 ``pa_de``           out   1      pixa     data enable
 ``clk_pix_b``       in    1      pixb     panel B pixel clock, 45 MHz
 ``pb_rgb``          out   24     pixb     as ``pa_rgb``
@@ -67,6 +67,51 @@ stream is not running, or a container is missing, ``pa_rgb`` or ``pb_rgb`` is
 zero and the syncs keep their timing. While the pixel domain is in reset, all
 its outputs are low.
 
+Sync polarity
+~~~~~~~~~~~~~
+
+From release 1.2 each sync of each panel can be made active low. Bit 31 of
+``A_HSYNC`` selects an active-low ``pa_hsync`` and bit 31 of ``A_VSYNC`` an
+active-low ``pa_vsync``. ``B_HSYNC`` and ``B_VSYNC`` do the same for panel B.
+The bits reset to 0, which gives the active-high syncs of release 1.1. Data
+enable is active high on both panels.
+
+A pixel engine takes the two bits with the rest of its timing copy when its
+synchronized enable rises, and applies them in the output register of each
+sync, so every display output still comes from a register of its pixel
+domain. A polarity written while the stream is enabled reads back at once but
+has no effect on the panel until the stream is disabled and enabled again.
+
+A disabled engine drives all its outputs low, as a pixel domain in reset
+does. Note that low is the asserted level of an active-low sync. A panel with
+active-low syncs therefore sees both of them asserted, with data enable low,
+for as long as its stream is disabled or its domain is in reset.
+
+The engine starts on the second pixel clock edge after its synchronized
+enable rises, because the first edge loads the enable register and the
+timing copy. On its first edge of run the syncs go to their inactive levels,
+and they stay there for four cycles while position (0, 0) passes through the
+pipeline. Pixel (0, 0) reaches the ports on the fifth edge of run, and from
+then on each sync is asserted within its interval of the timing (Rosarno-DRX
+specification, Pixel engines). When the synchronized enable falls, the
+outputs go low on the second edge after it.
+
+=============================== ============== ==============================
+situation                       active high    active low
+=============================== ============== ==============================
+pixel domain in reset           low            low (asserted)
+stream disabled                 low            low (asserted)
+first four cycles of run        low            high
+from pixel (0, 0) on            high within    low within the sync interval,
+                                the sync       high outside it
+                                interval, low
+                                outside it
+=============================== ============== ==============================
+
+For example, panel A at the default timing with bit 31 of ``A_HSYNC`` set
+drives ``pa_hsync`` low in x = 2,008 to 2,051 of every line and high
+elsewhere, from the first frame after the enable.
+
 APB
 ~~~
 
@@ -86,7 +131,8 @@ All registers are 32 bits. Unlisted bits read as zero.
 ======= ================= ====== ==================================================
 offset  name              access function
 ======= ================= ====== ==================================================
-0x000   ``ID``            RO     ``32'h5244_5801``
+0x000   ``ID``            RO     ``32'h5244_5802`` (``32'h5244_5801`` in
+                                 release 1.1)
 0x004   ``CTRL``          RW     bit 0: stream A enable; bit 1: stream B enable.
                                  Reset value 0
 0x008   ``STATUS``        RO     live status from the ``ref`` domain, below
@@ -96,13 +142,15 @@ offset  name              access function
                                  every domain; read: bits 0 to 2, the snapshot of
                                  rx, pixa and pixb has arrived since the request
 0x020   ``A_HTIMING``     RW     11:0 h_active, 27:16 h_total
-0x024   ``A_HSYNC``       RW     11:0 h_sync_start, 27:16 h_sync_end
+0x024   ``A_HSYNC``       RW     11:0 h_sync_start, 27:16 h_sync_end, 31
+                                 ``pa_hsync`` active low (from release 1.2)
 0x028   ``A_VTIMING``     RW     11:0 v_active, 27:16 v_total
-0x02C   ``A_VSYNC``       RW     11:0 v_sync_start, 27:16 v_sync_end
+0x02C   ``A_VSYNC``       RW     11:0 v_sync_start, 27:16 v_sync_end, 31
+                                 ``pa_vsync`` active low (from release 1.2)
 0x030   ``B_HTIMING``     RW     as ``A_HTIMING``, for stream B
-0x034   ``B_HSYNC``       RW     as ``A_HSYNC``
+0x034   ``B_HSYNC``       RW     as ``A_HSYNC``, bit 31 for ``pb_hsync``
 0x038   ``B_VTIMING``     RW     as ``A_VTIMING``
-0x03C   ``B_VSYNC``       RW     as ``A_VSYNC``
+0x03C   ``B_VSYNC``       RW     as ``A_VSYNC``, bit 31 for ``pb_vsync``
 0x040   ``RX_CORRECTED``  RO     15:0 corrected symbols (rx snapshot)
 0x044   ``RX_UNCORR``     RO     15:0 uncorrectable codewords (rx snapshot)
 0x048   ``RX_CRC_ERR``    RO     15:0 containers with a bad CRC-32 (rx snapshot)
@@ -115,9 +163,9 @@ offset  name              access function
 0x064   ``PB_FRAMES``     RO     15:0 stream B frame starts (pixb snapshot)
 ======= ================= ====== ==================================================
 
-The timing registers reset to the default timing of the specification. A
-pixel engine takes its copy when its enable rises, so software writes a
-stream's timing only while the stream is disabled.
+The timing registers reset to the default timing of the specification, with
+active-high syncs. A pixel engine takes its copy when its enable rises, so
+software writes a stream's timing only while the stream is disabled.
 
 Counters are 16 bits and wrap. They count in their source domain and reset
 with it.

@@ -933,3 +933,38 @@ The RTL is frozen at commit 6a504c6, the last change to ``rtl/`` and
 RTL change: what they found lay in the flow, the clock-tree hooks and the
 sign-off configuration. A later RTL change needs a reason from a report, a
 review or a failing test, and is listed here with that reason.
+
+Sync polarity ECO (release 1.2)
+-------------------------------
+
+Release 1.2 adds an active-low option for each sync of each panel (the
+interface specification, Sync polarity) as a functional ECO on the routed
+layout of release 1.1. The RTL above stays frozen, so ``make signoff`` keeps
+building release 1.1. The change lives in eco/ as patches on the frozen RTL
+and testbench, which ``make sync-src`` applies to a copy under build/, and
+the copy's synthesis with the base's script is the reference for the
+equivalence check of the ECO's netlist.
+
+The ECO script (eco/sync_eco.tcl) reads release 1.1's final database and makes
+the change by query: nine new flops (four polarity bits in the APB bank, the
+two copies in each pixel engine and read data bit 31), the write and read
+decode of bit 31, an XOR in front of each sync's output register, and the new
+ID from tie cells on read data bits 0 and 1. Synthesis folded the old ID into
+the read multiplexer, so the bits are replaced only while an ID read is
+captured, and the tie cell that held ``apb_rdata[31]`` low now gives bit 0.
+New cells take free sites next to their loads, and every start cell keeps
+its place and size. Each new flop hangs on the nearest leaf of its clock's
+tree with fewer than eight sinks and takes its reset and scan enable from the
+nearest net of those trees with room. It goes into the chain that has a
+segment of its clock and is shortest, after the nearest flop of that clock,
+so chains 5, 6 and 7 grow to 604, 606 and 608 flops.
+
+The repair works only on the new nets, and the global router routes only the
+nets that the change touches, so every other net keeps its global route. The
+detailed router could route the touched nets with every other wire of release
+1.1 in place, but it then ripped up and rerouted nearly two hundred untouched
+nets around the new wires, clock trunks among them, and the gated clock of
+pixel engine A lost 14 fF and 0.23 ns of insertion at the slow corner, which
+took setup to -0.229 ns and hold to -0.097 ns. So eco/sync_route.tcl removes
+every signal wire and routes the design again along the global routes, as
+the timing ECO stage does.

@@ -50,10 +50,14 @@ flow_lane() {
   step flow make ci-flow NUM_CORES="$flow_threads"
 }
 
-# lane: sign-off groups that need only the sources
+# lane: sign-off groups that need only the sources, then the bench of the
+# patched copy for the sync polarity ECO
 function_lane() {
   step function signoff run signoff/rosarno_drx.toml -j "$function_threads" \
     --only lock,design,bench,coverage,mutants --out build/ci/function
+  step sync_src make sync-src
+  step function_sync signoff run signoff/rosarno_drx_sync.toml -j "$function_threads" \
+    --only lock,design,bench --out build/ci/function_sync
 }
 
 # lane: reference model self-test, unit tests of the RTL blocks, the
@@ -93,7 +97,7 @@ done
 trap - INT TERM
 
 # every step in order, with the end of its log
-names=(function model)
+names=(function sync_src function_sync model)
 for unit in "${units[@]}"; do
   names+=("unit_$(basename "$(dirname "$unit")")")
 done

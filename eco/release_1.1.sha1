@@ -1,0 +1,1 @@
+2e935caebc59

@@ -211,6 +211,19 @@ manifest is made from a clean work tree. `make results` then copies those
 files over the committed tables (tests/NAME/results.json and .rst,
 runs/signoff.csv), to be committed with the run's record.
 
+Release 1.2 is a functional ECO on release 1.1's routed database (the
+specification, Sync polarity ECO). `make sync-src` copies rtl/ and tb/ to
+build/sync/src and applies the patches in eco/, `make sync-synth` synthesizes
+the copy with the base's synthesis, `make sync-layout` runs the ECO on
+`build/flow/results/.../eco/6_final.odb` into the variant `sync`, and
+`make sync-release RUN=rNN` runs the whole chain from a clean checkout: the
+base flow and its ECO stage, a check of the base database's checksum against
+release 1.1's (eco/release_1.1.sha1; the base is signed off again when they
+differ), the patched copy, its synthesis and the layout ECO, then
+`signoff run signoff/rosarno_drx_sync.toml --release --record` and the own
+checks on the ECO's final netlist, with results under build/sync
+(`make results BUILD_ROOT=build/sync RESULTS_DEST=eco/results` copies them).
+
 `make handoff RUN=r18` writes the hand-off views of the final layout into
 build/handoff/views (GDS, abstract LEF, three netlists, the pin table, SPEF
 and Liberty for the slow, typical and fast corners with the extraction that
