@@ -84,7 +84,12 @@ The clocks are asynchronous to each other and the block handles every
 crossing inside. In scan shift every clock port runs at 25 MHz. The
 constraints allow 3% of each functional period as setup uncertainty (0.25 ns
 for ``clk_rx``) and 50 ps for hold, and the jitter of each clock source must
-fit within that allowance.
+fit within that allowance. What each clock keeps beyond these allowances at
+the slow and fast corners is given in the table Worst slack per clock.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin slack
+   :end-before: .. end slack
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -108,7 +113,7 @@ shift.
 
 For balancing, the registers that face each interface matter more than the
 whole tree. The budgets count from the mean arrival of each clock, so these
-registers should lie near it. In run r18 they do: the panel registers
+registers should lie near it. In run r19 they do: the panel registers
 arrive within 0.06 ns of their clock's mean at the slow corner, and the
 sign-off's port-skew check passes with 0.107 ns at most (in run r13 the panel
 registers were 0.59 and 0.70 ns late, over the limits of 0.5 and 0.667 ns).

@@ -515,7 +515,7 @@ On that layout this took 50 buffers out of 39 chains and the skews to 0.417,
 0.447 and 0.265 ns in CLK_RX, CLK_PIXA and CLK_PIXB.
 
 The specification allows 2.7 ns of insertion to every CLK_RX sink, macros
-included, and 0.6 ns of skew in each domain. On the final layout of run r18,
+included, and 0.6 ns of skew in each domain. On the final layout of run r19,
 with the extracted wires and without the OCV derates, the arrivals are
 (``scripts/check_clock_tree.tcl``, macros included):
 
@@ -535,7 +535,7 @@ clock gates that were not balanced against each other, the skews were
 0.790, 2.648 and 2.460 ns in CLK_RX, CLK_PIXA and CLK_PIXB at slow.
 
 CLK_RX reaches its registers 2.29 ns after the pin on average at the slow
-corner and 1.04 ns at the fast one (run r18), so the PHY's 0.5 ns input hold
+corner and 1.04 ns at the fast one (run r19), so the PHY's 0.5 ns input hold
 is met by the hold repair, which in run r13 put a delay cell
 (``sg13g2_dlygate4sd3_1``) on each of the 33 PHY inputs.
 
@@ -656,7 +656,7 @@ resizer, which repairs a driver against its own load, leaves it. After the
 tree step and again in the ECO stage on the extracted wires, every SRAM
 input whose slew exceeds 80% of the limit gets a ``sg13g2_buf_4`` in front
 of each slow input of its driving gate, or between a driving register and
-the SRAM. In run r18 no SRAM input is over the limit.
+the SRAM. In run r19 no SRAM input is over the limit.
 
 Power grid
 ~~~~~~~~~~
