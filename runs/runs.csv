@@ -20,3 +20,4 @@ t19,2026-12-25,eco,0.221,0.000,0.060,0,0,,trial: ECO stage alone on r17's base a
 t20,2026-12-25,eco,0.156,0.000,0.037,0,0,,trial: ECO stage alone on r17's base at feec782 (8 threads); plus cells over 75% of a limit upsized (202); figures from the stage's own timing; sign-off electrical only: u_track_b.advance[7] 303.2 fF against 300
 t21,2026-12-26,eco,-0.024,-0.025,0.049,0,0,,trial: ECO stage alone on r17's base at e65a3cf (8 threads); upsizing at 60% (503 cells); sign-off electrical and slack: setup -0.0236 ns and fanout17020/X 306.9 fF against 300
 r18,2026-12-26,eco,0.078,0.000,0.024,0,0,740919,make signoff in one command from a clean clone at 500809e (12 threads) with margins before the ECO stage's routing (SRAM outputs over 70% split; cells over 70% of a capacitance or slew limit upsized; 40% capacitance margin on global routes); SIGNOFF PASS with an empty pending list; own checks pass
+r19,2026-12-26,eco,0.078,0.000,0.024,0,0,740919,release 1.1: make release in one command from a clean clone at 9fe9494 (12 threads); the same database as r18 (sha1 2e935caebc59); signoff --record then --release against the committed record: SIGNOFF PASS; own checks pass; hand-off 14 of 14 read back from a clean work tree. A first attempt at e2691a9 built the same database but its sign-off stopped (SIGNOFF ERROR: --release with --record)
