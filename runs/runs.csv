@@ -21,3 +21,7 @@ t20,2026-12-25,eco,0.156,0.000,0.037,0,0,,trial: ECO stage alone on r17's base a
 t21,2026-12-26,eco,-0.024,-0.025,0.049,0,0,,trial: ECO stage alone on r17's base at e65a3cf (8 threads); upsizing at 60% (503 cells); sign-off electrical and slack: setup -0.0236 ns and fanout17020/X 306.9 fF against 300
 r18,2026-12-26,eco,0.078,0.000,0.024,0,0,740919,make signoff in one command from a clean clone at 500809e (12 threads) with margins before the ECO stage's routing (SRAM outputs over 70% split; cells over 70% of a capacitance or slew limit upsized; 40% capacitance margin on global routes); SIGNOFF PASS with an empty pending list; own checks pass
 r19,2026-12-26,eco,0.078,0.000,0.024,0,0,740919,release 1.1: make release in one command from a clean clone at 9fe9494 (12 threads); the same database as r18 (sha1 2e935caebc59); signoff --record then --release against the committed record: SIGNOFF PASS; own checks pass; hand-off 14 of 14 read back from a clean work tree. A first attempt at e2691a9 built the same database but its sign-off stopped (SIGNOFF ERROR: --release with --record)
+t22,2026-12-26,eco,-0.229,-0.314,-0.097,0,0,,trial: release 1.2 ECO routed with every untouched wire kept (an earlier placed result of eco/sync_eco.tcl); router markers 1077 to 0 in 5 passes but 191 untouched nets rerouted (106 clock nets); pixel engine A's gated clock 50.9 to 36.5 fF and 0.23 ns earlier; slack on the stage's own extraction
+t23,2026-12-26,eco,-0.229,-0.314,-0.097,0,0,,trial: as t22 with every routed net marked do-not-touch; the same wires, so the router does not read the mark
+t24,2026-12-26,eco,0.096,0.000,0.029,0,0,,trial: as t22 with every signal wire removed and the design routed again along the global routes; slack on the stage's own extraction
+r20,2026-12-26,eco,0.113,0.000,0.035,0,0,742536,release 1.2: make sync-release from a clean clone at 8c0bb46 with the base and ECO stage taken from the build of release 1.1's inputs (sha1 2e935caebc59); sync polarity ECO on the routed database: 57 cells added (9 flops) 0 moved; full reroute; signoff --record then --release: SIGNOFF PASS; own checks on the ECO netlist pass

@@ -166,9 +166,12 @@ figure = "cells_moved"
 max = 0
 
 # The patched synthesis adds 48 cells for the change: the nine new flops and
-# the 39 gates in their cones. On top of that come the buffers, tie cells and
-# antenna diodes that port buffering, fanout and capacitance repair and
-# antenna repair need, 16 at most.
+# the 39 gates in their cones. On top of that come the buffers and tie cells
+# that port buffering and repair need, 16 at most. Antenna diodes and fill are
+# physical cells, which the figure does not count. Run r20 added 57: the nine
+# flops, 42 gates (three more than synthesis, whose decoder the ECO cannot
+# reuse), a tie cell, two port buffers and three buffers for fanout and
+# capacitance.
 [[goal]]
 figure = "cells_added"
 max = 64

@@ -9,27 +9,45 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout, run r18](runs/r18_final.png)
+![final layout of release 1.2, run r20](runs/r20_final.png)
 
-The release is 1.0 (tag `v1.0`, run r13). Since then the clock trees are
-balanced by subtree, the SRAM clocks lead by 0.2 ns, slow SRAM inputs get
-buffers, and the ECO stage trims the trees' delay chains on the extracted
-wires, keeps the base's global routes for every net it does not change
-(run record r16), and leaves room before its detailed routing: SRAM outputs
-above 70% of their capacitance limit are split, standard cells above 70% of a
-capacitance or slew limit take the next drive strength, and its repair on the
-global routes keeps 40% of the capacitance limit free (run record r18). Run
-r18 (runs/r18.rst) built this layout with one `make signoff` from a clean
-clone at commit 500809e, with twelve threads, and sign-off read **SIGNOFF
-PASS** at `rosarno_drx` with an empty pending list; every own check passed.
-Setup and hold are met at every corner and in both modes (+0.078 ns of setup
-at the slow corner, +0.024 ns of hold at the fast one). The RTL is frozen
-(see the specification, RTL freeze).
+The current release is 1.2, commit 8c0bb46, and it is signed off: run r20
+(runs/r20.rst), `make sync-release`, read **SIGNOFF PASS** with the release
+bars for the sync polarity ECO on release 1.1's routed database, and every
+own check on the ECO's final netlist passed. Release 1.1, commit 9fe9494, is
+signed off too: its release run r19 (runs/r19.rst) built the layout with one
+`make release` from a clean clone with an empty build folder, at the flow's
+pinned twelve threads, and read **SIGNOFF PASS** with the release bars after
+a recorded run of its own; every own check passed and the hand-off manifest
+was written from a clean work tree. Its database is run r18's to the byte
+(sha1 2e935caebc59). Setup and hold are met at every corner and in both modes
+in both releases (+0.078 ns of setup at the slow corner and +0.024 ns of hold
+at the fast one in 1.1, +0.113 and +0.035 ns in 1.2). The figures below are
+release 1.1's, from commit 9fe9494 and run r19, unless a row names another
+source; release 1.2's own are in runs/r20.rst. The RTL is frozen (see the
+specification, RTL freeze); release 1.2 changes it only through the patches
+of its functional ECO.
+
+| release | commit | run | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | 1452b79 | r13 | SIGNOFF OPEN | first release: routed GDS, hand-off views and integration notes; setup, clocks and electrical open on the pending list |
+| 1.1 | 9fe9494 | r19 | SIGNOFF PASS, release bars | closure of 1.0's misses (runs r14 to r18): balanced clock subtrees, SRAM clock lead, ECO stage on the extracted wires with margins before its reroute; release target and own-check results under build/ |
+| 1.2 | 8c0bb46 | r20 | SIGNOFF PASS, release bars | sync polarity for each panel and ID `32'h5244_5802`, as a functional ECO on release 1.1's routed database (the specification, Sync polarity ECO) |
+
+Since release 1.0 the clock trees are balanced by subtree, the SRAM clocks
+lead by 0.2 ns, slow SRAM inputs get buffers, and the ECO stage trims the
+trees' delay chains on the extracted wires, keeps the base's global routes
+for every net it does not change (run record r16), and leaves room before
+its detailed routing: SRAM outputs above 70% of their capacitance limit are
+split, standard cells above 70% of a capacitance or slew limit take the next
+drive strength, and its repair on the global routes keeps 40% of the
+capacitance limit free (run record r18).
 
 ## Targets and results
 
-Every figure is from run r18 (runs/r18.rst, runs/signoff.csv) unless the
-last column names another source.
+Every figure is from release 1.1's run r19 (runs/r19.rst, runs/signoff.csv),
+whose layout is run r18's to the byte, unless the last column names another
+source. Release 1.2's figures are in runs/r20.rst.
 
 | target (the specification's limit) | measured | from |
 |---|---|---|
@@ -61,19 +79,35 @@ now leaves before its detailed routing (run record r18, with three trials
 on r17's base that each still missed: t19 and t20 on a flop output's
 capacitance, t21 on a buffer's capacitance and on setup). Setup at the slow corner fell from
 +0.172 to +0.078 ns and hold at the fast corner from +0.076 to +0.024 ns.
+The hold loss has its cause in run record r19: the ECO stage gave the launch
+flop of the worst path (`u_pix_a.u_fetch.rd_addr[8]`, to FIFO A1's
+`B_ADDR[8]`) the next drive strength for its output's capacitance, which
+made its clock-to-output 0.104 ns faster at the fast corner.
 
 ## Open items and their causes
 
-None against the specification's limits: run r18 reads SIGNOFF PASS with an
-empty pending list, and every own check passes. The margins that closed the
-last capacitance miss lower the odds of a miss in the ECO stage's routing but
-do not rule one out (see the weaknesses below), so a rebuild on another
-machine or thread count is a new draw and has to be signed off again.
+Release 1.1: none against the specification's limits. Run r19 reads SIGNOFF
+PASS with the release bars and an empty pending list, and every own check
+passes. The margins that closed the last capacitance miss lower the odds of a
+miss in the ECO stage's routing but do not rule one out (see the weaknesses
+below), so a rebuild on another machine or thread count is a new draw and
+has to be signed off again.
 
-The detailed router does not keep the wires of unchanged nets: a repaired
-database routed with its old wires in place stopped on DRT-1010 and left
-hundreds of thousands of markers (run record r11), so the ECO stage destroys
-every wire and reroutes along the kept global routes.
+Release 1.2: none against the specification's limits. Run r20 reads SIGNOFF
+PASS for `signoff/rosarno_drx_sync.toml` with the release bars, the frozen
+placement, pins and outline of release 1.1, and every own check on the
+ECO's netlist passes. Its release run compared its figures with its own
+recorded run, since the committed record had no rows of that configuration
+before it. Run r20 took the base and its ECO stage from an earlier build of
+the same inputs instead of building them again (run record r20).
+
+The detailed router does not keep the wires of unchanged nets as they are.
+In run r11 a repaired database routed with its old wires in place stopped on
+DRT-1010 and left hundreds of thousands of markers. In the release 1.2 trials
+it took such a database without an error, but ripped up and rerouted 191
+untouched nets around the new wires, clock trunks among them, and the changed
+clock latencies cost 0.3 ns of setup (run record r20). So both ECO steps
+remove every wire and route again along the kept global routes.
 
 ## Known weaknesses
 
@@ -131,6 +165,24 @@ every wire and reroutes along the kept global routes.
   parasitics warns about the nets that the stage's clock trim removed
   (STA-1650, STA-1651). The count of drivers that the upsizing step leaves
   counts pins, so a driver is counted again at each further pin.
+- The upsizing step looks only at capacitance and slew. A flop that it
+  upsizes launches faster, and the stage's hold repair sees that only on the
+  global-route estimate, before the reroute. Release 1.1's worst hold path
+  came from this (+0.024 ns at the fast corner, from +0.169 ns on the same
+  path in r17; run record r19), and the same step upsized
+  `u_pix_a.u_fetch.rd_addr[6]` and `[7]` as well.
+- Release 1.2's ECO builds the write and read decode of bit 31 and the ID
+  read from the buffered address and control ports, since it cannot reuse
+  the synthesized decoder's internal nets. Its 42 gates are three more than
+  the 39 in the new flops' cones of the patched synthesis (eight of those are
+  buffers that the flow removes).
+- The ECO puts each new flop after the nearest flop of its clock in the
+  chain it joins, which can be far away: `u_pix_a.vsync_low_q` sits by the
+  timing copy and follows `u_pix_a.u_unpack.v_sync_q[0]` in chain 6, about
+  0.9 mm away, so its scan input net is that long.
+- The ECO's full reroute needs antenna diodes like any full routing (79 in
+  run r20, in three rounds). They are physical cells, which sign-off's count
+  of added cells leaves out, as it does the fill.
 - Some cells near a limit have no larger size in the library
   (`sg13g2_a221oi_1`, `sg13g2_nand3_1`, `sg13g2_o21ai_1`). Among them are the
   drivers of `u_track_b.pending`: its flops sit about 400 um from the logic
@@ -198,11 +250,16 @@ final netlist. Each own check is also run on a doctored input that must
 fail. It fails if any step fails, and it runs outside CI. Run r18 took 49
 minutes to the base GDS, 34 for one ECO round with its report and GDS, and 49
 for sign-off and the own checks, with the flow on twelve threads (its pinned
-count, `NUM_CORES` in flow/config.mk) from a clean clone.
+count, `NUM_CORES` in flow/config.mk) from a clean clone. Release run r19
+took 54, 42 and 60 minutes (two sign-off runs), beside other runs on the same
+machine.
 
-`make release RUN=rNN` is the release run: `make signoff` with the release
-bars applied as well (`signoff run --release --record`: nothing may be open),
-then `make handoff` with sign-off's extraction. The run writes its results
+`make release RUN=rNN` is the release run. After the flow it runs
+`signoff run --record` on its own, since the signoff command compares a
+release run's figures with the record and refuses both flags in one run,
+then `signoff run --release` (nothing may be open, and the figures must lie
+within 2% of the committed record) beside the own checks, and
+`make handoff` with the recorded run's extraction. The run writes its results
 only under build/: the netlist simulations' records and tables in
 build/results/NAME, and the sign-off figures in build/results/signoff.csv
 (the signoff command writes runs/signoff.csv, and scripts/signoff.sh puts the
@@ -224,11 +281,11 @@ differ), the patched copy, its synthesis and the layout ECO, then
 checks on the ECO's final netlist, with results under build/sync
 (`make results BUILD_ROOT=build/sync RESULTS_DEST=eco/results` copies them).
 
-`make handoff RUN=r18` writes the hand-off views of the final layout into
+`make handoff RUN=r19` writes the hand-off views of the final layout into
 build/handoff/views (GDS, abstract LEF, three netlists, the pin table, SPEF
 and Liberty for the slow, typical and fast corners with the extraction that
 sign-off times at each, both modes' SDC and the stop-restart results) with a
-manifest, and reads every view back. `make integration-figures RUN=r18`
+manifest, and reads every view back. `make integration-figures RUN=r19`
 writes the tables of the integration notes from the final layout.
 
 Other targets: `make place` (synthesis to detailed placement in build/flow),
