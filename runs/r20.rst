@@ -42,9 +42,9 @@ added::
 
 The global router routed only the touched nets (``GRT-0009 rerouting 115
 nets``, then 6 after the repair), and the repair on the global routes added
-two buffers on the long nets to the sync output XORs. Detailed routing
+two buffers on new nets. Detailed routing
 removed every signal wire and routed the design again along the global routes
-(23,259 markers after the first pass, none after the fifteenth); antenna
+(23,259 markers after the first pass, none after the sixteenth); antenna
 repair then took three rounds and 79 diodes (63 nets in the first round, then
 one and one). 502 fill cells of release 1.1 gave way to new cells and diodes
 and are named in the log (``sync: fill cell FILLER_98_3241 gives way to

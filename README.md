@@ -223,9 +223,10 @@ remove every wire and route again along the kept global routes.
 | tests/ | golden vectors (tests/cases), unit tests, the stop-restart, four-state and scan shift simulations, the netlist tools they share, and the layout checks' doctored inputs |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | OpenROAD-flow-scripts configuration, our floorplan, macro, pin, grid, scan, clock-tree and routing hooks, the ECO stage and the hand-off target |
+| eco/ | release 1.2's functional ECO: RTL and testbench patches, the make targets of the patched copy and of the layout ECO, its two scripts, release 1.1's database checksum, and the ECO run's own-check tables |
 | scripts/ | the test and sign-off commands, the placed-design and final-layout checks, and the hand-off scripts |
 | runs/ | the run table, run records and layout pictures |
-| signoff/ | the sign-off configuration and the specification's locked limits |
+| signoff/ | the sign-off configurations (the design and release 1.2's ECO) and the specification's locked limits |
 
 ## Running
 
