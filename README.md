@@ -233,9 +233,11 @@ remove every wire and route again along the kept global routes.
 The test command is `make test` (scripts/test.sh). It runs, in three lanes at
 pinned thread counts, the sign-off groups that need only the sources, the
 model self-test, the unit tests, the stop-restart and four-state simulations,
-and the flow through placement with its checks and `signoff run --early`, and
-ends with a line of passed and failed steps (12). A clean clone of commit
-70b0dc9 passed all 12 in 18 minutes at TEST_CORES=4; CI sets TEST_CORES=12.
+the flow through placement with its checks and `signoff run --early`, and
+release 1.2's patched copy with the lock, design and bench groups of its
+configuration, and ends with a line of passed and failed steps (14). A clean
+clone of commit 8c0bb46 passed all 14 in CI's setting (TEST_CORES=12), beside
+two sign-off runs on the same machine.
 
 `make signoff` runs the whole flow to the final layout (synthesis, floorplan,
 scan, placement, clock trees, global and detailed routing with antenna repair,
