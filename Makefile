@@ -13,21 +13,19 @@ test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# the whole flow to the final layout, then sign-off and the own checks
+# every level from the sources: the base flow and its timing ECO stage, the
+# sync polarity ECO on its database, then sign-off and the own checks of both
+# configurations
 signoff:
-	$(MAKE) finish
-	$(MAKE) eco
-	bash scripts/signoff.sh
+	bash scripts/signoff_levels.sh
 
-# a release run: the whole flow, a recorded sign-off, then sign-off with the
-# release bars (nothing may be open), the own checks and the hand-off views
-# with their manifest side by side, all from the work tree as committed; RUN
-# names the run
+# a release run: every level as above, with a recorded sign-off of each
+# configuration, then sign-off with the release bars (nothing may be open),
+# the own checks and the hand-off views with their manifest side by side, all
+# from the work tree as committed; RUN names the run
 release:
 	test -n "$(RUN)" || { echo "make release: name the run, RUN=rNN"; exit 1; }
-	$(MAKE) finish
-	$(MAKE) eco
-	SIGNOFF_RELEASE=1 HANDOFF_RUN=$(RUN) bash scripts/signoff.sh
+	SIGNOFF_RELEASE=1 HANDOFF_RUN=$(RUN) bash scripts/signoff_levels.sh
 
 # copy a run's result tables from build/results over the committed ones
 results:

@@ -13,6 +13,7 @@ results=${FLOW_WORK:-build/flow}/results/ihp-sg13g2/rosarno_drx/$variant
 own_build=${OWN_BUILD:-build}
 out=$own_build/signoff_own
 mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.status
 passed=0
 failed=0
 failures=()
@@ -37,11 +38,29 @@ step() {
 # The run's figures go to build/results/signoff.csv. The signoff command
 # writes them into runs/signoff.csv, which is put back as committed when it
 # was clean before, so the run leaves the work tree clean; 'make results'
-# copies the run's table over the committed one.
+# copies the run's table over the committed one. Both configurations write
+# that file, so their recorded runs take a lock in turn.
 name=$(basename "$config" .toml)
-csv_clean=0
-git diff --quiet HEAD -- runs/signoff.csv 2> /dev/null && csv_clean=1
-mkdir -p "$own_build/results"
+mkdir -p "$own_build/results" build
+record_lock=build/.signoff_record.lock
+committed_rows=0
+git show HEAD:runs/signoff.csv 2> /dev/null | grep -q "^$name," && committed_rows=1
+
+record() {
+  (
+    flock 9
+    local clean=0
+    git diff --quiet HEAD -- runs/signoff.csv 2> /dev/null && clean=1
+    signoff run "$config" -j "$jobs" --record "$@"
+    local status=$?
+    cp runs/signoff.csv "$own_build/results/signoff.csv"
+    if [ "$clean" = 1 ] && { [ "${SIGNOFF_RELEASE:-0}" != 1 ] || [ "$committed_rows" = 1 ]; }; then
+      git checkout -q HEAD -- runs/signoff.csv
+    fi
+    exit $status
+  ) 9> "$record_lock"
+}
+
 release_pid=""
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   # A release run compares its figures with the record, which must come from
@@ -49,10 +68,8 @@ if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   # then applied beside the own checks, against the committed record, or
   # against this run's where the committed one has no rows of this
   # configuration yet.
-  step signoff_record signoff run "$config" -j "$jobs" --record --out "$own_build/signoff_record/$name"
-  cp runs/signoff.csv "$own_build/results/signoff.csv"
-  if [ "$csv_clean" = 1 ] && git show HEAD:runs/signoff.csv | grep -q "^$name,"; then
-    git checkout -q HEAD -- runs/signoff.csv
+  step signoff_record record --out "$own_build/signoff_record/$name"
+  if [ "$committed_rows" = 1 ]; then
     echo "signoff: the release run compares with the committed record"
   else
     echo "signoff: the committed record has no rows of $name, so the release run compares with this run's"
@@ -62,9 +79,7 @@ if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
     echo $? > "$out/signoff_release.status") &
   release_pid=$!
 else
-  step signoff signoff run "$config" -j "$jobs" --record
-  cp runs/signoff.csv "$own_build/results/signoff.csv"
-  [ "$csv_clean" = 1 ] && git checkout -q HEAD -- runs/signoff.csv
+  step signoff record
 fi
 
 # floorplan targets on the final layout
@@ -72,7 +87,8 @@ step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \
   openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
 
 # clock tree, TopMetal2 spacing and feed points, each also on a doctored input
-step layout env LAYOUT_RESULTS="$results" bash tests/layout_checks/run.sh final
+step layout env LAYOUT_RESULTS="$results" LAYOUT_WORK="$(realpath -m "$own_build")/layoutchk/tests" \
+  bash tests/layout_checks/run.sh final
 
 # scan shift, four-state and stop-restart simulations on the final netlist
 # An ECO's scan chains are checked against the lengths its own log gives.
@@ -87,7 +103,12 @@ step netlist env "${sims_env[@]}" bash scripts/netlist_sims.sh "$results/6_final
 # hand-off views of a release run, with the stop-restart results above and the
 # record run's extraction
 if [ -n "$release_pid" ] && [ -n "${HANDOFF_RUN:-}" ]; then
-  step handoff make handoff RUN="$HANDOFF_RUN" \
+  handoff_env=()
+  if [ "$variant" != eco ]; then
+    handoff_env=(HANDOFF_SOURCE="$results" HANDOFF_WORK="$own_build/handoff"
+      HANDOFF_RESULTS="$own_build/results/stop_restart")
+  fi
+  step handoff make handoff RUN="$HANDOFF_RUN" "${handoff_env[@]}" \
     HANDOFF_SIGNOFF_PARASITICS="$own_build/signoff_record/$name/parasitics"
 fi
 
@@ -107,9 +128,10 @@ for background in signoff_release:$release_pid; do
   fi
   tail -n 15 "$out/$step_name.log"
 done
-[ "$csv_clean" = 1 ] && git checkout -q HEAD -- runs/signoff.csv
 
 echo
 [ "$failed" -ne 0 ] && echo "failed: ${failures[*]}"
-echo "make signoff: $passed passed, $failed failed"
+verdict=PASS
+[ "$failed" -ne 0 ] && verdict=FAIL
+echo "make signoff: $name $verdict, $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,7 +5,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/layout_checks
-work=$root/build/layoutchk/tests
+work=${LAYOUT_WORK:-$root/build/layoutchk/tests}
 results=${LAYOUT_RESULTS:-$root/build/flow/results/ihp-sg13g2/rosarno_drx/eco}
 python=${PYTHON_EXE:-python3}
 threads=3
