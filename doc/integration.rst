@@ -12,11 +12,7 @@ regenerated with every new layout. The clock figures use the sign-off's own
 extraction at each corner, which scales the nominal capacitance by 1.12 at the
 slow corner and by 0.88 at the fast one. The SPEF and Liberty views of the
 hand-off carry the same scaled extraction at each corner (capacitance times
-1.12, 1 and 0.88, resistance unchanged). The SPEF of a corner belongs to the
-physical netlist, ``rosarno_drx_physical.v``, since it holds the antenna
-diodes' pins; read against the netlist without physical cells it leaves some
-drivers partly annotated. The Liberty models list VDD and VSS as plain
-input pins, without ``pg_pin`` groups, as OpenSTA's model writer gives them.
+1.12, 1 and 0.88, resistance unchanged).
 
 Placement and pins
 ------------------
@@ -204,9 +200,12 @@ runs again. After a restart the domain leaves reset within 32 of its own
 cycles of the first edge, and ``rx`` within 26.2 CLK_RX cycles by the budget of
 the specification (Clocks, resets and clock stops, Release budget). While
 ``rx`` is in reset, ``phy_tx_valid`` is low, and while a pixel domain is in
-reset its display outputs are low. A PCLK stop does not reset the APB domain,
-so the configuration survives power-manager gating, and an APB read of live
-status or a counter of a domain in reset completes with ``apb_slverr``.
+reset its display outputs are low. From release 1.2 each sync can be set
+active low, and the interface specification, section Sync polarity, gives
+what each sync level then means in reset and while a stream is disabled. A
+PCLK stop does not reset the APB domain, so the configuration survives
+power-manager gating, and an APB read of live status or a counter of a domain
+in reset completes with ``apb_slverr``.
 ``clk_ref`` must never stop while ``rst_n`` is high, because it runs the
 monitor.
 
@@ -262,3 +261,31 @@ must therefore be agreed, with the block's share above the measured figure,
 and the block's limit then set to that share. A chip whose drop differs much from one crossing to the next, or that
 places its straps differently, must repeat the analysis with its own voltages
 at the crossings.
+
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on the layout of release 1.1. It keeps the
+pins, their order, the outline and the placement, so the pin tables above
+hold for it. Each sync register gains a polarity bit that reads back on bit
+31, so ``apb_rdata[31]``, which release 1.1 tied low, now comes from a
+register like the other read data bits, and ``ID`` reads ``32'h5244_5802``.
+The reset and disabled levels of the syncs under each polarity are given in
+the interface specification, section Sync polarity.
+
+Known limitations
+-----------------
+
+- The hand-off views of release 1.2 have not been written yet. The views at
+  hand and the figures in these notes come from run r19, the layout of
+  release 1.1, whose ``ID`` reads ``32'h5244_5801`` and whose syncs are
+  active high only.
+- The SPEF of a corner belongs to the physical netlist,
+  ``rosarno_drx_physical.v``, since it holds the antenna diodes' pins. Read
+  against the netlist without physical cells it leaves some drivers partly
+  annotated.
+- The Liberty models list VDD and VSS as plain input pins, without
+  ``pg_pin`` groups, as OpenSTA's model writer gives them.
+- The kit's DRC deck does not flag every TM2.bR violation between the chip's
+  straps and the block. Power gives the case and the check that we run in
+  its place.

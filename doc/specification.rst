@@ -829,6 +829,38 @@ is the one just read. An extra read changes the bank's output only after a
 cycle without a request, where the output is either not taken or taken for a
 black word, whose data is replaced by zero.
 
+Known limitations
+-----------------
+
+These are the limits of the design and of its checks that we know of and
+keep.
+
+- Five mutants of the sign-off draw survive the bench. Each is equivalent for
+  the reason given under Mutants.
+- The FIFO read bank-select register has no reset. It is loaded on every
+  read, so no output depends on its start value.
+- The interrupt mask, the status levels and the received flags cross into
+  their reader's domain bit by bit, each through its own synchronizer. A
+  change of several bits can therefore be seen for one cycle as a mix of old
+  and new bits. This specification treats each bit as an independent level,
+  and the crossings check of sign-off does not judge reconvergence.
+- The bench knows the release of every domain from its model of the reset
+  structure, but only in test mode does a case put a marker's first word in
+  exactly the first ``rx`` cycle after the release. In functional mode the
+  boundary is judged whenever a marker happens to fall next to it, and no
+  case forces that.
+- No lead is judged while the lead check is off, that is while the link
+  recovers and after the aimed retries of the ``retry`` run, where new
+  containers wait behind retries or fillers by design. The ``rotation`` run's
+  case of four missed markers does not turn the check off after its unlock,
+  and it passes the check only because the link and the display happen to
+  line up.
+- The twelve bench runs take about 33 s in sign-off, most of it in the
+  design's gated-clock logic, where we would like about 15 s.
+- Metal5 straps run only over the SRAMs. Over the standard cells they would
+  run parallel to the rails and the grid tool refuses them, so the rails join
+  the TopMetal1 straps directly.
+
 RTL structure and size
 ----------------------
 
@@ -939,11 +971,12 @@ Sync polarity ECO (release 1.2)
 
 Release 1.2 adds an active-low option for each sync of each panel (the
 interface specification, Sync polarity) as a functional ECO on the routed
-layout of release 1.1. The RTL above stays frozen, so ``make signoff`` keeps
-building release 1.1. The change lives in eco/ as patches on the frozen RTL
-and testbench, which ``make sync-src`` applies to a copy under build/, and
-the copy's synthesis with the base's script is the reference for the
-equivalence check of the ECO's netlist.
+layout of release 1.1. The RTL above stays frozen, so the base flow still
+builds release 1.1's database, and ``make signoff`` applies the ECO to it and
+signs off both. The change lives in eco/ as patches on the frozen RTL and
+testbench, which ``make sync-src`` applies to a copy under build/, and the
+copy's synthesis with the base's script is the reference for the equivalence
+check of the ECO's netlist.
 
 The ECO script (eco/sync_eco.tcl) reads release 1.1's final database and makes
 the change by query: nine new flops (four polarity bits in the APB bank, the

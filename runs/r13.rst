@@ -33,6 +33,10 @@ read and left::
     worst slack min 0.090
     tns max -0.330
 
+The setup margin also holds back the base's hold repair, which may not take
+a path below 0.6 ns of setup. Most hold buffers therefore come from the ECO
+stage.
+
 The verdict is SIGNOFF OPEN: 25 checks pass, and slack, clocks and
 electrical fail only on the rows of ``signoff/pending``::
 

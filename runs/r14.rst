@@ -86,6 +86,9 @@ scales it::
     eco: after repair on the extracted wires
     worst slack max -0.059
 
+The rebuffering that the setup repair tries on the extracted wires failed
+with RSZ-0075 every time, so the stage repairs setup there mostly by sizing.
+
 The worst path ran from FIFO A3's read port into pixel engine A, and FIFO
 A3's read clock came 0.39 ns after its capture registers: the tree step's
 SRAM chain had overshot (2.741 ns against a target of 2.585 ns) and the trim

@@ -108,6 +108,11 @@ cell area (um2)                        737,115           743,599
 Power rose by 1.9 mW; the clock network takes 23.2 mW of the 52.6 mW, with
 the tree step's delay chains in it.
 
+The tree step balances on placement estimates with chains of
+``sg13g2_buf_1``, and the ECO stage trims them on the extracted wires (63
+buffers here). A chain's delay moves with the corner more than that of a
+branch whose delay lies mostly in its wires.
+
 The two setup misses start at the scheduler's stream B picker, which lies
 between the FIFO pillars (run record r14), and end at the uplink output
 registers by the PHY pins. The three capacitance misses are long nets that
@@ -177,3 +182,7 @@ two pickers, which the placement guide leaves out (picker B between the
 pillars). The next attempt is the scheduler in the guided group, so that
 the base comes to the ECO stage with setup met on the extracted wires. This
 layout is not the release; r15's first-round layout is.
+
+Run r16 met setup without that change, and the scheduler has stayed out of
+the guided group since. Its stream B picker is still placed between the
+pillars.

@@ -105,6 +105,14 @@ r16: ``u_track_b.pending[5]`` D at 2.322 ns against that pin's 2.507 ns (r16:
 an SRAM input at 0.437 against 0.595). It passes; why that input's edge is
 so slow was not looked into in this run.
 
+It was read later with OpenSTA on this layout and sign-off's parasitics. The
+``u_track_b.pending`` flops sit about 400 um from the logic that feeds them,
+so a ``sg13g2_a221oi_1``, which has no larger size in the library, drives
+the whole wire (118 fF). Its rising edge, whose pull-up has three
+transistors in series, is the slow one, 2.33 ns against 1.14 ns falling at
+the slow corner for ``pending[5]``. Trial t19 of run r18 read 2.345 ns there
+at sign-off.
+
 Own checks
 ----------
 

@@ -230,6 +230,26 @@ cells to cost setup. Commit 500809e, which this run built, takes 70% for the
 upsizing and leaves 40% of the capacitance limit free in the repair on the
 global routes.
 
+What the margins do not cover
+-----------------------------
+
+The ECO stage routes every net again in detail, so a net's wire changes by
+chance. Across r17's base and ECO results most unchanged nets stayed within
+the ratios above, but single nets grew by up to 1.89 times, and in each of
+the three trials one net ended just over its capacitance limit. A margin
+lowers the odds of such a miss but does not rule one out, and a routed
+database cannot be repaired without routing it again (run record r11). A
+rebuild on another machine or at another thread count is therefore a new
+draw and has to be signed off again.
+
+The split and upsizing steps run after the repair on the extracted wires.
+They read the nets that the repair has just buffered with the parasitics of
+the whole net as extracted, so they act on some nets that are not near a
+limit (run record r17). A split buffer goes to the midpoint of the driver
+and the far loads without regard to timing. The steps read the slow corner's
+parasitics once more, which warns with STA-1650 and STA-1651 about the nets
+that the stage's clock trim removed.
+
 Hand-off
 --------
 

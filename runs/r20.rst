@@ -40,6 +40,11 @@ added::
     scan: chain lengths 0 603 1 603 2 603 3 604 4 603 5 604 6 606 7 608
     sync: 0 start cells moved, 0 resized
 
+Each new flop follows the nearest flop of its clock in the chain it joins,
+which can be far away. ``u_pix_a.vsync_low_q`` sits by the timing copy and
+follows ``u_pix_a.u_unpack.v_sync_q[0]`` in chain 6, about 0.9 mm away, so
+its scan input net is that long.
+
 The global router routed only the touched nets (``GRT-0009 rerouting 115
 nets``, then 6 after the repair), and the repair on the global routes added
 two buffers on new nets. Detailed routing
@@ -118,7 +123,11 @@ and capacitance; the antenna diodes and fill cells are not counted. The
 goals hold ``cells_moved`` at 0 and ``cells_added`` at 64, the 48 cells of
 the change in the patched synthesis (nine flops and 39 gates) and up to 16
 for buffers and tie cells. The ECO's own decode takes three gates more than
-the synthesized cones, and the goal's allowance covers them.
+the synthesized cones, and the goal's allowance covers them. The ECO builds
+the write and read decode of bit 31 and the ID read from the buffered address
+and control ports, since it cannot reuse the internal nets of the synthesized
+decoder. Eight of the 39 gates in the synthesized cones are buffers that the
+flow removes.
 
 The release run then applied the release bars beside the own checks. The
 committed record had no rows of this configuration yet, so it compared its
