@@ -88,6 +88,23 @@ export DRX_TREE_NETS        ?= 1
 # ahead of their registers' median
 export DRX_CLOCK_ZONES      ?= 1
 export DRX_SRAM_CLOCK_LEAD  ?= 0.2
+# Release 1.3's clock plan (DRX_CLOCK_PLAN = 1.3) names the tree builder's
+# buffers, which otherwise takes sg13g2_buf_16 for every root and leaf, drops
+# its dummy loads, and leaves groups within 0.15 ns of their clock's latest
+# one without delay chains. The default builds release 1.2's trees.
+export DRX_CLOCK_PLAN       ?= 1.2
+ifeq ($(DRX_CLOCK_PLAN),1.3)
+export DRX_CTS_BUFFERS      ?= sg13g2_buf_4 sg13g2_buf_8
+export DRX_CTS_ROOT_BUFFER  ?= sg13g2_buf_8
+export DRX_CTS_SINK_BUFFER  ?= sg13g2_buf_8
+export DRX_CTS_DUMMY_LOADS  ?= 0
+export DRX_BALANCE_WINDOW   ?= 0.15
+endif
+export DRX_CTS_BUFFERS      ?=
+export DRX_CTS_ROOT_BUFFER  ?=
+export DRX_CTS_SINK_BUFFER  ?=
+export DRX_CTS_DUMMY_LOADS  ?= 1
+export DRX_BALANCE_WINDOW   ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 

@@ -165,8 +165,12 @@ sta::worst_slack_cmd max
 # is brought to its latest group, top down: an early point gets a chain of
 # small buffers in front of its input, which shifts everything below it.
 # Delay is only added, so the clock's latest group keeps its insertion.
+# With a balance window, groups within it of the target get no delay, and an
+# early group is brought to the window's middle, so that a chain's rounding
+# cannot raise the next round's target (run t27: 2.681 to 2.774 ns).
 set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
 set step_ns 0.09
+set window_ns $::env(DRX_BALANCE_WINDOW)
 set ::drx_chain_index 0
 
 proc balance_point {inst} {
@@ -341,10 +345,10 @@ foreach round {1 2} {
           continue
         }
         set deficit [expr {($target - $late) * 1e9}]
-        if {$deficit < 0.08} {
+        if {$deficit < max(0.08, $window_ns)} {
           continue
         }
-        set count [expr {max(1, int(round($deficit / $step_ns)))}]
+        set count [expr {max(1, int(round(($deficit - $window_ns / 2) / $step_ns)))}]
         delay_pin $block $delay_master [point_input $point] $count
         set changed 1
         puts [format "post_cts: round %d, %s early by %.3f ns, %d buffers" $round [$point getName] $deficit $count]
@@ -383,10 +387,10 @@ foreach round {1 2} {
           continue
         }
         set deficit [expr {($target - $early) * 1e9}]
-        if {$deficit < 0.12} {
+        if {$deficit < max(0.12, $window_ns)} {
           continue
         }
-        set count [expr {max(1, int(round($deficit / $step_ns)))}]
+        set count [expr {max(1, int(round(($deficit - $window_ns / 2) / $step_ns)))}]
         set leaf_net [$block findNet $leaf]
         set driver [$leaf_net getFirstOutput]
         if {$driver ne "NULL" && [llength $pins] == [llength [$leaf_net getITerms]] - 1

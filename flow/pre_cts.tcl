@@ -233,10 +233,18 @@ foreach net $roots {
 }
 puts "pre_cts: $::drx_zone_index zone buffers, [llength $::drx_tree_nets] nets for the tree builder"
 if {$::env(DRX_TREE_NETS)} {
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  set cts_args [list -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -clk_nets [join $::drx_tree_nets " "]]
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+  if {$::env(DRX_CTS_BUFFERS) ne ""} {
+    lappend cts_args -buf_list $::env(DRX_CTS_BUFFERS) -root_buf $::env(DRX_CTS_ROOT_BUFFER) \
+      -sink_clustering_buffer $::env(DRX_CTS_SINK_BUFFER)
+  }
+  if {!$::env(DRX_CTS_DUMMY_LOADS)} {
+    lappend cts_args -dont_use_dummy_load
+  }
+  lappend cts_args -clk_nets [join $::drx_tree_nets " "]
+  set ::env(CTS_ARGS) $cts_args
 }
 
 }
