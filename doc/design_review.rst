@@ -164,3 +164,109 @@ Second review
        r + 2 from then on.
      - ``parser`` (no black container at the start of an error-free stream),
        tracker unit test
+
+Clock plan review, release 1.3
+------------------------------
+
+The clock power plan of release 1.3 (the specification, Clock power) was
+read against the requirements by a reader who saw only those two
+documents, while the plan's base run r22 was on its way. Each case was
+worked on paper from the plan's own figures, and nothing was run for it.
+Where the reading found a gap in the plan's argument, the specification was
+changed, and the run or check that settles the case is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - C1
+     - A domain's earliest and latest groups. The latest are gated branches
+       in the zone farthest from the entry, fed round a pillar, and the
+       earliest the SRAM clock pins 0.2 ns before the registers' median. The
+       window spreads the groups by 0.15 ns, and routing grows the skew as
+       in release 1.1 (0.374 to 0.427 ns in CLK_RX), so 0.42 to 0.45 ns is
+       expected against 0.6 ns.
+     - medium
+     - Holds while the ECO stage's trim of late chains stays, since trees of
+       smaller buffers depend more on their wires. The trim is kept.
+     - ``scripts/check_clock_tree.tcl`` on run r22's final layout, slow and
+       fast, macros included
+   * - C2
+     - PHY input hold at the fast corner. With 5% OCV each input needs about
+       2.18 ns of path at slow and 0.73 ns at fast, so the slow corner sets
+       the delay cells. The plan moves the latest CLK_RX arrival by 7 ps, and
+       the window only leaves groups earlier.
+     - low
+     - Holds if hold repair runs on the new trees at both corners, which the
+       flow does. The specification no longer claims that the hold cells
+       stay as they were.
+     - sign-off hold at slow and fast; run record r22 counts the hold cells
+       on the PHY inputs
+   * - C3
+     - An SRAM write port. The lead's own hold margin is 0.2 ns plus the
+       driving register's arrival less the median, 0.05 to 0.35 ns with the
+       window against 0.08 to 0.32 ns before, and feed rounding can bring it
+       near zero. At fast the feed's wire shrinks less than a chain of
+       buffers, so the lead can shrink further.
+     - medium
+     - Holds because hold repair carries the write ports, as it did in
+       release 1.1. The repair runs again on the new trees.
+     - sign-off hold at the seven SRAMs' address, data and write enable pins
+       at slow and fast
+   * - C4
+     - Port register skew. The window lets one port bus span groups
+       0.15 ns apart, against 0.08 to 0.12 ns before. The port budgets leave
+       about 2 ns.
+     - low
+     - Holds against the budgets. Sign-off's port skew limit was not in
+       the reader's documents.
+     - sign-off port budgets and port register skew at both corners
+   * - C5
+     - A clock restart. Tree buffers keep no state, so the first edge after
+       a stop has the usual delay and slew, and neither the sizes nor the
+       window change the monitor's detection. The reader counted about 27 of
+       the 32 cycles for CLK_RX without the release budget, which the
+       specification gives in its own section (26.2 cycles).
+     - low
+     - Holds. No change.
+     - ``tests/stop_restart`` on the final netlist, 16 phases
+   * - C6
+     - The skew derivation. The plan said the window adds at most 0.07 ns,
+       but the SRAM pins follow the median, which drops by up to the whole
+       window when early groups are left in place: 0.374 + 0.15 = 0.524 ns on
+       estimates and about 0.58 ns routed.
+     - high
+     - The specification now gives the worst case and the trials' figures,
+       and names the fallback (the SRAM lead taken from the latest group).
+       The skew target is judged without derates, as the check does.
+     - ``scripts/check_clock_tree.tcl`` on run r22's final layout
+   * - C7
+     - The slew figure of the plan is at the typical corner on estimates.
+       The reader expected the limit at slow at every tree pin.
+     - low
+     - The specification's clock-pin slew limit is at the typical corner.
+       Slew at every pin and corner is sign-off's electrical check.
+     - sign-off ``clock_slew_ps`` and the electrical check on run r22
+   * - C8
+     - Insertion: t29 reads 2.491 ns on estimates and 2.375 ns at global
+       routes against the 2.7 ns cap.
+     - low
+     - Holds.
+     - ``scripts/check_clock_tree.tcl`` on run r22's final layout
+   * - C9
+     - Chain rounding holds only if chains are rounded to the nearest stage.
+     - low
+     - The specification now says so (the script rounds to the nearest).
+     - run t28 (the target moved from 2.681 to 2.683 ns)
+   * - C10
+     - Scan shift at 25 MHz crosses domains whose insertions differ by up to
+       2.16 ns.
+     - low
+     - The chains carry lockup latches between clocks (Test), which the
+       plan does not touch.
+     - sign-off shift-mode hold and ``tests/scan_shift`` on run r22

@@ -472,7 +472,10 @@ unbuffered. The clock-tree hooks therefore build each tree in five steps.
    repeater every 400 um at most. The roots are the trunk's last net, the
    other clock ports and every clock-gate output. The tree builder then
    works below each zone buffer, with clusters of at most eight sinks
-   because of the kit's fanout limit.
+   because of the kit's fanout limit. From release 1.3 it is given its
+   buffers: ``sg13g2_buf_8`` at each listed net's root and at each cluster,
+   ``sg13g2_buf_4`` or ``sg13g2_buf_8`` between, and no dummy loads (Clock
+   power below).
 3. Since every listed net is balanced on its own, a zone with fewer
    registers, a branch below a clock gate and a zone fed round a pillar
    arrive at different times. The balance points are the zone buffers and
@@ -486,7 +489,9 @@ unbuffered. The clock-tree hooks therefore build each tree in five steps.
    own, in front of their leaf buffer or, where that net also feeds other
    tree cells, from the net itself with a ``sg13g2_buf_4`` as last stage.
    Two rounds are run. Delay is only added, so each clock's latest group
-   keeps its insertion.
+   keeps its insertion. From release 1.3 a group that lies within 0.15 ns of
+   its clock's latest group gets no delay, and an earlier group is brought
+   to 0.075 ns before the latest, the middle of that window.
 4. The SRAM clock pins are taken off before the tree is built, because the
    builder would give the macros a tree of their own. After balancing each
    pin is fed by a buffer of its own (with repeaters every 400 um, round any
@@ -542,6 +547,108 @@ is met by the hold repair, which in run r13 put a delay cell
 The pixel clocks enter at the east edge next to their engines, and PCLK and
 CLK_REF at the north edge next to the APB registers and the reference
 monitor.
+
+Clock power
+~~~~~~~~~~~
+
+At the workload, release 1.1 takes 52.6 mW, and its clock network 23.2 mW
+of that (sign-off's figures for run r19). ``scripts/clock_power.py`` splits
+sign-off's table of instances by the step that made each cell (run record
+r19, clock power table).
+
+================================ ====== ========= ========= ========
+part                             cells  power, mW wire, pF  pins, pF
+================================ ====== ========= ========= ========
+tree builder's buffers           1,148  17.32     18.31     31.08
+tree builder's dummy loads       316    1.10      0         0
+balancing chains                 651    2.82      2.57      6.23
+SRAM clock feeds and lead chains 81     0.95      1.77      0.63
+CLK_RX trunk and zone feeds      45     0.83      1.47      0.92
+clock gates                      32     0.08      0.15      0.58
+ECO stage's fanout splits        6      0.13      0.16      0.83
+================================ ====== ========= ========= ========
+
+CLK_RX takes 18.1 mW of the 23.2. The registers' clock pins take another
+13.8 mW, which sign-off counts in its sequential group, and the hold cells
+on the PHY inputs and SRAM write ports only 0.27 mW.
+
+Every one of the tree builder's buffers is an ``sg13g2_buf_16``. Given no
+list, the builder takes the library's largest buffer for roots and clusters
+alike, and a cluster buffer then drives at most eight clock pins with the
+drive meant for a trunk. Per rising edge at the typical corner, the
+Liberty tables give 0.078 pJ of internal energy for ``sg13g2_buf_16``,
+0.039 pJ for ``_8`` and 0.019 pJ for ``_4``, with 17.0, 8.6 and 3.7 fF at
+the input. Each size down therefore halves a buffer's own power and the load
+it puts on the level above.
+
+Release 1.3 keeps the zones, the trunk, the SRAM feeds and their 0.2 ns
+lead, and changes three things.
+
+1. The builder gets ``sg13g2_buf_8`` for roots and clusters and may use
+   ``sg13g2_buf_4`` between. The cluster size bounds what a leaf drives: eight
+   clock pins and the cluster's wire. Run t29 read 86.7 ps as the worst
+   clock-pin slew at the typical corner on placement estimates (release 1.1's
+   trees 105.7 ps in the same reading, sign-off's limit 150 ps). A cluster
+   buffer of ``sg13g2_buf_4`` (run t28) saves another 1.0 mW but makes every
+   CLK_RX branch 0.2 ns slower, which leaves the latest register at 2.695 ns
+   on estimates against the 2.7 ns cap.
+2. No dummy loads. The builder adds them to even out its own levels, and
+   the balancing below does that job.
+3. The balance window of 0.15 ns. With delay added to every group that
+   misses the latest by more than 0.08 ns, a chain's rounding (0.09 ns a
+   stage) could make its group the new latest, so the second round raised
+   CLK_RX's target from 2.681 to 2.774 ns in run t27. Aimed at the window's
+   middle, a chain overshoots the latest group only when it misses by more
+   than 0.075 ns, and run t28 kept the target at 2.683 ns. The window also
+   leaves the groups near the top alone, which takes chains off.
+
+The skew budget of each domain is 0.6 ns, judged without derates like the
+rest of this section. Release 1.1's trees, balanced to within 0.08 to
+0.12 ns, read 0.374 ns in CLK_RX on placement estimates and 0.427 ns after
+routing and the ECO stage's trim. The window can cost more than its own
+0.07 ns of extra spread, because the SRAM clock pins lead the median of
+their clock's registers, and that median drops when groups that release 1.1
+chained up to the latest are left in place. In the worst case the whole
+window adds to the skew, which gives 0.374 + 0.15 = 0.524 ns on estimates
+and about 0.58 ns after routing with release 1.1's growth, just inside the
+target. The trials read less (CLK_RX 0.368 ns on estimates and at global
+routes in run t29), because the median moved by a few hundredths only, and
+the final layout is judged by the clock tree check at both corners. If the
+skew comes too close to the target, the SRAM lead can be taken from the
+latest group instead of the median. The ECO stage's trim of late chains
+stays, since the routed trees depend more on their wires with smaller
+buffers.
+
+The insertion that the PHY's 0.5 ns input hold and the SRAM write ports are
+buffered against does not grow (CLK_RX at most 2.491 ns on estimates, 2.484 ns
+for release 1.1's trees). The hold repair runs on the new trees at both
+corners as before, and the base run's record gives the hold cells on those
+ports. Chain lengths are rounded to the nearest stage, so a chain lands
+within 0.045 ns of its aim.
+
+The trials judged the plan with ``scripts/trial_power.tcl``, which gives
+each trial sign-off's activity of run r19 and lets every clock buffer take
+its root's. That reading of release 1.1's final layout is 52.32 mW, against
+sign-off's 52.59 mW.
+
+=========================== ========== ======== ======== ======== ======== ========
+trial, stage                power, mW  chains   CLK_RX   CLK_RX   CLK_PIXA CLK_PIXB
+                                                max, ns  skew     skew     skew
+=========================== ========== ======== ======== ======== ======== ========
+release 1.1 (r19), tree     51.38      758      2.484    0.374    0.331    0.349
+t25, buf_4/_8, leaves _4    43.15      1,604    2.873    0.381    0.492    0.268
+t28, t25 with window        40.95      1,228    2.695    0.392    0.331    0.309
+t29, leaves _8, window      41.92      549      2.491    0.368    0.322    0.315
+release 1.1 (r19), routes   51.49      758      2.409    0.411    0.406    0.403
+t29, global routes          42.04      549      2.375    0.368    0.388    0.351
+=========================== ========== ======== ======== ======== ======== ========
+
+The power column is at the workload with placement estimates, and the
+arrivals are at the slow corner without derates (``scripts/check_clock_tree.tcl``).
+The chain count includes the chains' last ``sg13g2_buf_4`` stages. Run t29
+reached global routing without overflow, with a worst setup slack of
+0.575 ns against 0.459 ns for release 1.1 at that stage and the same hold
+margin. Run r22 is the base run of the plan.
 
 Release budget
 ~~~~~~~~~~~~~~

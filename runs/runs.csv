@@ -25,3 +25,8 @@ t22,2026-12-26,eco,-0.229,-0.314,-0.097,0,0,,trial: release 1.2 ECO routed with 
 t23,2026-12-26,eco,-0.229,-0.314,-0.097,0,0,,trial: as t22 with every routed net marked do-not-touch; the same wires, so the router does not read the mark
 t24,2026-12-26,eco,0.096,0.000,0.029,0,0,,trial: as t22 with every signal wire removed and the design routed again along the global routes; slack on the stage's own extraction
 r20,2026-12-26,eco,0.113,0.000,0.035,0,0,742536,release 1.2: make sync-release from a clean clone at 8c0bb46 with the base and ECO stage taken from the build of release 1.1's inputs (sha1 2e935caebc59); sync polarity ECO on the routed database: 57 cells added (9 flops) 0 moved; full reroute; signoff --record then --release: SIGNOFF PASS; own checks on the ECO netlist pass
+t25,2026-12-26,cts,,,,,,,trial on r19's placement (4 threads): tree builder given sg13g2_buf_4/_8 with _4 leaves; workload power 43.15 mW against 51.38 for release 1.1's trees at the same stage (scripts/trial_power.tcl); 1604 chain cells against 758; CLK_RX latest 2.873 ns on estimates (cap 2.7)
+t26,2026-12-26,cts,,,,,,,trial: as t25 with _8/_16 and a _16 root, no dummy loads; 44.49 mW; 1599 chain cells; CLK_RX latest 2.822 ns
+t27,2026-12-26,cts,,,,,,,trial: as t25 without dummy loads; 41.72 mW; 1611 chain cells; the second balancing round raised CLK_RX's target from 2.681 to 2.774 ns
+t28,2026-12-26,cts,,,,,,,trial: as t27 with a 0.15 ns balance window; 40.95 mW; 1228 chain cells; CLK_RX target 2.681 to 2.683 ns; latest 2.695 ns
+t29,2026-12-26,grt,0.575,0.000,0.030,0,,701630,trial: as t28 with _8 leaves; 41.92 mW at the tree and 42.04 at global route against 51.49 for release 1.1 at global route; 549 chain cells; CLK_RX latest 2.491 ns at the tree and 2.375 at global route; skews within r19's; no overflow
