@@ -82,6 +82,11 @@ else
   step signoff record
 fi
 
+# clock network power and balancing chains, from the recorded run's tables
+record_folder=build/signoff/$name
+[ -n "$release_pid" ] && record_folder=$own_build/signoff_record/$name
+step clock_power python3 scripts/clock_power.py "$record_folder" --out "$own_build/results/clock_power"
+
 # floorplan targets on the final layout
 step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \
   openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
