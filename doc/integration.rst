@@ -109,9 +109,9 @@ shift.
 
 For balancing, the registers that face each interface matter more than the
 whole tree. The budgets count from the mean arrival of each clock, so these
-registers should lie near it. In run r19 they do: the panel registers
-arrive within 0.06 ns of their clock's mean at the slow corner, and the
-sign-off's port-skew check passes with 0.107 ns at most (in run r13 the panel
+registers should lie near it. In run r21 (release 1.2) they do: the panel
+registers arrive within 0.07 ns of their clock's mean at the slow corner,
+and the sign-off's port-skew check passes with 0.108 ns at most (in run r13 the panel
 registers were 0.59 and 0.70 ns late, over the limits of 0.5 and 0.667 ns).
 
 .. include:: integration_figures.rst
@@ -276,10 +276,11 @@ the interface specification, section Sync polarity.
 Known limitations
 -----------------
 
-- The hand-off views of release 1.2 have not been written yet. The views at
-  hand and the figures in these notes come from run r19, the layout of
-  release 1.1, whose ``ID`` reads ``32'h5244_5801`` and whose syncs are
-  active high only.
+- The tables in these notes and the hand-off views of release 1.2 come from
+  run r21 (manifest ``runs/r21_sync_handoff_manifest.tsv``). Release 1.1's
+  views, from the same run, differ from them only where the ECO changed
+  the layout, and its ``ID`` reads ``32'h5244_5801`` with syncs active high
+  only.
 - The SPEF of a corner belongs to the physical netlist,
   ``rosarno_drx_physical.v``, since it holds the antenna diodes' pins. Read
   against the netlist without physical cells it leaves some drivers partly

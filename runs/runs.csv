@@ -30,3 +30,4 @@ t26,2026-12-26,cts,,,,,,,trial: as t25 with _8/_16 and a _16 root, no dummy load
 t27,2026-12-26,cts,,,,,,,trial: as t25 without dummy loads; 41.72 mW; 1611 chain cells; the second balancing round raised CLK_RX's target from 2.681 to 2.774 ns
 t28,2026-12-26,cts,,,,,,,trial: as t27 with a 0.15 ns balance window; 40.95 mW; 1228 chain cells; CLK_RX target 2.681 to 2.683 ns; latest 2.695 ns
 t29,2026-12-26,grt,0.575,0.000,0.030,0,,701630,trial: as t28 with _8 leaves; 41.92 mW at the tree and 42.04 at global route against 51.49 for release 1.1 at global route; 549 chain cells; CLK_RX latest 2.491 ns at the tree and 2.375 at global route; skews within r19's; no overflow
+r21,2026-12-26,eco,0.113,0.000,0.035,0,0,742536,release 1.2: make release in one command from a clean clone at 9225ea5 (12 threads) builds every level: base (be56d6004d0f) and ECO stage (2e935caebc59) as r19, sync polarity ECO (56047697ea03) as r20; both configurations SIGNOFF PASS with the release bars against the committed record; own checks pass on both netlists; hand-off of both releases from a clean work tree (figures are release 1.2's; release 1.1's as r19)

@@ -5,7 +5,7 @@
 # (runs/signoff.csv). Runs write only under build/, so this is the one step
 # that changes committed results; run it after a run, then commit. An ECO's
 # run keeps its own build folder and tables (BUILD_ROOT=build/sync
-# RESULTS_DEST=eco/results).
+# RESULTS_DEST=eco/results SIGNOFF_NAME=rosarno_drx_sync).
 set -u
 cd "$(dirname "$0")/.."
 results=${BUILD_ROOT:-build}/results
@@ -24,9 +24,20 @@ for name in stop_restart four_state scan_shift; do
     fi
   done
 done
-if [ -s "$results/signoff.csv" ]; then
-  cp "$results/signoff.csv" runs/signoff.csv
-  echo "copied $results/signoff.csv to runs/signoff.csv"
+# Only the configuration's own rows are taken, since the other
+# configuration's run writes the same table.
+config=${SIGNOFF_NAME:-rosarno_drx}
+if [ -s "$results/signoff.csv" ] && grep -q "^$config," "$results/signoff.csv"; then
+  python3 - "$results/signoff.csv" runs/signoff.csv "$config" << 'END'
+import csv, sys
+run, committed, config = sys.argv[1:]
+header, *rows = list(csv.reader(open(committed)))
+new = [row for row in list(csv.reader(open(run)))[1:] if row[0] == config]
+kept = [row for row in rows if row[0] != config]
+with open(committed, "w", newline="") as out:
+    csv.writer(out, lineterminator="\n").writerows([header] + sorted(kept + new))
+END
+  echo "copied the rows of $config from $results/signoff.csv to runs/signoff.csv"
   copied=$((copied + 1))
 else
   missing+=("$results/signoff.csv")

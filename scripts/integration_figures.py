@@ -361,8 +361,10 @@ def ir_table(report, run, crossings):
     check = report.get("checks", {}).get("ir")
     if not check or check.get("status") not in ("pass", "fail"):
         raise FigureError("the sign-off report has no ir result; run sign-off in full")
+    # The table holds a row set for each configuration.
     with open(path("runs/signoff.csv")) as handle:
-        recorded = {row["figure"]: row["value"] for row in csv.DictReader(handle)}
+        recorded = {row["figure"]: row["value"] for row in csv.DictReader(handle)
+                    if row["name"] == report.get("name")}
     # The recorded power tells that the report is the recorded run.
     if "power_mw" not in recorded:
         raise FigureError("runs/signoff.csv has no power_mw")

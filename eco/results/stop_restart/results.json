@@ -6,14 +6,14 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "56047697ea03",
-   "date": "2026-12-26 09:08",
-   "commit": "8c0bb46",
+   "date": "2026-12-26 12:55",
+   "commit": "9225ea5",
    "changed": [],
    "removed": "261216 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 61,
-   "runs": 38,
+   "build": 76,
+   "runs": 41,
    "jobs": 4
   },
   "cases": [
@@ -741,13 +741,13 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "56047697ea03",
-   "date": "2026-12-26 09:08",
-   "commit": "8c0bb46",
+   "date": "2026-12-26 12:55",
+   "commit": "9225ea5",
    "changed": [],
    "removed": "261216 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 64,
+   "build": 67,
    "runs": 3,
    "jobs": 4
   },

@@ -9,7 +9,7 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout of release 1.2, run r20](runs/r20_final.png)
+![final layout of release 1.2, run r21](runs/r21_final.png)
 
 ## Releases
 
@@ -18,50 +18,56 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.0 | 1452b79 | r13 | SIGNOFF OPEN | first release: routed GDS, hand-off views and integration notes; setup, clocks and electrical open on the pending list |
 | 1.1 | 9fe9494 | r19 | SIGNOFF PASS, release bars | closure of 1.0's misses (runs r14 to r18): balanced clock subtrees, SRAM clock lead, ECO stage on the extracted wires with margins before its reroute; release target and own-check results under build/ |
 | 1.2 | 8c0bb46 | r20 | SIGNOFF PASS, release bars | sync polarity for each panel and ID `32'h5244_5802`, as a functional ECO on release 1.1's routed database (the specification, Sync polarity ECO) |
+| 1.2 | 9225ea5 | r21 | SIGNOFF PASS, release bars, both configurations | the same databases as r19 and r20, built and signed off by one `make release` from the sources, with release 1.2's hand-off views |
 
-Release 1.2 is the current release. The RTL is frozen (the specification,
-RTL freeze), and release 1.2 changes it only through the patches of its ECO,
-which keeps the pins, outline and placement of release 1.1. Release 1.1's
-database is run r18's to the byte (sha1 2e935caebc59), and both releases meet
-setup and hold at every corner and in both modes.
+Release 1.2 is the current release, and its reference build is commit
+9225ea5 with run r21 (runs/r21.rst). One `make release` there built every
+level from a clean clone, and both configurations read SIGNOFF PASS with the
+release bars, with every own check passing on both final netlists. The
+databases are those of runs r19 and r20 to the byte (sha1 2e935caebc59 for
+release 1.1, 56047697ea03 for release 1.2). The RTL is frozen (the
+specification, RTL freeze), and release 1.2 changes it only through the
+patches of its ECO, which keeps the pins, outline and placement of release
+1.1. The hand-off views of release 1.2 are made by `make release` under
+build/sync/handoff/views, and their manifest is runs/r21_sync_handoff_manifest.tsv.
+
+Release 1.3 (clock power) is in progress: its clock plan is in the
+specification (Clock power), behind `DRX_CLOCK_PLAN=1.3`, which the default
+build does not use yet, and its base run is r22.
 
 ## Targets and results
 
-The figures are release 1.2's where its run gives them. Every sign-off group
-passed in that run, and where its record gives no figure the row gives
-release 1.1's, on the layout to which the ECO added 57 cells.
+Every figure is release 1.2's, from its sign-off and own checks in run r21.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| setup at the slow corner, 3% uncertainty, 5% OCV | +0.113 ns | r20 |
-| hold at every corner, 50 ps | +0.035 ns at the fast corner | r20 |
-| PHY, display and APB port budgets, port skew | met, port registers within 0.107 ns of their clock's mean | r19 |
-| CLK_RX insertion at most 2.7 ns | 2.396 ns at the slow corner | r20 |
-| skew within 0.6 ns in each domain, macros included | CLK_RX 0.427, CLK_PIXA 0.383, CLK_PIXB 0.263, PCLK 0.204, CLK_REF 0.010 ns at slow, 0.186 at most at fast | r20 |
-| clock-pin slew at typical, 150 ps | 63.2 ps at most | r19 |
-| slew, capacitance, fanout | met, worst 47.75 fF of 64 and 2.342 ns of 2.507 at slow | r19 |
-| retry turnaround at most 160 CLK_RX cycles | 130 | r20 |
-| containers delivered at peak load, 100% | 100% | r20 |
-| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r20 |
-| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1, 52.1% at the start | r20 |
-| pin edges, PHY pin order, macro orientation | as planned | r20 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no router marker, nothing on TopMetal2 | r19 |
-| static IR drop within 3% per rail | 0.18% (VSS), 0.12% (VDD) at 52.6 mW | r19 |
-| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r20 |
-| DRC and LVS | pass, pass | r20 |
-| scan, eight balanced chains | 603 to 608 flops, shift passes every chain | r20 |
-| four-state check | no unknown control output after reset | r20 |
-| coverage at least 90% of lines and branches | 99.6% and 99.2% | r19 |
-| mutants | 29 of 30 (general draw), 16 of 20 (control draw) | r19 |
-| planned size | 43,983 cells at synthesis, 742,536 um2 of cells at the end | r20 |
+| setup at the slow corner, 3% uncertainty, 5% OCV | +0.113 ns | r21 |
+| hold at every corner, 50 ps | +0.035 ns at the fast corner | r21 |
+| PHY, display and APB port budgets, port skew | met, port registers within 0.108 ns of their clock's mean | r21 |
+| CLK_RX insertion at most 2.7 ns | 2.396 ns at the slow corner | r21 |
+| skew within 0.6 ns in each domain, macros included | CLK_RX 0.427, CLK_PIXA 0.383, CLK_PIXB 0.263, PCLK 0.204, CLK_REF 0.010 ns at slow, 0.186 at most at fast | r21 |
+| clock-pin slew at typical, 150 ps | 62.6 ps at most | r21 |
+| slew, capacitance, fanout | met, closest 290.8 fF of 300 and 2.342 ns of 2.507 at slow | r21 |
+| retry turnaround at most 160 CLK_RX cycles | 130 | r21 |
+| containers delivered at peak load, 100% | 100% | r21 |
+| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r21 |
+| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1 | r21 |
+| pin edges, PHY pin order, macro orientation | as planned | r21 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no router marker, nothing on TopMetal2 | r21 |
+| static IR drop within 3% per rail | 0.18% (VSS), 0.12% (VDD) at 52.6 mW | r21 |
+| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r21 |
+| DRC and LVS | pass, pass | r21 |
+| scan, eight balanced chains | 603 to 608 flops, shift passes every chain | r21 |
+| four-state check | no unknown control output after reset | r21 |
+| coverage at least 90% of lines and branches | 99.6% and 99.2% | r21 |
+| mutants | 29 of 30 (general draw), 16 of 20 (control draw) | r21 |
+| planned size | 43,983 cells at synthesis, 742,536 um2 of cells at the end | r21 |
 
 ## Open items
 
-- Run r20 took the base flow and its timing ECO stage from an earlier build of the same inputs instead of building them again.
-- Run r20's release bars compared its figures with its own recorded run, since the committed record had no rows of release 1.2 before it.
-- The hand-off views of release 1.2 have not been written.
 - The detailed router does not keep the wires of untouched nets (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes.
 - The timing ECO stage upsizes for capacitance and slew without regard to hold. Hold-aware upsizing is not done (run record r19, Worst hold path).
+- Release 1.3's clock plan has a base run (r22) but no release run yet. Its power, setup and hold goals (48.0 mW, +0.078 ns, +0.024 ns) are not yet in the sign-off configurations, which would make the release 1.2 build fail them.
 
 ## Running
 
@@ -81,11 +87,11 @@ with `signoff run --record` and runs the project's own checks on both final
 netlists (scripts/signoff.sh): floorplan targets, clock-tree insertion and
 skew, clock nets across the FIFO pillars, TopMetal2 spacing, IR feed points,
 each also on a doctored input that must fail, and the scan shift, four-state
-and stop-restart simulations. It prints a verdict line for each
-configuration and fails when either fails. Logs are in build/logs. It runs
-outside CI. Release run r19 took 54 minutes to the base GDS, 42 for the ECO
-stage and 60 for its two sign-off runs, for release 1.1 alone at the flow's
-twelve threads.
+and stop-restart simulations. It also writes the clock network power table
+of each configuration from its recorded run (scripts/clock_power.py). It
+prints a verdict line for each configuration and fails when either fails.
+Logs are in build/logs. It runs outside CI. Release run r21 took 3 hours
+16 minutes for both configurations at the flow's twelve threads.
 
 `make release RUN=rNN` does the same with a recorded sign-off run of each
 configuration, then `signoff run --release` (nothing may be open, figures
@@ -93,8 +99,8 @@ within 2% of the committed record) beside the own checks, and the hand-off
 views of both releases with the recorded run's extraction. Results go only
 under build/ (release 1.2's under build/sync), so the manifest is made from a
 clean work tree. `make results` copies them over the committed tables, and
-`make results BUILD_ROOT=build/sync RESULTS_DEST=eco/results` does so for
-release 1.2.
+`make results BUILD_ROOT=build/sync RESULTS_DEST=eco/results
+SIGNOFF_NAME=rosarno_drx_sync` does so for release 1.2.
 
 `make sync-release RUN=rNN` is the ECO's part alone. It reuses the timing ECO
 stage's database when it has release 1.1's checksum (eco/release_1.1.sha1) and
@@ -106,7 +112,8 @@ Other targets: `make place`, `cts`, `grt`, `route` and `finish` (the flow in
 build/flow), `make eco ECO_ROUNDS=2`, `make eco-round ECO_FROM=... ECO_VARIANT=...`,
 `make bench`, `make handoff RUN=rNN` (views, manifest and read-back),
 `make integration-figures RUN=rNN` (tables of the integration notes), and
-`make model` (the Murphi models, outside CI).
+`make model` (the Murphi models, outside CI). `make finish DRX_CLOCK_PLAN=1.3`
+builds the base with release 1.3's clock plan.
 
 ## Tools
 
