@@ -648,7 +648,9 @@ arrivals are at the slow corner without derates (``scripts/check_clock_tree.tcl`
 The chain count includes the chains' last ``sg13g2_buf_4`` stages. Run t29
 reached global routing without overflow, with a worst setup slack of
 0.575 ns against 0.459 ns for release 1.1 at that stage and the same hold
-margin. Run r22 is the base run of the plan.
+margin. Run r22, the base run of the plan, read 43.23 mW at the workload
+in sign-off (clock group 13.82 mW), with setup at +0.148 ns and hold at
++0.026 ns, CLK_RX's latest register at 2.472 ns and its skew at 0.466 ns.
 
 Release budget
 ~~~~~~~~~~~~~~

@@ -33,7 +33,10 @@ build/sync/handoff/views, and their manifest is runs/r21_sync_handoff_manifest.t
 
 Release 1.3 (clock power) is in progress: its clock plan is in the
 specification (Clock power), behind `DRX_CLOCK_PLAN=1.3`, which the default
-build does not use yet, and its base run is r22.
+build does not use yet. Its base run r22 read 43.2 mW at the workload
+against 52.6, with setup and hold no worse than release 1.1, but sign-off
+failed on three data pins over their slew and capacitance limits
+(runs/r22.rst).
 
 ## Targets and results
 
@@ -67,7 +70,7 @@ Every figure is release 1.2's, from its sign-off and own checks in run r21.
 
 - The detailed router does not keep the wires of untouched nets (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes.
 - The timing ECO stage upsizes for capacitance and slew without regard to hold. Hold-aware upsizing is not done (run record r19, Worst hold path).
-- Release 1.3's clock plan has a base run (r22) but no release run yet. Its power, setup and hold goals (48.0 mW, +0.078 ns, +0.024 ns) are not yet in the sign-off configurations, which would make the release 1.2 build fail them.
+- Release 1.3's clock plan has a base run (r22) but no release run yet. Run r22 failed sign-off's electrical check on two slew pins (a track B pending flop's input, 2.586 ns of 2.507) and one capacitance pin (a repair buffer, 313.6 fF of 300), and a second ECO round stopped on RSZ-0074. Its power, setup and hold goals (48.0 mW, +0.078 ns, +0.024 ns), which r22 met, are not yet in the sign-off configurations, since the release 1.2 build would fail them.
 
 ## Running
 
