@@ -119,6 +119,17 @@ passed for each (``runs/r21_handoff_manifest.tsv`` for release 1.1,
 first time. Each corner's Liberty view is written in a session of its own,
 as before.
 
+Later commits
+-------------
+
+The commits after 9225ea5 add release 1.3's clock plan behind
+``DRX_CLOCK_PLAN=1.3``, a clock power table among the own checks, and
+per-configuration rows in ``make results`` and the integration figures. The
+default build still makes release 1.2's trees: the clock tree step at commit
+981095c, run from run r19's placed database at twelve threads, wrote a
+database with r19's checksum (``4_1_cts`` 5dfc0c135697). The whole release
+was not run again at that commit.
+
 What was not checked
 --------------------
 
