@@ -553,8 +553,8 @@ Clock power
 
 At the workload, release 1.1 takes 52.6 mW, and its clock network 23.2 mW
 of that (sign-off's figures for run r19). ``scripts/clock_power.py`` splits
-sign-off's table of instances by the step that made each cell (run record
-r19, clock power table).
+sign-off's table of instances by the step that made each cell (the clock
+network power table of run r19).
 
 ================================ ====== ========= ========= ========
 part                             cells  power, mW wire, pF  pins, pF
@@ -637,8 +637,9 @@ trial, stage                power, mW  chains   CLK_RX   CLK_RX   CLK_PIXA CLK_P
 =========================== ========== ======== ======== ======== ======== ========
 release 1.1 (r19), tree     51.38      758      2.484    0.374    0.331    0.349
 t25, buf_4/_8, leaves _4    43.15      1,604    2.873    0.381    0.492    0.268
-t28, t25 with window        40.95      1,228    2.695    0.392    0.331    0.309
-t29, leaves _8, window      41.92      549      2.491    0.368    0.322    0.315
+t27, t25 without dummies    41.72      1,611    2.868    0.432    0.487    0.280
+t28, t27 with window        40.95      1,228    2.695    0.392    0.331    0.309
+t29, t28 with _8 leaves     41.92      549      2.491    0.368    0.322    0.315
 release 1.1 (r19), routes   51.49      758      2.409    0.411    0.406    0.403
 t29, global routes          42.04      549      2.375    0.368    0.388    0.351
 =========================== ========== ======== ======== ======== ======== ========
@@ -650,7 +651,8 @@ reached global routing without overflow, with a worst setup slack of
 0.575 ns against 0.459 ns for release 1.1 at that stage and the same hold
 margin. Run r22, the base run of the plan, read 43.23 mW at the workload
 in sign-off (clock group 13.82 mW), with setup at +0.148 ns and hold at
-+0.026 ns, CLK_RX's latest register at 2.472 ns and its skew at 0.466 ns.
++0.026 ns, CLK_RX's latest register at 2.472 ns and its skew at 0.466 ns,
+and 72.2 ps as the worst clock-pin slew at the typical corner.
 
 Release budget
 ~~~~~~~~~~~~~~
