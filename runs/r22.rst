@@ -59,8 +59,23 @@ chains fell by a third because the window leaves the groups near the top
 alone. CLK_RX's skew rose from 0.427 to 0.466 ns, inside the 0.42 to 0.58 ns
 that the plan's review worked out, and its latest register arrives at
 2.472 ns against the 2.7 ns cap. Hold is met by 2 ps more than the goal,
-which is no margin to speak of. The worst hold path and its cause were not
-read in this run.
+which is no margin to speak of.
+
+The worst hold path is of the same family as release 1.1's: an SRAM read
+address from pixel engine A's fetch unit, at the fast corner::
+
+    0.8734 ^ u_pix_a.u_fetch.rd_addr[5]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    1.3222 ^ u_fifo_a.g_bank[1].u_ram.u_macro/B_ADDR[5]
+    0.9389 ^ u_fifo_a.g_bank[1].u_ram.u_macro/B_CLK
+    0.3069   library hold time
+    0.0263   slack (MET)
+
+The SRAM's clock comes through a lead chain of ten ``sg13g2_buf_1`` in front
+of its feed, so at the fast corner it arrives 0.066 ns after the launching
+register instead of ahead of it, and the SRAM's 0.307 ns hold time is met
+by the address path's own buffers. The plan's review expected this (finding
+C3): a chain of small buffers and a feed of long wires scale differently
+between the corners.
 
 The CTS stage's database has the same checksum as trial t29's
 (``4_1_cts`` 2879e35684f5), so the trial's readings at the tree and at global
@@ -118,4 +133,4 @@ What was not done
 - Release 1.2's functional ECO was not applied to this base, and its
   configuration was not signed off on it.
 - No release run of release 1.3 was made, and no hand-off views.
-- The worst hold path and the port skew per interface were not read.
+- The port skew per interface was not read beyond sign-off's pass.
