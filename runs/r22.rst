@@ -71,9 +71,11 @@ address from pixel engine A's fetch unit, at the fast corner::
     0.0263   slack (MET)
 
 The SRAM's clock comes through a lead chain of ten ``sg13g2_buf_1`` in front
-of its feed, so at the fast corner it arrives 0.066 ns after the launching
-register instead of ahead of it, and the SRAM's 0.307 ns hold time is met
-by the address path's own buffers. The plan's review expected this (finding
+of its feed. At the fast corner it arrives 0.066 ns after the launching
+register, which lies among the earliest of CLK_PIXA's registers, and
+0.033 ns before the clock's mean of 0.972 ns, where the slow corner's lead
+of 0.2 ns would scale to about 0.09 ns. The SRAM's 0.307 ns hold time is
+then met by the address path's own buffers. The plan's review expected this (finding
 C3): a chain of small buffers and a feed of long wires scale differently
 between the corners.
 
