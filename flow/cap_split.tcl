@@ -87,13 +87,13 @@ proc macro_pins_near_limit {margin} {
   return $pins
 }
 
-proc split_long_nets {buffer_cell {macro_margin 0}} {
+proc split_long_nets {buffer_cell {macro_margin 0} {extra_pins {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
   set text [sta::redirect_string_end]
-  set pins {}
+  set pins $extra_pins
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
@@ -210,12 +210,17 @@ proc drivers_near_limit {margin} {
 # takes the next drive strength of its family, whose limit is twice as high
 # (sg13g2_sdfrbpq_1 0.3 pF, sg13g2_sdfrbpq_2 0.6 pF). The cell keeps its
 # place and its pins' names; legalization moves it if it no longer fits. A
-# driver without a larger size is left to split_long_nets.
+# standard cell without a larger size is returned, as its output pin, for
+# split_long_nets to buffer halfway to its far loads: in run r22 an
+# sg13g2_a221oi_1 drove 360 um of wire to u_track_b.pending[34] at 2.60 ns
+# against 2.507 before the stage and 2.586 ns at sign-off after it, since
+# repair_design reads that wire from its own estimate and left it alone.
 proc upsize_near_limit {margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set upsized 0
   set kept 0
+  set unsized {}
   foreach pin [drivers_near_limit $margin] {
     if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} {
       continue
@@ -267,6 +272,11 @@ proc upsize_near_limit {margin} {
       }
     }
     if {$larger eq "NULL"} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] eq $net} {
+          lappend unsized "[$inst getName]/[[$other getMTerm] getName]"
+        }
+      }
       incr kept
       continue
     }
@@ -278,5 +288,7 @@ proc upsize_near_limit {margin} {
     puts "cap_split: $pin near its limit, [$inst getName] from $master to [$larger getName]"
     incr upsized
   }
-  puts "cap_split: $upsized drivers upsized, $kept near their limit left as they are"
+  set unsized [lsort -unique $unsized]
+  puts "cap_split: $upsized drivers upsized, $kept pins near their limit left as they are, [llength $unsized] drivers of them without a larger size to be split"
+  return $unsized
 }

@@ -78,6 +78,11 @@ export HOLD_SLACK_MARGIN    = 0.03
 # 0.5 ns on run r13's result reached +0.501 ns before routing).
 export SETUP_SLACK_MARGIN   = 0.6
 export DRX_ECO_SETUP_MARGIN ?= 0.5
+# Hold in the ECO stage: 0.15 ns on the extracted wires and 0.2 ns on the
+# global routes, since the detailed routing after them took 75 ps from the
+# worst hold path in run r22 (+0.101 ns on the global routes, +0.026 routed).
+export DRX_ECO_HOLD_MARGIN     ?= 0.15
+export DRX_ECO_HOLD_MARGIN_GRT ?= 0.2
 export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
 export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
@@ -88,11 +93,12 @@ export DRX_TREE_NETS        ?= 1
 # ahead of their registers' median
 export DRX_CLOCK_ZONES      ?= 1
 export DRX_SRAM_CLOCK_LEAD  ?= 0.2
-# Release 1.3's clock plan (DRX_CLOCK_PLAN = 1.3) names the tree builder's
-# buffers, which otherwise takes sg13g2_buf_16 for every root and leaf, drops
-# its dummy loads, and leaves groups within 0.15 ns of their clock's latest
-# one without delay chains. The default builds release 1.2's trees.
-export DRX_CLOCK_PLAN       ?= 1.2
+# Release 1.3's clock plan (DRX_CLOCK_PLAN = 1.3, the default) names the
+# tree builder's buffers, which otherwise takes sg13g2_buf_16 for every root
+# and leaf, drops its dummy loads, and leaves groups within 0.15 ns of their
+# clock's latest one without delay chains. DRX_CLOCK_PLAN = 1.2 builds the
+# trees of releases 1.1 and 1.2 (the ECO stage after them is release 1.3's).
+export DRX_CLOCK_PLAN       ?= 1.3
 ifeq ($(DRX_CLOCK_PLAN),1.3)
 export DRX_CTS_BUFFERS      ?= sg13g2_buf_4 sg13g2_buf_8
 export DRX_CTS_ROOT_BUFFER  ?= sg13g2_buf_8

@@ -170,7 +170,10 @@ puts "eco: $buffered ports buffered"
 # The nets that the repair makes have no wire load until they are routed,
 # so slew and capacitance get 20% margins and hold 0.1 ns. Setup gets the
 # margin of DRX_ECO_SETUP_MARGIN, since the routing that follows moves it.
+# repair_design may not use sg13g2_buf_1 (see the repair on the global routes).
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use sg13g2_buf_1
 source [file join [file dirname [info script]] macro_inputs.tcl]
 drx_macro_input_slew 0.8 ""
 source [file join [file dirname [info script]] cap_split.tcl]
@@ -182,10 +185,11 @@ source [file join [file dirname [info script]] cap_split.tcl]
 # 25% margin a scan flop's output at 74% of its limit gained an antenna
 # diode and a detour, and grew by 1.38 to 303 fF. A trial at 60% upsized
 # 503 cells and lost 0.18 ns of setup against the one at 75% (202 cells).
-upsize_near_limit 0.3
-split_long_nets sg13g2_buf_4 0.3
+# Drivers near a limit without a larger size are split as well.
+set unsized [upsize_near_limit 0.3]
+split_long_nets sg13g2_buf_4 0.3 $unsized
 repair_timing -setup -setup_margin $::env(DRX_ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin $::env(DRX_ECO_HOLD_MARGIN) -repair_tns 100
 legalize
 puts "eco: after repair on the extracted wires"
 report_worst_slack -max -digits 3
@@ -216,9 +220,19 @@ estimate_parasitics -global_routing
 puts "eco: on the global routes"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# The repair buffers are sg13g2_buf_2 or larger: a new net has no route
+# yet, and in run r22 an sg13g2_buf_1 that this repair placed beside its
+# driver (load_slew16979) drove 1.1 mm of wire and read 313.6 fF against 300
+# at sign-off. Hold repair keeps sg13g2_buf_1.
+# Hold is repaired to DRX_ECO_HOLD_MARGIN_GRT: in run r22 this repair left
+# hold at +0.101 ns on these routes and the routed result read +0.026 ns.
+# The global-route estimate reads setup about 0.3 ns high (r22: +0.446 ns
+# here, +0.148 ns routed), so hold repair may not take a path below 0.45 ns.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 30 -cap_margin 40
 repair_design -slew_margin 30 -cap_margin 40
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -repair_tns 100
+unset_dont_use sg13g2_buf_1
+repair_timing -hold -hold_margin $::env(DRX_ECO_HOLD_MARGIN_GRT) -setup_margin 0.45 -repair_tns 100
 
 # clock nets over the fanout limit
 # The tree builder can give a root buffer up to 16 loads (clkbuf_0_clk_ref).

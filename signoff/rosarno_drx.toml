@@ -154,3 +154,18 @@ scheme = "qualified"
 from = ["u_pix_*.u_timing.pos_line", "u_pix_*.u_timing.pos_pixel"]
 gated_by = ["u_track_*.u_ack_sync"]
 reason = "display position, captured a cycle ahead of the acknowledge toggle and held until the next request, taken on a change of the synchronized toggle"
+
+# Release 1.3: the clock network's power recovered without giving away a
+# margin. Power at most 48.0 mW at the workload (release 1.1 read 52.589),
+# and setup and hold at least release 1.1's figures.
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.078
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.024

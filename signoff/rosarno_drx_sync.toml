@@ -175,3 +175,18 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 64
+
+# Release 1.3: the clock network's power recovered without giving away a
+# margin. Power at most 48.0 mW at the workload (release 1.1 read 52.589),
+# and setup and hold at least release 1.1's figures.
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.078
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.024
