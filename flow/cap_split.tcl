@@ -274,7 +274,9 @@ proc upsize_near_limit {margin} {
     if {$larger eq "NULL"} {
       foreach other [$inst getITerms] {
         if {[$other isOutputSignal] && [$other getNet] eq $net} {
-          lappend unsized "[$inst getName]/[[$other getMTerm] getName]"
+          # in the timer's spelling, without the database's escapes
+          set timer_name [string map {\\[ [ \\] ]} [$inst getName]]
+          lappend unsized "$timer_name/[[$other getMTerm] getName]"
         }
       }
       incr kept
