@@ -78,11 +78,13 @@ export HOLD_SLACK_MARGIN    = 0.03
 # 0.5 ns on run r13's result reached +0.501 ns before routing).
 export SETUP_SLACK_MARGIN   = 0.6
 export DRX_ECO_SETUP_MARGIN ?= 0.5
-# Hold in the ECO stage: 0.15 ns on the extracted wires and 0.2 ns on the
-# global routes, since the detailed routing after them took 75 ps from the
-# worst hold path in run r22 (+0.101 ns on the global routes, +0.026 routed).
+# Hold in the ECO stage: 0.15 ns on the extracted wires and on the global
+# routes, since the detailed routing after them took 75 ps from the worst
+# hold path in run r22 (+0.101 ns on the global routes, +0.026 routed). At
+# 0.2 ns on the global routes, 1,485 endpoints were under the margin in a
+# trial on r22's base.
 export DRX_ECO_HOLD_MARGIN     ?= 0.15
-export DRX_ECO_HOLD_MARGIN_GRT ?= 0.2
+export DRX_ECO_HOLD_MARGIN_GRT ?= 0.15
 export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
 export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl

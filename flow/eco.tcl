@@ -170,10 +170,7 @@ puts "eco: $buffered ports buffered"
 # The nets that the repair makes have no wire load until they are routed,
 # so slew and capacitance get 20% margins and hold 0.1 ns. Setup gets the
 # margin of DRX_ECO_SETUP_MARGIN, since the routing that follows moves it.
-# repair_design may not use sg13g2_buf_1 (see the repair on the global routes).
-set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
-unset_dont_use sg13g2_buf_1
 source [file join [file dirname [info script]] macro_inputs.tcl]
 drx_macro_input_slew 0.8 ""
 source [file join [file dirname [info script]] cap_split.tcl]
@@ -220,18 +217,48 @@ estimate_parasitics -global_routing
 puts "eco: on the global routes"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-# The repair buffers are sg13g2_buf_2 or larger: a new net has no route
-# yet, and in run r22 an sg13g2_buf_1 that this repair placed beside its
-# driver (load_slew16979) drove 1.1 mm of wire and read 313.6 fF against 300
-# at sign-off. Hold repair keeps sg13g2_buf_1.
 # Hold is repaired to DRX_ECO_HOLD_MARGIN_GRT: in run r22 this repair left
 # hold at +0.101 ns on these routes and the routed result read +0.026 ns.
 # The global-route estimate reads setup about 0.3 ns high (r22: +0.446 ns
 # here, +0.148 ns routed), so hold repair may not take a path below 0.45 ns.
-set_dont_use sg13g2_buf_1
 repair_design -slew_margin 30 -cap_margin 40
 repair_design -slew_margin 30 -cap_margin 40
-unset_dont_use sg13g2_buf_1
+# An sg13g2_buf_1 on a long signal net takes sg13g2_buf_4. The repair reads
+# a net it has just made without a route, and in run r22 an sg13g2_buf_1
+# that it placed beside its driver (load_slew16979) drove 1.1 mm of wire to
+# one load and read 313.6 fF against 300 at sign-off. (Barring sg13g2_buf_1
+# from this repair with set_dont_use was tried on r22's base: the repair
+# then legalized all 47,322 cells, the global routes that followed had 12
+# overflows on Metal2, and the detailed router stopped on DRT-0352 after the
+# antenna repair.)
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set buf4 [[ord::get_db] findMaster sg13g2_buf_4]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set hpwl [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  if {$hpwl > 400} {
+    $inst swapMaster $buf4
+    puts [format "eco: %s drives %.0f um, sg13g2_buf_1 to sg13g2_buf_4" [$inst getName] $hpwl]
+    incr swapped
+  }
+}
+puts "eco: $swapped sg13g2_buf_1 on long nets resized"
 repair_timing -hold -hold_margin $::env(DRX_ECO_HOLD_MARGIN_GRT) -setup_margin 0.45 -repair_tns 100
 
 # clock nets over the fanout limit
