@@ -331,8 +331,15 @@ puts "eco: $guided nets with guides for the detailed router"
 set route_args [list -or_seed $::env(OR_SEED) -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
+# The antenna repair routes its nets again globally and may leave overflow,
+# as the global routes above may (GLOBAL_ROUTE_ARGS has -allow_congestion).
+# Without -allow_congestion it marks the guides congested, and the detailed
+# router then refuses them: in a trial of this stage on the base of run r22,
+# the global routes before detailed routing had 12 overflows on Metal2, the
+# detailed router ended with no violation, the antenna repair put 207 diodes
+# on 169 nets, and detailed_route stopped on DRT-0352.
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }
