@@ -65,8 +65,11 @@ if {!$from_routed} {
   detailed_route {*}$route_args
   puts "sync: [markers $report] markers after the first routing"
   set rounds 0
+  # The antenna repair allows congestion as the global routes do, since
+  # otherwise it marks the guides congested where the routes have overflow,
+  # and the detailed router then stops on DRT-0352 (flow/eco.tcl).
   while {[check_antennas] && $rounds < 3} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr rounds
   }
