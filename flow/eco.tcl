@@ -166,6 +166,22 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $buffered ports buffered"
 
+# The nets between the ports and their buffers stay as they are through the
+# repairs below, so that each port keeps its buffer beside its pin and any
+# hold delay goes behind it. With a hold margin of 0.15 ns, the repair on the
+# global routes put an sg13g2_dlygate4sd3_1 between apb_sel and its buffer
+# in a trial on the base of run r22, and the sync polarity ECO then found no
+# buffer on that port.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+puts "eco: [llength $port_nets] port nets kept out of the repairs"
+
 # repair on the extracted wires
 # The nets that the repair makes have no wire load until they are routed,
 # so slew and capacitance get 20% margins and hold 0.1 ns. Setup gets the
@@ -317,6 +333,10 @@ puts "eco: after repair on the global routes"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # detailed routing
 set guided 0
