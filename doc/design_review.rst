@@ -270,3 +270,13 @@ changed, and the run or check that settles the case is named.
      - The chains carry lockup latches between clocks (Test), which the
        plan does not touch.
      - sign-off shift-mode hold and ``tests/scan_shift`` on run r22
+
+Run r23 ran the checks named in the last column on release 1.3's two
+layouts (the timing ECO stage's database and the sync polarity ECO's), with
+release 1.3's ECO stage: the clock tree check passed at slow and fast
+(CLK_RX skew 0.513 and 0.505 ns at slow, latest register 2.534 and
+2.515 ns), sign-off's slack, clocks and electrical groups passed in both
+configurations (hold +0.128 and +0.130 ns), and stop-restart (64 of 64) and
+scan shift (8 of 8) passed on both final netlists. The sync configuration
+failed its setup goal (run record r23), which none of the cases above
+covers.

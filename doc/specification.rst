@@ -654,6 +654,44 @@ in sign-off (clock group 13.82 mW), with setup at +0.148 ns and hold at
 +0.026 ns, CLK_RX's latest register at 2.472 ns and its skew at 0.466 ns,
 and 72.2 ps as the worst clock-pin slew at the typical corner.
 
+The plan is the flow's default (``DRX_CLOCK_PLAN=1.3``), and
+``DRX_CLOCK_PLAN=1.2`` builds the trees of releases 1.1 and 1.2.
+
+Release 1.3's ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r22 failed sign-off on three data pins, and its hold margin was 2 ps
+over release 1.1's. The timing ECO stage (``flow/eco.tcl``) changes in five
+ways for release 1.3; run record r23 gives the trials behind each.
+
+1. A driver near its slew or capacitance limit on the extracted wires (70%
+   of the limit) that has no larger size gets a buffer halfway to its far
+   loads, as an over-limit net already did. Run r22's
+   ``u_track_b.pending[34]`` was such a net: an ``sg13g2_a221oi_1`` driving
+   360 um, over its limit before the stage and after it.
+2. After the repair on the global routes, every ``sg13g2_buf_1`` on a signal
+   net of more than 400 um takes ``sg13g2_buf_4``. The repair reads a net
+   it has just made without a route, and in run r22 such a buffer drove
+   1.1 mm and ended at 313.6 fF against 300.
+3. Hold is repaired to 0.15 ns, on the extracted wires and on the global
+   routes, where run r22 repaired to 0.1 ns and its reroute then took 75 ps
+   from the worst path. On the global routes the hold repair may not take a
+   path's setup below 0.45 ns, since that estimate reads setup about 0.3 ns
+   high.
+4. The nets between the ports and their buffers are kept out of the
+   repairs, so that each port keeps its buffer beside its pin and hold delay
+   goes behind it.
+5. The antenna repair after detailed routing, here and in the sync
+   polarity ECO's routing step, allows congestion as the global routes
+   before it do. Otherwise it marks the guides congested wherever the
+   global routes have overflow, and the detailed router refuses them.
+
+In run r23 the stage left setup at +0.135 ns and hold at +0.128 ns in
+sign-off, on the same trees as run r22. Release 1.2's ECO on that database
+then read setup at +0.050 ns, below release 1.3's goal of +0.078 ns: its
+reroute leaves a one-sized ``sg13g2_o21ai_1`` on 121 fF in an SRAM read
+path of pixel engine A (run record r23, Sign-off). That path is open.
+
 Release budget
 ~~~~~~~~~~~~~~
 

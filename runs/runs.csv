@@ -32,3 +32,4 @@ t28,2026-12-26,cts,,,,,,,trial: as t27 with a 0.15 ns balance window; 40.95 mW; 
 t29,2026-12-26,grt,0.575,0.000,0.030,0,,701630,trial: as t28 with _8 leaves; 41.92 mW at the tree and 42.04 at global route against 51.49 for release 1.1 at global route; 549 chain cells; CLK_RX latest 2.491 ns at the tree and 2.375 at global route; skews within r19's; no overflow
 r21,2026-12-26,eco,0.113,0.000,0.035,0,0,742536,release 1.2: make release in one command from a clean clone at 9225ea5 (12 threads) builds every level: base (be56d6004d0f) and ECO stage (2e935caebc59) as r19, sync polarity ECO (56047697ea03) as r20; both configurations SIGNOFF PASS with the release bars against the committed record; own checks pass on both netlists; hand-off of both releases from a clean work tree (figures are release 1.2's; release 1.1's as r19)
 r22,2026-12-26,eco,0.148,0.000,0.026,0,0,709410,base run of release 1.3's clock plan (DRX_CLOCK_PLAN=1.3) at 75501ba from r19's placement; tree and route at 4 threads and ECO stage at 8; workload power 43.229 mW (clock group 13.816) against 52.589; goals power/setup/hold met; SIGNOFF FAIL on electrical: 2 slew pins (u_track_b.pending[34] 2.586 ns of 2.507) and 1 capacitance pin (load_slew16979 313.6 fF of 300) on data nets; own checks pass; a second ECO round stopped on RSZ-0074
+r23,2026-12-26,eco,0.135,0.000,0.128,14,0,716245,release 1.3 chain at b2c3159 (12 threads) on the base that make release builds at 12 threads (f6abf8ed0def = r22 base; copied from a stopped release run): ECO stage with splits of unsized drivers; buf_1 on long nets to buf_4; hold margins 0.15; port nets kept out of repairs; antenna repair allows congestion (14 global-route overflows before detailed routing; 0 router violations). Base config SIGNOFF PASS (43.351 mW; goals met; own checks pass); release 1.3 (sync ECO) SIGNOFF FAIL on the setup goal alone (+0.050 ns of at least 0.078; FIFO A3 read to u_pix_a.u_unpack.data_q[20]) at 43.388 mW; not the release run

@@ -31,12 +31,19 @@ patches of its ECO, which keeps the pins, outline and placement of release
 1.1. The hand-off views of release 1.2 are made by `make release` under
 build/sync/handoff/views, and their manifest is runs/r21_sync_handoff_manifest.tsv.
 
-Release 1.3 (clock power) is in progress: its clock plan is in the
-specification (Clock power), behind `DRX_CLOCK_PLAN=1.3`, which the default
-build does not use yet. Its base run r22 read 43.2 mW at the workload
-against 52.6, with setup and hold no worse than release 1.1, but sign-off
-failed on three data pins over their slew and capacitance limits
-(runs/r22.rst).
+Release 1.3 (clock power) is in progress, and the repository's default
+build is release 1.3's (clock plan `DRX_CLOCK_PLAN=1.3`, the specification's
+Clock power, and the ECO stage of its section Release 1.3's ECO stage).
+Releases 1.1 and 1.2 are built from their commits in the table. Run r23
+took release 1.3 through the timing ECO stage, release 1.2's ECO and
+sign-off of both configurations on the base that the release run builds,
+but it is not the release run: its base was copied from a stopped release
+run, and no hand-off views were made (runs/r23.rst). Its figures:
+release 1.3's base configuration read SIGNOFF PASS with every own check
+(43.35 mW at the workload against 52.59 for release 1.1, setup +0.135 ns,
+hold +0.128 ns), and release 1.3 itself read SIGNOFF FAIL on its setup goal
+alone: +0.050 ns against at least +0.078 ns, on an SRAM read from FIFO A3
+to pixel engine A, at 43.39 mW, with every specification limit met.
 
 ## Targets and results
 
@@ -70,7 +77,7 @@ Every figure is release 1.2's, from its sign-off and own checks in run r21.
 
 - The detailed router does not keep the wires of untouched nets (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes.
 - The timing ECO stage upsizes for capacitance and slew without regard to hold. Hold-aware upsizing is not done (run record r19, Worst hold path).
-- Release 1.3's clock plan has a base run (r22) but no release run yet. Run r22 failed sign-off's electrical check on two slew pins (a track B pending flop's input, 2.586 ns of 2.507) and one capacitance pin (a repair buffer, 313.6 fF of 300), and a second ECO round stopped on RSZ-0074. Its power, setup and hold goals (48.0 mW, +0.078 ns, +0.024 ns), which r22 met, are not yet in the sign-off configurations, since the release 1.2 build would fail them.
+- Release 1.3 has no release run yet (`make release` from a clean clone with an empty build folder, about 3 hours 20 minutes), so it has no hand-off views and no row in the release table. Run r23 is its chain outside the release run (runs/r23.rst, What was not done). The goals of release 1.3 (power at most 48.0 mW, setup at least +0.078 ns, hold at least +0.024 ns) are in both sign-off configurations. In run r23 the sync configuration misses the setup goal (+0.050 ns): release 1.2's ECO reroutes an SRAM read path of pixel engine A onto a one-sized `sg13g2_o21ai_1` driving 121 fF, and that path is not repaired yet (runs/r23.rst, Sign-off).
 
 ## Running
 
@@ -115,8 +122,9 @@ Other targets: `make place`, `cts`, `grt`, `route` and `finish` (the flow in
 build/flow), `make eco ECO_ROUNDS=2`, `make eco-round ECO_FROM=... ECO_VARIANT=...`,
 `make bench`, `make handoff RUN=rNN` (views, manifest and read-back),
 `make integration-figures RUN=rNN` (tables of the integration notes), and
-`make model` (the Murphi models, outside CI). `make finish DRX_CLOCK_PLAN=1.3`
-builds the base with release 1.3's clock plan.
+`make model` (the Murphi models, outside CI). `make finish DRX_CLOCK_PLAN=1.2`
+builds the base with the clock trees of releases 1.1 and 1.2 (with release
+1.3's ECO stage after it, so not their databases).
 
 ## Tools
 
@@ -141,3 +149,4 @@ found it:
 - run record r18, sections Trials before this run and What the margins do not cover
 - run record r19, section Worst hold path
 - run record r20, sections The change on the layout, Trials of the routing step and Sign-off
+- run record r22, sections Sign-off and A second ECO round, and r23, sections Trials before this run and What was not done
