@@ -690,7 +690,8 @@ In run r23 the stage left setup at +0.135 ns and hold at +0.128 ns in
 sign-off, on the same trees as run r22. Release 1.2's ECO on that database
 then read setup at +0.050 ns, below release 1.3's goal of +0.078 ns: its
 reroute leaves a one-sized ``sg13g2_o21ai_1`` on 121 fF in an SRAM read
-path of pixel engine A (run record r23, Sign-off). That path is open.
+path of pixel engine A (run record r23, Sign-off). The sync polarity ECO
+buffers such drivers since then (Sync polarity ECO (release 1.2)).
 
 Release budget
 ~~~~~~~~~~~~~~
@@ -1142,7 +1143,17 @@ segment of its clock and is shortest, after the nearest flop of that clock,
 so chains 5, 6 and 7 grow to 604, 606 and 608 flops.
 
 The repair works only on the new nets, and the global router routes only the
-nets that the change touches, so every other net keeps its global route. The
+nets that the change touches, so every other net keeps its global route.
+One kind of start net gets a buffer too, since release 1.3. The script
+extracts the start database's wires as the timing ECO stage does, and each
+start cell whose output edge there is slower than 1.0 ns at the slow corner,
+on a path with less than 0.5 ns of setup slack, gets an ``sg13g2_buf_4``
+beside it that drives all its loads. The reroute below changes every wire a
+little, and a one-sized gate on a long wire turns that change into the
+largest delay: in run r23 the net of an ``sg13g2_o21ai_1`` in an SRAM read
+path of pixel engine A came out at 121 fF against 114 fF, and the path lost
+86 ps. The global routes read that edge at 0.96 ns against 1.71 ns
+extracted, so the repair on them cannot find such nets. The
 detailed router could route the touched nets with every other wire of release
 1.1 in place, but it then ripped up and rerouted nearly two hundred untouched
 nets around the new wires, clock trunks among them, and the gated clock of

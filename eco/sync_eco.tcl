@@ -25,6 +25,66 @@ foreach net [$block getNets] {
   }
 }
 
+# slow edges on the extracted wires
+# This ECO routes every net again (eco/sync_route.tcl), and a start net's
+# wire comes out a little different. Where a one-sized gate drives a long
+# wire, that change costs the most delay: in run r23 the net of _74714_
+# (sg13g2_o21ai_1, SRAM read data of FIFO A to u_pix_a.u_unpack.data_q[20])
+# came out at 121 fF against the start's 114, its edge at 1.82 ns against
+# 1.71 at the slow corner, and the path lost 86 ps, so that release 1.3's
+# setup goal of 0.078 ns was missed at +0.050 ns. The global routes read that
+# edge at 0.96 ns and the path at +0.78 ns, so the repair on them (below)
+# cannot see it. The start database's wires are therefore extracted as in the
+# timing ECO stage (the slow corner's capacitance scaled by 1.12, the fast
+# one's by 0.88), and each start cell whose output edge there is slower than
+# edge_limit on a path with less than slack_limit of setup slack is listed;
+# it gets a buffer beside it, which then drives all its loads (below). The
+# global routes' estimate replaces these parasitics before the repair.
+set edge_limit 1.0
+set slack_limit 0.5
+set edge_buffer sg13g2_buf_4
+define_process_corner -ext_model_index 0 X
+set start_spef $::env(RESULTS_DIR)/6_eco_in.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $start_spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $start_spef > [file rootname $start_spef]_$corner.spef
+  read_spef -corner $corner [file rootname $start_spef]_$corner.spef
+}
+set_propagated_clock [all_clocks]
+puts "sync: on the start database's extracted wires, worst setup slack [format %.4f [sta::worst_slack -max]] ns"
+set slow_edges {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_* [$master getName]] || [$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      error "sync: the timer has no pin $pin_name"
+    }
+    set edge [get_property $pin slew_max]
+    if {$edge <= $edge_limit} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $slack_limit} {
+      continue
+    }
+    puts [format "sync: %s (%s) edge %.3f ns, setup slack %.4f ns, %d pins on its net" \
+      $pin_name [$master getName] $edge $slack [llength [$net getITerms]]]
+    lappend slow_edges $iterm
+  }
+}
+puts "sync: [llength $slow_edges] start drivers with an edge over $edge_limit ns on paths under $slack_limit ns"
+
 # registers by name
 # Flop instances carry the synthesis suffix ($_DFF_PN0_ and the like).
 array set register {}
@@ -597,6 +657,29 @@ foreach entry $new_flops {
 puts "sync: scan chains after the change"
 set chains [trace_chains]
 report_chains $chains
+
+# buffers for the slow edges listed above
+foreach iterm $slow_edges {
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set loads {}
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} {
+      lappend loads $other
+    }
+  }
+  set name "sync_edge_[llength $added]"
+  set buffer [cell $edge_buffer $name [list $x $y]]
+  set outer [new_net edge]
+  foreach load $loads {
+    $load disconnect
+    $load connect $outer
+  }
+  [pin $buffer A] connect $net
+  [pin $buffer X] connect $outer
+  puts "sync: $name ($edge_buffer) beside [$inst getName] drives its [llength $loads] loads"
+}
 
 # legalization
 # Every start cell is locked, so only new cells move, onto free sites next to
