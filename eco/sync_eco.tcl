@@ -669,7 +669,8 @@ foreach iterm $slow_edges {
       lappend loads $other
     }
   }
-  set name "sync_edge_[llength $added]"
+  # New nets are named sync_STEM_N, so the buffers take another stem.
+  set name "sync_edge_buffer_[llength $added]"
   set buffer [cell $edge_buffer $name [list $x $y]]
   set outer [new_net edge]
   foreach load $loads {
@@ -772,6 +773,18 @@ foreach inst [$block getInsts] {
   if {![info exists start_cell([$inst getName])]} {
     lappend new_cells [$inst getName]
   }
+}
+# A net that has the name of an instance loses its parasitics: in a trial
+# of the buffers above, named sync_edge_N like the nets that new_net makes,
+# the sign-off extraction left four such nets without parasitics.
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  error "sync: [llength $clashes] nets have the name of an instance: [lrange $clashes 0 9]"
 }
 set moved [report_moves]
 if {$moved} {
