@@ -280,3 +280,12 @@ configurations (hold +0.128 and +0.130 ns), and stop-restart (64 of 64) and
 scan shift (8 of 8) passed on both final netlists. The sync configuration
 failed its setup goal (run record r23), which none of the cases above
 covers.
+
+Run r24, the release run of release 1.3 at commit d937ee9, ran the same
+checks on both layouts, with the sync polarity ECO's edge buffers: the clock
+tree check passed at slow and fast (CLK_RX skew 0.513 and 0.506 ns at slow,
+latest register 2.534 and 2.525 ns; at most 0.187 ns of skew at fast),
+sign-off's slack, clocks and electrical groups passed in both
+configurations (hold +0.128 and +0.136 ns, setup +0.135 and +0.272 ns),
+and stop-restart (64 of 64), four-state and scan shift (8 of 8) passed on
+both final netlists (run record r24).

@@ -691,7 +691,9 @@ sign-off, on the same trees as run r22. Release 1.2's ECO on that database
 then read setup at +0.050 ns, below release 1.3's goal of +0.078 ns: its
 reroute leaves a one-sized ``sg13g2_o21ai_1`` on 121 fF in an SRAM read
 path of pixel engine A (run record r23, Sign-off). The sync polarity ECO
-buffers such drivers since then (Sync polarity ECO (release 1.2)).
+buffers such drivers since then (Sync polarity ECO (release 1.2)), and in
+run r24 release 1.3 read setup at +0.272 ns and hold at +0.136 ns on the
+same base and stage databases as run r23.
 
 Release budget
 ~~~~~~~~~~~~~~
@@ -1153,7 +1155,13 @@ little, and a one-sized gate on a long wire turns that change into the
 largest delay: in run r23 the net of an ``sg13g2_o21ai_1`` in an SRAM read
 path of pixel engine A came out at 121 fF against 114 fF, and the path lost
 86 ps. The global routes read that edge at 0.96 ns against 1.71 ns
-extracted, so the repair on them cannot find such nets. The
+extracted, so the repair on them cannot find such nets. On run r24's start
+database the rule picked five ``sg13g2_o21ai_1`` of pixel engine A's
+unpack, and release 1.3 then read setup at +0.272 ns in sign-off. The
+buffers are named ``sync_edge_buffer_N``, apart from the new nets'
+``sync_STEM_N``, and the script stops when a net has the name of an
+instance, since sign-off's extraction leaves such a net without
+parasitics. The
 detailed router could route the touched nets with every other wire of release
 1.1 in place, but it then ripped up and rerouted nearly two hundred untouched
 nets around the new wires, clock trunks among them, and the gated clock of

@@ -5,15 +5,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "56047697ea03",
-   "date": "2026-12-26 12:55",
-   "commit": "9225ea5",
+   "sha1": "a0cce345bded",
+   "date": "2026-12-27 01:26",
+   "commit": "d937ee9",
    "changed": [],
-   "removed": "261216 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 5,
-   "runs": 56
+   "build": 3,
+   "runs": 61
   },
   "result": {
    "verdict": "PASS",
@@ -33,15 +33,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "56047697ea03",
-   "date": "2026-12-26 12:55",
-   "commit": "9225ea5",
+   "sha1": "a0cce345bded",
+   "date": "2026-12-27 01:26",
+   "commit": "d937ee9",
    "changed": [],
-   "removed": "261216 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
    "build": 3,
-   "runs": 66
+   "runs": 56
   },
   "result": {
    "verdict": "FAIL",

@@ -5,15 +5,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "56047697ea03",
-   "date": "2026-12-26 12:55",
-   "commit": "9225ea5",
+   "sha1": "a0cce345bded",
+   "date": "2026-12-27 01:26",
+   "commit": "d937ee9",
    "changed": [],
-   "removed": "261216 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
    "build": 76,
-   "runs": 41,
+   "runs": 38,
    "jobs": 4
   },
   "cases": [
@@ -740,15 +740,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "56047697ea03",
-   "date": "2026-12-26 12:55",
-   "commit": "9225ea5",
+   "sha1": "a0cce345bded",
+   "date": "2026-12-27 01:26",
+   "commit": "d937ee9",
    "changed": [],
-   "removed": "261216 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 67,
-   "runs": 3,
+   "build": 75,
+   "runs": 2,
    "jobs": 4
   },
   "cut": "the RESET_B pin of u_rst_pixa.stage2_q$_DFF_PN0_ was disconnected from net pixa_reset_in_n and tied to 1'b1",

@@ -19,6 +19,7 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.1 | 9fe9494 | r19 | SIGNOFF PASS, release bars | closure of 1.0's misses (runs r14 to r18): balanced clock subtrees, SRAM clock lead, ECO stage on the extracted wires with margins before its reroute; release target and own-check results under build/ |
 | 1.2 | 8c0bb46 | r20 | SIGNOFF PASS, release bars | sync polarity for each panel and ID `32'h5244_5802`, as a functional ECO on release 1.1's routed database (the specification, Sync polarity ECO) |
 | 1.2 | 9225ea5 | r21 | SIGNOFF PASS, release bars, both configurations | the same databases as r19 and r20, built and signed off by one `make release` from the sources, with release 1.2's hand-off views |
+| 1.3 (not signed off) | d937ee9 | r24 | base configuration SIGNOFF PASS, release bars; release 1.3 SIGNOFF FAIL on the record bar alone (setup +0.272 ns against run r23's recorded +0.050) | clock power: release 1.3's clock plan and ECO stage, and release 1.2's ECO on that base with edge buffers on slow start drivers; 43.40 mW at the workload against release 1.1's 52.59 |
 
 Release 1.2 is the current release, and its reference build is commit
 9225ea5 with run r21 (runs/r21.rst). One `make release` there built every
@@ -28,56 +29,63 @@ databases are those of runs r19 and r20 to the byte (sha1 2e935caebc59 for
 release 1.1, 56047697ea03 for release 1.2). The RTL is frozen (the
 specification, RTL freeze), and release 1.2 changes it only through the
 patches of its ECO, which keeps the pins, outline and placement of release
-1.1. The hand-off views of release 1.2 are made by `make release` under
-build/sync/handoff/views, and their manifest is runs/r21_sync_handoff_manifest.tsv.
+1.1. The hand-off views of release 1.2 are made by `make release` at that
+commit under build/sync/handoff/views, and their manifest is runs/r21_sync_handoff_manifest.tsv.
 
 Release 1.3 (clock power) is in progress, and the repository's default
 build is release 1.3's (clock plan `DRX_CLOCK_PLAN=1.3`, the specification's
 Clock power, and the ECO stage of its section Release 1.3's ECO stage).
-Releases 1.1 and 1.2 are built from their commits in the table. Run r23
-took release 1.3 through the timing ECO stage, release 1.2's ECO and
-sign-off of both configurations on the base that the release run builds,
-but it is not the release run: its base was copied from a stopped release
-run, and no hand-off views were made (runs/r23.rst). Its figures:
-release 1.3's base configuration read SIGNOFF PASS with every own check
-(43.35 mW at the workload against 52.59 for release 1.1, setup +0.135 ns,
-hold +0.128 ns), and release 1.3 itself read SIGNOFF FAIL on its setup goal
-alone: +0.050 ns against at least +0.078 ns, on an SRAM read from FIFO A3
-to pixel engine A, at 43.39 mW, with every specification limit met.
+Releases 1.1 and 1.2 are built from their commits in the table. Run r24 is
+release 1.3's release run (`make release` from a clean clone of d937ee9 with
+an empty build folder, runs/r24.rst). Release 1.3's base configuration read
+SIGNOFF PASS with the release bars and every own check (43.35 mW at the
+workload, setup +0.135 ns, hold +0.128 ns). Release 1.3 itself met all its
+goals and limits in its recorded sign-off run (SIGNOFF PASS: 43.40 mW
+against release 1.1's 52.59, setup +0.272 ns, hold +0.136 ns) and passed
+every own check, but its release run read SIGNOFF FAIL on the record bar
+alone: the committed record was run r23's, from before the sync polarity
+ECO buffered slow start drivers, and setup moved by 0.22 ns. The record
+rows are now run r24's, and release 1.3 is not signed off until a release
+run compares with them.
 
 ## Targets and results
 
-Every figure is release 1.2's, from its sign-off and own checks in run r21.
+Every figure is release 1.3's (the sync configuration) from run r24's
+recorded sign-off run and own checks. Release 1.3 did not read SIGNOFF PASS
+with the release bars (the record bar, above); release 1.2's signed-off
+figures are in runs/r21.rst.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| setup at the slow corner, 3% uncertainty, 5% OCV | +0.113 ns | r21 |
-| hold at every corner, 50 ps | +0.035 ns at the fast corner | r21 |
-| PHY, display and APB port budgets, port skew | met, port registers within 0.108 ns of their clock's mean | r21 |
-| CLK_RX insertion at most 2.7 ns | 2.396 ns at the slow corner | r21 |
-| skew within 0.6 ns in each domain, macros included | CLK_RX 0.427, CLK_PIXA 0.383, CLK_PIXB 0.263, PCLK 0.204, CLK_REF 0.010 ns at slow, 0.186 at most at fast | r21 |
-| clock-pin slew at typical, 150 ps | 62.6 ps at most | r21 |
-| slew, capacitance, fanout | met, closest 290.8 fF of 300 and 2.342 ns of 2.507 at slow | r21 |
-| retry turnaround at most 160 CLK_RX cycles | 130 | r21 |
-| containers delivered at peak load, 100% | 100% | r21 |
-| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r21 |
-| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1 | r21 |
-| pin edges, PHY pin order, macro orientation | as planned | r21 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no router marker, nothing on TopMetal2 | r21 |
-| static IR drop within 3% per rail | 0.18% (VSS), 0.12% (VDD) at 52.6 mW | r21 |
-| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r21 |
-| DRC and LVS | pass, pass | r21 |
-| scan, eight balanced chains | 603 to 608 flops, shift passes every chain | r21 |
-| four-state check | no unknown control output after reset | r21 |
-| coverage at least 90% of lines and branches | 99.6% and 99.2% | r21 |
-| mutants | 29 of 30 (general draw), 16 of 20 (control draw) | r21 |
-| planned size | 43,983 cells at synthesis, 742,536 um2 of cells at the end | r21 |
+| power at the workload, release 1.3's goal at most 48.0 mW | 43.398 mW (clock group 13.853) | r24 |
+| setup at the slow corner, 3% uncertainty, 5% OCV | +0.272 ns | r24 |
+| hold at every corner, 50 ps | +0.136 ns at the fast corner | r24 |
+| PHY, display and APB port budgets, port skew | met, port registers within 0.106 ns of their clock's mean | r24 |
+| CLK_RX insertion at most 2.7 ns | 2.525 ns at the slow corner | r24 |
+| skew within 0.6 ns in each domain, macros included | CLK_RX 0.506, CLK_PIXA 0.262, CLK_PIXB 0.268, PCLK 0.152, CLK_REF 0.012 ns at slow, 0.187 at most at fast | r24 |
+| clock-pin slew at typical, 150 ps | 68.7 ps at most | r24 |
+| slew, capacitance, fanout | met, closest 284.3 fF of 300 and an SRAM write enable at 0.454 ns of 0.595 at slow | r24 |
+| retry turnaround at most 160 CLK_RX cycles | 130 | r24 |
+| containers delivered at peak load, 100% | 100% | r24 |
+| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r24 |
+| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1 | r24 |
+| pin edges, PHY pin order, macro orientation | as planned | r24 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no router marker, nothing on TopMetal2 | r24 |
+| static IR drop within 3% per rail | 0.11% (VSS), 0.10% (VDD) at 43.4 mW | r24 |
+| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r24 |
+| DRC and LVS | pass, pass | r24 |
+| scan, eight balanced chains | 603 to 608 flops, shift passes every chain | r24 |
+| four-state check | no unknown control output after reset | r24 |
+| coverage at least 90% of lines and branches | 99.6% and 99.2% | r24 |
+| mutants | 29 of 30 (general draw), 16 of 20 (control draw) | r24 |
+| planned size | 43,983 cells at synthesis, 717,915 um2 of cells at the end | r24 |
 
 ## Open items
 
 - The detailed router does not keep the wires of untouched nets (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes.
 - The timing ECO stage upsizes for capacitance and slew without regard to hold. Hold-aware upsizing is not done (run record r19, Worst hold path).
-- Release 1.3 has no release run yet (`make release` from a clean clone with an empty build folder, about 3 hours 20 minutes), so it has no hand-off views and no row in the release table. Run r23 is its chain outside the release run (runs/r23.rst, What was not done). The goals of release 1.3 (power at most 48.0 mW, setup at least +0.078 ns, hold at least +0.024 ns) are in both sign-off configurations. In run r23 the sync configuration misses the setup goal (+0.050 ns): release 1.2's ECO reroutes an SRAM read path of pixel engine A onto a one-sized `sg13g2_o21ai_1` driving 121 fF, and that path is not repaired yet (runs/r23.rst, Sign-off).
+- Release 1.3 is not signed off: its release run r24 read SIGNOFF FAIL on the record bar alone, since the committed record was run r23's, made before the sync polarity ECO's edge buffers moved setup from +0.050 to +0.272 ns (runs/r24.rst). A release run of the same sources compares with run r24's rows, which are committed now; it takes about 4 hours on the current machine and was not run. Release 1.3 has hand-off views from run r24, which are not a release while it is not signed off.
+- The sync polarity ECO's naming fix and its check that no net has an instance's name were first routed in run r24; an earlier trial without the fix left four nets without parasitics at sign-off (runs/r24.rst, Trial t34).
 
 ## Running
 
@@ -101,7 +109,8 @@ and stop-restart simulations. It also writes the clock network power table
 of each configuration from its recorded run (scripts/clock_power.py). It
 prints a verdict line for each configuration and fails when either fails.
 Logs are in build/logs. It runs outside CI. Release run r21 took 3 hours
-16 minutes for both configurations at the flow's twelve threads.
+16 minutes for both configurations at the flow's twelve threads, and
+release run r24 3 hours 56 minutes on the current machine (15 cores).
 
 `make release RUN=rNN` does the same with a recorded sign-off run of each
 configuration, then `signoff run --release` (nothing may be open, figures
