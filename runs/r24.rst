@@ -59,8 +59,9 @@ The whole run took 3 hours 56 minutes (23:05 to 03:01 UTC, make's exit at
 03:11 after the hand-off). The base flow and the ECO stage took 1 hour 43
 minutes together (1 hour 23 in run r21 on the earlier machine), the sync
 layout ECO 42 minutes. The base's recorded run took 60 minutes, the sync
-configuration's 70 (it waited for the base's to release
-``runs/signoff.csv``), each release run beside its own checks and hand-off.
+configuration's 70, of which it waited 17 for the base's to release
+``runs/signoff.csv``; each release run ran beside its own checks and
+hand-off.
 Nothing else ran on the machine but the layout picture and, for five
 minutes during the sync configuration's release run, the integration
 figures (two jobs).
