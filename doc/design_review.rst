@@ -289,3 +289,8 @@ sign-off's slack, clocks and electrical groups passed in both
 configurations (hold +0.128 and +0.136 ns, setup +0.135 and +0.272 ns),
 and stop-restart (64 of 64), four-state and scan shift (8 of 8) passed on
 both final netlists (run record r24).
+
+Run r25, the release run of release 1.3 at commit 381dcfd (the sources of
+d937ee9), built the same three databases to the byte and read the same
+figures in the same checks; both configurations read SIGNOFF PASS with the
+release bars (run record r25).

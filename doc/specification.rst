@@ -693,7 +693,8 @@ reroute leaves a one-sized ``sg13g2_o21ai_1`` on 121 fF in an SRAM read
 path of pixel engine A (run record r23, Sign-off). The sync polarity ECO
 buffers such drivers since then (Sync polarity ECO (release 1.2)), and in
 run r24 release 1.3 read setup at +0.272 ns and hold at +0.136 ns on the
-same base and stage databases as run r23.
+same base and stage databases as run r23. Run r25 built the same databases again
+and signed release 1.3 off with these figures.
 
 Release budget
 ~~~~~~~~~~~~~~

@@ -6,14 +6,14 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "a0cce345bded",
-   "date": "2026-12-27 01:26",
-   "commit": "d937ee9",
+   "date": "2026-12-27 07:54",
+   "commit": "381dcfd",
    "changed": [],
    "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 3,
-   "runs": 61
+   "build": 4,
+   "runs": 35
   },
   "result": {
    "verdict": "PASS",
@@ -34,14 +34,14 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "a0cce345bded",
-   "date": "2026-12-27 01:26",
-   "commit": "d937ee9",
+   "date": "2026-12-27 07:54",
+   "commit": "381dcfd",
    "changed": [],
    "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 3,
-   "runs": 56
+   "build": 4,
+   "runs": 35
   },
   "result": {
    "verdict": "FAIL",

@@ -6,8 +6,8 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "a0cce345bded",
-   "date": "2026-12-27 01:26",
-   "commit": "d937ee9",
+   "date": "2026-12-27 07:54",
+   "commit": "381dcfd",
    "changed": [],
    "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
@@ -446,7 +446,7 @@
   ],
   "passed": 8,
   "failed": 0,
-  "build": "70",
+  "build": "52",
   "runtime": "1",
   "fault": "",
   "unmet": "",
@@ -459,8 +459,8 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "a0cce345bded",
-   "date": "2026-12-27 01:26",
-   "commit": "d937ee9",
+   "date": "2026-12-27 07:54",
+   "commit": "381dcfd",
    "changed": [],
    "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
@@ -900,8 +900,8 @@
   ],
   "passed": 7,
   "failed": 2,
-  "build": "70",
-  "runtime": "1",
+  "build": "51",
+  "runtime": "0",
   "fault": "the SCD pin of flop 305 of chain 7 (u_rst_apb.stage2_q$_DFF_PN0_) was moved from net u_rst_apb.stage1_q to net u_ref.g_gray_sync[11].u_sync.d, which leaves out u_rst_apb.stage1_q$_DFF_PN0_",
   "unmet": "",
   "flow_log": "build/flow/logs/ihp-sg13g2/rosarno_drx/sync/6_0_sync.log"
@@ -913,8 +913,8 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "a0cce345bded",
-   "date": "2026-12-27 01:26",
-   "commit": "d937ee9",
+   "date": "2026-12-27 07:54",
+   "commit": "381dcfd",
    "changed": [],
    "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
@@ -1353,7 +1353,7 @@
   ],
   "passed": 7,
   "failed": 1,
-  "build": "69",
+  "build": "57",
   "runtime": "1",
   "fault": "the lockup latch of chain 5 after flop 242 (scan_lockup_5_1) had its GATE_N tied low, so it is always transparent",
   "unmet": "",

@@ -6,14 +6,14 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "a0cce345bded",
-   "date": "2026-12-27 01:26",
-   "commit": "d937ee9",
+   "date": "2026-12-27 07:54",
+   "commit": "381dcfd",
    "changed": [],
    "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 76,
-   "runs": 38,
+   "build": 59,
+   "runs": 40,
    "jobs": 4
   },
   "cases": [
@@ -741,14 +741,14 @@
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
    "sha1": "a0cce345bded",
-   "date": "2026-12-27 01:26",
-   "commit": "d937ee9",
+   "date": "2026-12-27 07:54",
+   "commit": "381dcfd",
    "changed": [],
    "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 75,
-   "runs": 2,
+   "build": 69,
+   "runs": 3,
    "jobs": 4
   },
   "cut": "the RESET_B pin of u_rst_pixa.stage2_q$_DFF_PN0_ was disconnected from net pixa_reset_in_n and tied to 1'b1",

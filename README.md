@@ -9,7 +9,7 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout of release 1.2, run r21](runs/r21_final.png)
+![final layout of release 1.3, run r25](runs/r25_final.png)
 
 ## Releases
 
@@ -20,72 +20,73 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.2 | 8c0bb46 | r20 | SIGNOFF PASS, release bars | sync polarity for each panel and ID `32'h5244_5802`, as a functional ECO on release 1.1's routed database (the specification, Sync polarity ECO) |
 | 1.2 | 9225ea5 | r21 | SIGNOFF PASS, release bars, both configurations | the same databases as r19 and r20, built and signed off by one `make release` from the sources, with release 1.2's hand-off views |
 | 1.3 (not signed off) | d937ee9 | r24 | base configuration SIGNOFF PASS, release bars; release 1.3 SIGNOFF FAIL on the record bar alone (setup +0.272 ns against run r23's recorded +0.050) | clock power: release 1.3's clock plan and ECO stage, and release 1.2's ECO on that base with edge buffers on slow start drivers; 43.40 mW at the workload against release 1.1's 52.59 |
+| 1.3 | 381dcfd | r25 | SIGNOFF PASS, release bars, both configurations | the sources of d937ee9, built and signed off by one `make release` from a clean clone; the databases of r24 to the byte, compared with r24's record rows; release 1.3's hand-off views |
 
-Release 1.2 is the current release, and its reference build is commit
-9225ea5 with run r21 (runs/r21.rst). One `make release` there built every
-level from a clean clone, and both configurations read SIGNOFF PASS with the
-release bars, with every own check passing on both final netlists. The
-databases are those of runs r19 and r20 to the byte (sha1 2e935caebc59 for
-release 1.1, 56047697ea03 for release 1.2). The RTL is frozen (the
-specification, RTL freeze), and release 1.2 changes it only through the
-patches of its ECO, which keeps the pins, outline and placement of release
-1.1. The hand-off views of release 1.2 are made by `make release` at that
-commit under build/sync/handoff/views, and their manifest is runs/r21_sync_handoff_manifest.tsv.
+Release 1.3 (clock power) is the current release, and its reference build
+is commit 381dcfd with run r25 (runs/r25.rst). One `make release` there, in
+a clean clone with an empty build folder, built every level and signed off
+both configurations with the release bars: the base configuration
+(release 1.3's clock plan `DRX_CLOCK_PLAN=1.3` and ECO stage, the
+specification's Clock power and Release 1.3's ECO stage) at 43.35 mW,
+setup +0.135 ns, hold +0.128 ns, and release 1.3 itself (release 1.2's
+sync polarity ECO on that base, with edge buffers on slow start drivers) at
+43.40 mW against release 1.1's 52.59, setup +0.272 ns, hold +0.136 ns.
+Every own check passed on both final netlists. The databases are run r24's
+to the byte (sha1 64c1685b00b5 for the base, a0cce345bded for release 1.3),
+and the record rows that the release bars compared with are run r24's. The
+hand-off views of release 1.3 are made by `make release` at that commit
+under build/sync/handoff/views, and their manifest is
+runs/r25_sync_handoff_manifest.tsv. The repository's default build is
+release 1.3's.
 
-Release 1.3 (clock power) is in progress, and the repository's default
-build is release 1.3's (clock plan `DRX_CLOCK_PLAN=1.3`, the specification's
-Clock power, and the ECO stage of its section Release 1.3's ECO stage).
-Releases 1.1 and 1.2 are built from their commits in the table. Run r24 is
-release 1.3's release run (`make release` from a clean clone of d937ee9 with
-an empty build folder, runs/r24.rst). Release 1.3's base configuration read
-SIGNOFF PASS with the release bars and every own check (43.35 mW at the
-workload, setup +0.135 ns, hold +0.128 ns). Release 1.3 itself met all its
-goals and limits in its recorded sign-off run (SIGNOFF PASS: 43.40 mW
-against release 1.1's 52.59, setup +0.272 ns, hold +0.136 ns) and passed
-every own check, but its release run read SIGNOFF FAIL on the record bar
-alone: the committed record was run r23's, from before the sync polarity
-ECO buffered slow start drivers, and setup moved by 0.22 ns. The record
-rows are now run r24's, and release 1.3 is not signed off until a release
-run compares with them.
+Releases 1.1 and 1.2 are built from their commits in the table. Release
+1.2's reference build is commit 9225ea5 with run r21 (runs/r21.rst): one
+`make release` there built both configurations with SIGNOFF PASS and the
+release bars, on the databases of runs r19 and r20 to the byte (sha1
+2e935caebc59 for release 1.1, 56047697ea03 for release 1.2). The RTL is
+frozen (the specification, RTL freeze), and release 1.2 changes it only
+through the patches of its ECO, which keeps the pins, outline and placement
+of the base below it. Run r24, the first release run of release 1.3, read
+SIGNOFF FAIL in release 1.3 on the record bar alone, since the committed
+record was then run r23's, from before the edge buffers (runs/r24.rst).
 
 ## Targets and results
 
-Every figure is release 1.3's (the sync configuration) from run r24's
-recorded sign-off run and own checks. Release 1.3 did not read SIGNOFF PASS
-with the release bars (the record bar, above); release 1.2's signed-off
-figures are in runs/r21.rst.
+Every figure is release 1.3's (the sync configuration) from run r25's
+sign-off runs and own checks, which read SIGNOFF PASS with the release bars;
+release 1.2's signed-off figures are in runs/r21.rst.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| power at the workload, release 1.3's goal at most 48.0 mW | 43.398 mW (clock group 13.853) | r24 |
-| setup at the slow corner, 3% uncertainty, 5% OCV | +0.272 ns | r24 |
-| hold at every corner, 50 ps | +0.136 ns at the fast corner | r24 |
-| PHY, display and APB port budgets, port skew | met, port registers within 0.106 ns of their clock's mean | r24 |
-| CLK_RX insertion at most 2.7 ns | 2.525 ns at the slow corner | r24 |
-| skew within 0.6 ns in each domain, macros included | CLK_RX 0.506, CLK_PIXA 0.262, CLK_PIXB 0.268, PCLK 0.152, CLK_REF 0.012 ns at slow, 0.187 at most at fast | r24 |
-| clock-pin slew at typical, 150 ps | 68.7 ps at most | r24 |
-| slew, capacitance, fanout | met, closest 284.3 fF of 300 and an SRAM write enable at 0.454 ns of 0.595 at slow | r24 |
-| retry turnaround at most 160 CLK_RX cycles | 130 | r24 |
-| containers delivered at peak load, 100% | 100% | r24 |
-| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r24 |
-| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1 | r24 |
-| pin edges, PHY pin order, macro orientation | as planned | r24 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no router marker, nothing on TopMetal2 | r24 |
-| static IR drop within 3% per rail | 0.11% (VSS), 0.10% (VDD) at 43.4 mW | r24 |
-| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r24 |
-| DRC and LVS | pass, pass | r24 |
-| scan, eight balanced chains | 603 to 608 flops, shift passes every chain | r24 |
-| four-state check | no unknown control output after reset | r24 |
-| coverage at least 90% of lines and branches | 99.6% and 99.2% | r24 |
-| mutants | 29 of 30 (general draw), 16 of 20 (control draw) | r24 |
-| planned size | 43,983 cells at synthesis, 717,915 um2 of cells at the end | r24 |
+| power at the workload, release 1.3's goal at most 48.0 mW | 43.398 mW (clock group 13.853) | r25 |
+| setup at the slow corner, 3% uncertainty, 5% OCV | +0.272 ns | r25 |
+| hold at every corner, 50 ps | +0.136 ns at the fast corner | r25 |
+| PHY, display and APB port budgets, port skew | met, port registers within 0.106 ns of their clock's mean | r25 |
+| CLK_RX insertion at most 2.7 ns | 2.525 ns at the slow corner | r25 |
+| skew within 0.6 ns in each domain, macros included | CLK_RX 0.506, CLK_PIXA 0.262, CLK_PIXB 0.268, PCLK 0.152, CLK_REF 0.012 ns at slow, 0.187 at most at fast | r25 |
+| clock-pin slew at typical, 150 ps | 68.7 ps at most | r25 |
+| slew, capacitance, fanout | met, closest 284.3 fF of 300 and an SRAM write enable at 0.454 ns of 0.595 at slow | r25 |
+| retry turnaround at most 160 CLK_RX cycles | 130 | r25 |
+| containers delivered at peak load, 100% | 100% | r25 |
+| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r25 |
+| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1 | r25 |
+| pin edges, PHY pin order, macro orientation | as planned | r25 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no router marker, nothing on TopMetal2 | r25 |
+| static IR drop within 3% per rail | 0.11% (VSS), 0.10% (VDD) at 43.4 mW | r25 |
+| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r25 |
+| DRC and LVS | pass, pass | r25 |
+| scan, eight balanced chains | 603 to 608 flops, shift passes every chain | r25 |
+| four-state check | no unknown control output after reset | r25 |
+| coverage at least 90% of lines and branches | 99.6% and 99.2% | r25 |
+| mutants | 29 of 30 (general draw), 16 of 20 (control draw) | r25 |
+| planned size | 43,983 cells at synthesis, 717,915 um2 of cells at the end | r25 |
 
 ## Open items
 
 - The detailed router does not keep the wires of untouched nets (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes.
 - The timing ECO stage upsizes for capacitance and slew without regard to hold. Hold-aware upsizing is not done (run record r19, Worst hold path).
-- Release 1.3 is not signed off: its release run r24 read SIGNOFF FAIL on the record bar alone, since the committed record was run r23's, made before the sync polarity ECO's edge buffers moved setup from +0.050 to +0.272 ns (runs/r24.rst). A release run of the same sources compares with run r24's rows, which are committed now; it takes about 4 hours on the current machine and was not run. Release 1.3 has hand-off views from run r24, which are not a release while it is not signed off.
-- The sync polarity ECO's naming fix and its check that no net has an instance's name were first routed in run r24; an earlier trial without the fix left four nets without parasitics at sign-off (runs/r24.rst, Trial t34).
+- Run r25's databases repeat run r24's to the byte at the flow's pinned twelve threads on machines of one kind; no other thread count or machine kind was tried.
+- The sync polarity ECO's check that no net has an instance's name has been routed in runs r24 and r25 only; an earlier trial without the naming fix left four nets without parasitics at sign-off (runs/r24.rst, Trial t34).
 
 ## Running
 
@@ -111,7 +112,8 @@ of each configuration from its recorded run (scripts/clock_power.py). It
 prints a verdict line for each configuration and fails when either fails.
 Logs are in build/logs. It runs outside CI. Release run r21 took 3 hours
 16 minutes for both configurations at the flow's twelve threads, and
-release run r24 3 hours 56 minutes on the current machine (15 cores).
+release runs r24 and r25 3 hours 56 and 3 hours 40 minutes on machines of
+the current kind (15 cores).
 
 `make release RUN=rNN` does the same with a recorded sign-off run of each
 configuration, then `signoff run --release` (nothing may be open, figures
