@@ -96,8 +96,8 @@ that need only the sources, the model self-test, the unit tests, the
 stop-restart and four-state simulations, the flow through placement with its
 checks and `signoff run --early`, and release 1.2's patched copy with its
 bench, and it ends with a line of passed and failed steps (14). A clean clone
-of commit 126bfa4 passed all 14 in CI's setting (`.ci/run` with an empty
-HOME, 22 minutes on the current machine).
+of commit 42778f6 passed all 14 in CI's setting (`.ci/run` with an empty
+HOME, 13 minutes on the current machine).
 
 `make signoff` (scripts/signoff_levels.sh) builds and signs off every level:
 the base flow (`make finish`) and its timing ECO stage (`make eco`), release
