@@ -1,5 +1,5 @@
-# After global placement: the guide's pins back on their nets, then scan
-# stitching
+# After global placement: the guide's pins back on their nets, scan
+# stitching, then the spare cells
 if {[info exists ::drx_guide_cuts]} {
   set block [ord::get_db_block]
   foreach cut $::drx_guide_cuts {
@@ -16,3 +16,5 @@ if {[info exists ::drx_guide_cuts]} {
 }
 
 source [file join [file dirname [info script]] scan.tcl]
+# spare cells, off the chains and the trees
+source [file join [file dirname [info script]] spares.tcl]

@@ -155,12 +155,12 @@ from = ["u_pix_*.u_timing.pos_line", "u_pix_*.u_timing.pos_pixel"]
 gated_by = ["u_track_*.u_ack_sync"]
 reason = "display position, captured a cycle ahead of the acknowledge toggle and held until the next request, taken on a change of the synchronized toggle"
 
-# Release 1.3: the clock network's power recovered without giving away a
-# margin. Power at most 48.0 mW at the workload (release 1.1 read 52.589),
-# and setup and hold at least release 1.1's figures.
+# Release 1.4: spare cells in the base for metal-only changes, without
+# giving away a margin. Power at most 44.0 mW at the workload (release 1.3
+# read 43.398), and setup and hold at least release 1.1's figures.
 [[goal]]
 figure = "power_mw"
-max = 48.0
+max = 44.0
 
 [[goal]]
 figure = "setup_slack_ns"

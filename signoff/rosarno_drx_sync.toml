@@ -155,16 +155,20 @@ from = ["u_pix_*.u_timing.pos_line", "u_pix_*.u_timing.pos_pixel"]
 gated_by = ["u_track_*.u_ack_sync"]
 reason = "display position, captured a cycle ahead of the acknowledge toggle and held until the next request, taken on a change of the synchronized toggle"
 
-# ECO on the release 1.1 layout: what it keeps, and the bounds on its cells
+# ECO on release 1.4's base (release 1.1's function, with the spare cells):
+# what it keeps, and the bounds on its cells
 [frozen]
 start = "build/flow/results/ihp-sg13g2/rosarno_drx/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "placement, pins, pin order and outline are kept from release 1.1. The clock tree cannot be kept, because each new flop joins a leaf of its clock's tree, and the logic cannot, because the change adds registers and logic."
+reason = "the sync polarity ECO starts from release 1.4's base, the timing ECO stage's database of the base flow with its spare cells (release 1.1's function). Placement, pins, pin order and outline are kept from that base, spare cells included. The clock tree cannot be kept, because each new flop joins a leaf of its clock's tree, and the logic cannot, because the change adds registers and logic."
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# The ECO starts from release 1.4's base (the timing ECO stage's database
+# with the spare cells), whose spares it leaves alone: its new cells are
+# placed beside them, never taken from them.
 # The patched synthesis adds 48 cells for the change: the nine new flops and
 # the 39 gates in their cones. On top of that come the buffers and tie cells
 # that port buffering and repair need, 16 at most. Antenna diodes and fill are
@@ -176,12 +180,12 @@ max = 0
 figure = "cells_added"
 max = 64
 
-# Release 1.3: the clock network's power recovered without giving away a
-# margin. Power at most 48.0 mW at the workload (release 1.1 read 52.589),
-# and setup and hold at least release 1.1's figures.
+# Release 1.4: spare cells in the base for metal-only changes, without
+# giving away a margin. Power at most 44.0 mW at the workload (release 1.3
+# read 43.398), and setup and hold at least release 1.1's figures.
 [[goal]]
 figure = "power_mw"
-max = 48.0
+max = 44.0
 
 [[goal]]
 figure = "setup_slack_ns"
