@@ -20,17 +20,18 @@
 set spare_distance [expr {[info exists ::env(DRX_SPARE_DISTANCE)] ? $::env(DRX_SPARE_DISTANCE) : 250}]
 # cell mix of a cluster: master, count, short name
 set spare_mix {
-  sg13g2_sdfrbpq_1 2 dff
-  sg13g2_nand2_1   2 nand2
-  sg13g2_nor2_1    2 nor2
-  sg13g2_inv_1     2 inv
-  sg13g2_buf_4     1 buf4
-  sg13g2_mux2_1    1 mux2
-  sg13g2_xnor2_1   1 xnor2
-  sg13g2_a21oi_1   1 a21oi
-  sg13g2_o21ai_1   1 o21ai
-  sg13g2_tiehi     1 tiehi
-  sg13g2_tielo     1 tielo
+  sg13g2_sdfrbpq_1    2 dff
+  sg13g2_nand2_2      2 nand2
+  sg13g2_nor2_2       2 nor2
+  sg13g2_inv_1        2 inv
+  sg13g2_buf_4        1 buf4
+  sg13g2_mux2_1       1 mux2
+  sg13g2_xnor2_1      1 xnor2
+  sg13g2_a21oi_2      1 a21oi
+  sg13g2_o21ai_1      1 o21ai
+  sg13g2_dlygate4sd3_1 1 delay
+  sg13g2_tiehi        1 tiehi
+  sg13g2_tielo        1 tielo
 }
 set spare_hold_fanout 8
 
