@@ -137,6 +137,7 @@ set site_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
 set lo_master [$db findMaster sg13g2_tielo]
 set count 0
+set spare_cells {}
 set handle [open $plan_table]
 while {[gets $handle line] >= 0} {
   lassign [split $line \t] domain index cx cy
@@ -198,12 +199,25 @@ while {[gets $handle line] >= 0} {
       set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
     }
   }
-  foreach inst [concat $cells $holders] {
-    if {![spare_is_flop $inst]} {
-      $inst setDoNotTouch 1
-    }
-  }
+  lappend spare_cells {*}[concat $cells $holders]
   incr count [llength $all]
 }
 close $handle
+
+# Supplies first, since global_connect passes over dont_touch cells.
+global_connect
+set open 0
+foreach inst $spare_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open
+    }
+  }
+  if {![spare_is_flop $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+if {$open} {
+  error "spares: $open supply pins of spare cells are on no net"
+}
 puts "spares: $count spare and holding cells placed"
