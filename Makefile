@@ -37,6 +37,7 @@ include model/murphi/Makefile.inc
 -include integration.mk
 -include eco/eco.mk
 -include eco/layout.mk
+-include eco/trial.mk
 
 clean:
 	rm -rf build/*

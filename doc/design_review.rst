@@ -294,3 +294,117 @@ Run r25, the release run of release 1.3 at commit 381dcfd (the sources of
 d937ee9), built the same three databases to the byte and read the same
 figures in the same checks; both configurations read SIGNOFF PASS with the
 release bars (run record r25).
+
+Spare plan review, release 1.4
+------------------------------
+
+The spare plan (the specification, Spare cells) was read against the
+requirements by a reviewer who saw only those and the plan. The reviewer
+worked a change in each domain, a new APB register with its copy in a pixel
+engine, a changed constant, a scan re-stitch and the clock of a spare flop
+at both corners, and recomputed the plan's figures from the kit's Liberty,
+LEF and RC data. The plan was then changed before the base run of release
+1.4 (run r26), whose first start, with the plan as reviewed, was stopped
+during clock tree synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A change can count on only one cluster of its own domain within
+       reach: two flops and eleven gates. A CLK_REF change of two registers
+       and 30 gates finds one CLK_REF cluster in the block, and release
+       1.2's change in metal would need at least three PCLK clusters.
+     - high
+     - Clusters are shared: a change takes gates from any cluster within
+       reach, and a spare flop takes the domain of the leaf it joins. The
+       spare report gives the number of clusters within reach of each cell.
+     - ``scripts/spare_report.py`` on run r26's final databases
+   * - S2
+     - The plan gave no routing method for a metal-only change, and both
+       known ones fail: routing the touched nets in place rerouted about
+       200 untouched nets (release 1.2), and routing every wire again
+       changes every wire.
+     - high
+     - Every untouched signal wire is held as a special wire while the
+       touched nets are routed, and put back unchanged afterwards.
+     - metal-only trial of run r26 (``nets_rerouted`` in sign-off)
+   * - S3
+     - Nothing kept a change metal-only: the routing steps' antenna repair
+       adds diodes, OpenROAD refuses to rewire dont_touch spares and holding
+       nets (ODB-0370, ODB-0372), and the spare report would fail on any
+       used spare.
+     - medium
+     - The change clears dont_touch on its own spares and holding nets only,
+       repairs antennas only by jumpers, and names its spares to the spare
+       report. Sign-off's ``[frozen]`` keeps ``base_layers``.
+     - metal-only trial of run r26 (``cells_added`` and ``cells_moved`` 0)
+   * - S4
+     - The clock rule "nearest leaf with room" could put a spare flop on a
+       gated leaf that the register does not have in the RTL (it would miss
+       updates while every timing check passes), on an SRAM clock feed, or
+       on a leaf 1 mm away (277 ps late, 303 ps edge).
+     - high
+     - The flop joins a leaf of the clock that the register has in the RTL,
+       within 300 um, never an SRAM feed or a delay chain net, and the
+       reset join has the same bound.
+     - equivalence (clock and edge of each register) and the clock tree
+       check in the metal-only trial of run r26
+   * - S5
+     - A direct scan hop has no hold fix in metal alone: with an early
+       spare spliced before a flop on a late leaf, the 0.19 ns that
+       clock-to-output leaves at the fast corner is gone.
+     - medium
+     - A spare is spliced between flops on the leaf it joins, and each
+       cluster has an ``sg13g2_dlygate4sd3_1`` for a hop that has no such
+       pair.
+     - shift-mode hold in the metal-only trial's sign-off
+   * - S6
+     - The reach counted only the spare's own delay. With the next stage's
+       slower edge, 250 um of wire costs a one-sized gate up to 0.64 ns,
+       and an SRAM input's edge limit is passed at about 150 um.
+     - medium
+     - NAND2, NOR2 and AOI21 are spared at drive 2 (0.17 to 0.21 ns at
+       250 um). The two one-sized spares reach about 190 and 220 um, an
+       SRAM input 150 um, and beyond that the cluster's ``sg13g2_buf_4``
+       drives. A tap on a one-sized driver longer than 100 um goes through
+       the buffer too.
+     - the specification, Spare cells, Reach
+   * - S7
+     - A change that adds a clock crossing gets no constraint and no
+       crossing entry.
+     - medium
+     - Holds for the constraint, since every pair of clocks is bounded by
+       the shorter period. The plan now says that the change's sign-off
+       configuration lists the crossing.
+     - the constraints, Clock-domain crossings
+   * - S8
+     - The cover runs on the global placement, but the reach is judged on
+       the final database, with tree, repair and ECO buffers that did not
+       exist at the cover.
+     - low
+     - The plan says which cells the report judges, and the report fails a
+       cell out of reach.
+     - ``scripts/spare_report.py`` on run r26's final databases
+   * - S9
+     - The stated share (2.8%) counted buffers as logic: 68 clusters of 15
+       spares are 2.95% of the 34,576 logic cells, 3.7% with the holding
+       ties, and the share is 13 to 14% in the pixel engines.
+     - low
+     - The plan states the share against logic cells, with the holding ties
+       apart.
+     - the specification, Spare cells, Number and share
+   * - S10
+     - The scan enable join had no "with room" rule, "the flop before"
+       missed the lockup latch at a segment's end, the name example lacked
+       its index, "moved" had no reference, and OpenSTA lists the spare
+       flops' clock pins as unclocked.
+     - low
+     - The plan is reworded on each point.
+     - the specification, Spare cells

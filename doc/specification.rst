@@ -1170,3 +1170,193 @@ pixel engine A lost 14 fF and 0.23 ns of insertion at the slow corner, which
 took setup to -0.229 ns and hold to -0.097 ns. So eco/sync_route.tcl removes
 every signal wire and routes the design again along the global routes, as
 the timing ECO stage does.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 adds spare cells to the base, so that a change of a few
+registers and some tens of gates can be made in metal alone after the base
+layers are fixed. The spares are placed by the base flow and never used by
+it: their inputs are tied low, their outputs are open, and every name starts
+with ``spare_``. The sync polarity ECO of release 1.2 runs on the new base
+as before and adds its own cells beside the spares.
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same cells. The mix follows what a small change
+needs: a register or two with the design's own reset and scan, the common
+gates of its next-state and decode logic, a multiplexer for a read or a
+hold, an XNOR for a compare or a polarity, a buffer of the size that the
+timing ECO stage gives long nets, and a hold delay cell, since a metal-only
+change cannot add one.
+
+======================== ====== ===============================================
+cell                     count  use in a change
+======================== ====== ===============================================
+``sg13g2_sdfrbpq_1``     2      register with asynchronous reset and scan, as
+                                every functional flop of the design
+``sg13g2_nand2_2``       2      decode, enables
+``sg13g2_nor2_2``        2      decode, enables
+``sg13g2_inv_1``         2      polarity, complements, a register that resets
+                                to 1 (stored inverted)
+``sg13g2_buf_4``         1      a load beyond a cluster's reach, a tap on a
+                                weak driver, or a slow net
+``sg13g2_mux2_1``        1      hold or load, read data select
+``sg13g2_xnor2_1``       1      compare, polarity
+``sg13g2_a21oi_2``       1      read data or-ing, next state
+``sg13g2_o21ai_1``       1      next state
+``sg13g2_dlygate4sd3_1`` 1      hold delay on a new scan hop or data path
+``sg13g2_tiehi``         1      a new constant 1
+``sg13g2_tielo``         1      a new constant 0
+======================== ====== ===============================================
+
+The inputs of a cluster's 16 spares (33 pins) are held by five
+``sg13g2_tielo`` cells of their own, eight pins each at most because of the
+kit's fanout limit, so a cluster has 21 cells and 319 um2 (283 um2 of
+spares and 36 um2 of holding ties). The cells are named
+``spare_DOMAIN_NN_TYPE_K`` (for example ``spare_clk_pix_a_03_nand2_1``, the
+second NAND2 of cluster 3 of CLK_PIXA's logic), the holding ties
+``spare_DOMAIN_NN_hold_K`` and their nets ``spare_DOMAIN_NN_hold_K_lo``,
+where DOMAIN is the clock of the logic that the cluster was placed for.
+
+Reach
+~~~~~
+
+A spare drives a new wire to its loads, and at the slow corner that wire
+costs a weak gate most. With the flow's signal wire estimate of 0.173
+fF/um, the Liberty delay slopes at the slow corner around 40 fF give the
+delay that 250 um of wire (43 fF) adds at a spare's output, and the edge
+that the next stage then sees:
+
+======================== ============== ============== ==============
+cell                     slope, ps/fF   250 um, ns     edge, ns
+======================== ============== ============== ==============
+``sg13g2_o21ai_1``       10.6           0.46           0.69
+``sg13g2_xnor2_1``       9.1            0.39           0.59
+``sg13g2_a21oi_2``       4.8            0.21           0.31
+``sg13g2_nor2_2``        4.6            0.20           0.30
+``sg13g2_dlygate4sd3_1`` 4.4            0.19           0.30
+``sg13g2_sdfrbpq_1``     4.4            0.19           0.29
+``sg13g2_mux2_1``        4.4            0.19           0.29
+``sg13g2_inv_1``         4.3            0.19           0.28
+``sg13g2_nand2_2``       3.9            0.17           0.23
+``sg13g2_buf_4``         1.3            0.06           0.09
+======================== ============== ============== ==============
+
+We allow a spare half a nanosecond of wire at the slow corner, 6% of the
+CLK_RX period, with the slower edge's cost in the next stage (0.10 to
+0.16 ns at 0.6 ns of edge) counted in. Every spare but the two one-sized
+gates stays inside that at 250 um. ``sg13g2_o21ai_1`` and
+``sg13g2_xnor2_1`` reach about 190 and 220 um, and an SRAM input, whose
+edge limit is 0.595 ns, about 150 um; beyond that their output goes through
+the cluster's ``sg13g2_buf_4``. A spare input also loads the net that it
+taps, whose driver a metal-only change cannot resize. Where that driver is
+one-sized and the tap is longer than 100 um, the tap goes through the
+``sg13g2_buf_4`` too.
+
+So every logic cell must lie within 250 um (Manhattan) of a cluster. Logic
+cells are the flops and gates; buffers, delay cells, tie cells and the cells
+of the clock trees are not, since the repairs after placement string
+repeaters through channels that hold no logic (in run r26 such buffers lay
+up to 490 um from any cluster between the FIFO pillars). The spare report
+gives their reach too, but judges only the logic cells. The rule is applied
+to each domain on its own: the cells of a domain's logic
+(its flops, by the clock at their clock pin, and every gate that one of
+those flops reaches through gates) must lie within 250 um of a cluster of
+that domain, so that the rx units, both pixel engines, the APB registers
+and the ref domain each have clusters of their own. A last pass covers every
+other logic cell (gates that only ports or macros feed) with a cluster of
+the nearest domain. The domain in a cluster's name says
+where it was placed, not what it may serve: a change may take gates from
+any cluster within reach, and a spare flop takes the domain of the clock
+leaf that it joins. The spare report gives the number of clusters within
+reach of each cell, so that a larger change can be judged against it.
+
+Number and share
+~~~~~~~~~~~~~~~~
+
+The clusters are chosen from the global placement by a greedy cover
+(``flow/spare_plan.py``). Candidate centres lie on a 20 um grid, off the
+macros, their halos and the placement blockages. Each step takes the
+candidate that brings most of a domain's uncovered cells within 225 um,
+which leaves 25 um for the cluster's own spread and its legalization, and
+among equal candidates the one where global placement left most free space.
+The spare report judges the reach again on the logic cells of the final
+database, so a gate that the later stages place outside the reach fails it.
+
+On run r26's placement the cover gave 61 clusters (CLK_RX 31, CLK_PIXA 13,
+CLK_PIXB 11, PCLK 5, CLK_REF 1, four of them for cells of no domain), so
+976 spares and 305 holding ties, 1,281 cells or 2.8% of the 45,782 standard
+cells of its final database. Counted as the logic cells are (buffers, delay
+and tie cells aside), the 732 logic spares are 2.1% of the logic cells. The
+share is uneven by domain, since every domain needs its own reach: in the
+rx units it is about 1.3%, in each pixel engine about 7%.
+
+Placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are created in the hook after global placement and the scan
+stitch (``flow/spares.tcl``), on five rows round each centre, and the
+detailed placement that follows legalizes them with the rest. Spare gates,
+spare and holding ties and the holding nets are marked dont_touch, which
+keeps them out of the resizer's repairs and resizing in every later stage,
+the timing ECO stage and the sync polarity ECO included. The spare flops
+are not marked, because the tree builder stops on a dont_touch flop, and
+they need no mark: their clock pins are tied low, so no clock tree reaches
+them, and no repair works on a flop whose inputs are constant and whose
+outputs are open. OpenSTA lists their clock pins as unclocked register
+pins. The spare report (``scripts/spare_report.py``) reads the spares from
+a final database and fails when a cluster is missing or incomplete, a
+spare has been resized, moved from its cluster or connected (spares that a
+change names are allowed), or a cell is out of reach.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell where it is, fill included, and rewires
+only metal and vias. It clears dont_touch on the spares and holding nets
+that it uses and on nothing else. A gate is used by taking its inputs off
+the holding net and onto the change's nets and connecting its output to its
+loads. A new constant comes from the spare tie cells, and an input that
+must stay low may stay on its holding net. A change that adds a clock
+crossing needs no new constraint, since every pair of clocks is bounded by
+the shorter period (the constraints, Clock-domain crossings), but its
+sign-off configuration lists the crossing with its scheme.
+
+A spare flop needs a clock, a reset, its scan connections and its data:
+
+- Its clock pin joins a leaf net of the clock that the register has in the
+  RTL, gated or not, with fewer than eight sinks (the kit's fanout limit of
+  8 binds the tree) and within 300 um. An SRAM clock feed and a net of a
+  delay chain never serve. In run r25's final database most leaves had
+  room (CLK_RX: 343 of its 532 leaf nets had fewer than eight sinks). A new
+  sink on a leaf of seven sinks and 100 um of wire, 300 um away, adds
+  about 28 ps to that leaf at the slow corner and arrives about 46 ps after
+  its other sinks, with an edge of about 86 ps, well inside the skew and
+  clock-pin slew limits.
+- Its reset pin joins the reset net of its domain that the register needs,
+  at the nearest net with room within 300 um.
+- Scan: its scan enable joins the scan enable net at the nearest net with
+  room, and it is spliced into a chain between a flop N and N's successor
+  (a flop, or at a segment's end a lockup latch) of the same domain, with
+  both on the leaf that the spare joins. The successor's scan input moves to
+  the spare's output, and the spare's scan input takes the net that fed the
+  successor, delay cells included, so both hops keep the skew that the
+  chain had. Where no such pair shares a leaf with room, the hop whose
+  capturing leaf is later goes through the cluster's delay cell. The
+  chain grows by one flop, and the scan shift check takes the new lengths
+  from the change's log.
+
+The change's routing leaves every untouched wire as it is. The router
+otherwise reroutes the neighbours of every new wire (in release 1.2's ECO,
+nearly two hundred untouched nets, clock trunks among them), and marking
+wires fixed does not stop it. So the routing step detaches the wire of
+every other signal net, copies its shapes into special wires, which the
+router only avoids, and takes its global routes off for the run. The router
+then routes the touched nets alone, and the wires and global routes go back
+unchanged. The base's stored pin access is cleared before the run, since
+it names access points of pins that the held nets now make special, and
+the router works it out again. The antenna check follows, and a violation
+may be repaired only by a jumper to a higher layer, since a diode is a new
+cell. The metal-only trial (below) shows the method on the base.

@@ -744,11 +744,15 @@ foreach net $start_nets {
 }
 repair_design -slew_margin 30 -cap_margin 40
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -repair_tns 100
+
+# The spare gates and ties of the base and their holding nets keep their
+# dont_touch (the specification, Spare cells).
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch [expr {[string match spare_* [$inst getName]]
+    && ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]}]
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  $net setDoNotTouch [string match spare_*_hold_*_lo [$net getName]]
 }
 legalize
 global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)

@@ -45,11 +45,12 @@ handoff_corners = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_stem)_$(corner).
 handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(handoff_stem)_$(mode).sdc)
 handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEWS)/constraints/$(mode).sdc)
 handoff_results = $(addprefix $(HANDOFF_VIEWS)/stop_restart/,results.rst results.json)
+handoff_spares = $(addprefix $(HANDOFF_VIEWS)/spares/,spare_figures.tsv spare_cells.tsv spare_report.rst)
 HANDOFF_FILES = $(handoff_stem).gds $(handoff_physical) $(handoff_corners) $(handoff_modes) \
-  $(handoff_constraints) $(handoff_results)
+  $(handoff_constraints) $(handoff_results) $(handoff_spares)
 
 handoff_odb = $(HANDOFF_SOURCE)/6_final.odb
-handoff_run = HANDOFF_RESULTS=$(abspath $(HANDOFF_RESULTS)) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+handoff_run = HANDOFF_RESULTS=$(abspath $(HANDOFF_RESULTS)) HANDOFF_SPARES=$(abspath $(HANDOFF_SPARES)) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   HANDOFF_ODB=$(abspath $(handoff_odb)) HANDOFF_VIEWS=$(abspath $(HANDOFF_VIEWS)) \
   HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_SLOW)" HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_FAST)" \
   HANDOFF_LIBS_TYP="$(HANDOFF_LIBS_TYP)" HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" \
@@ -114,5 +115,11 @@ $(handoff_constraints): $(HANDOFF_VIEWS)/constraints/%.sdc: constraints/%.sdc
 # 'make results' after a run).
 HANDOFF_RESULTS ?= build/results/stop_restart
 $(handoff_results): $(HANDOFF_VIEWS)/stop_restart/%: $(HANDOFF_RESULTS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The spare tables that the own checks wrote for the same database
+HANDOFF_SPARES ?= build/results/spares
+$(handoff_spares): $(HANDOFF_VIEWS)/spares/%: $(HANDOFF_SPARES)/%
 	@mkdir -p $(@D)
 	cp $< $@

@@ -123,8 +123,21 @@ if {[catch {
 }
 
 # sinks: register and latch clock pins, and the clock pins of every macro
+# The spare flops are on no tree, so they are left out of the sinks, and a
+# clock that reaches one of them fails the check.
+set spare_prefix spare_
 set sinks {}
-foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+set spares 0
+set clocked_spares {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match $spare_prefix* $name]} {
+    incr spares
+    if {[llength [get_property $pin clocks]]} { lappend clocked_spares $name }
+    continue
+  }
+  dict set sinks $name $pin
+}
 set macro_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -171,10 +184,21 @@ puts $detail "corner\tclock\tsink\tinsertion_ns"
 
 puts ""
 puts "Clock tree at the $corner corner: [file tail $odb_file], parasitics $parasitics"
-puts "[dict size $sinks] sinks ($unclocked reached by none of the clocks), $macro_count macros; rise arrival from the clock port, no derate"
+puts "[dict size $sinks] sinks ($unclocked reached by none of the clocks), $macro_count macros, $spares spare flops left out;\
+  rise arrival from the clock port, no derate"
 puts [format "%-10s %6s %8s %8s %8s %8s  %s" clock sinks min max mean skew verdict]
 set failures {}
 set worst {}
+if {$unclocked} {
+  set missed {}
+  foreach name [dict keys $sinks] {
+    if {![dict exists $reached $name]} { lappend missed $name }
+  }
+  lappend failures "$unclocked sinks reached by no clock: [lrange $missed 0 4]"
+}
+if {[llength $clocked_spares]} {
+  lappend failures "[llength $clocked_spares] spare flops on a clock: [lrange $clocked_spares 0 4]"
+}
 foreach clock $clocks {
   if {![dict exists $arrival $clock]} {
     puts [format "%-10s %6d %8s %8s %8s %8s  %s" $clock 0 - - - - FAIL]

@@ -266,6 +266,10 @@ proc walk_chain {block chain limit} {
   while {$problem eq ""} {
     lassign [next_in_chain $net] next port
     if {$next eq ""} break
+    if {[string match $::spare_prefix* [$next getName]]} {
+      set problem "spare [$next getName] on the chain"
+      break
+    }
     set master [[$next getMaster] getName]
     if {[string match sg13g2_dl* $master]} {
       set reset [[$next findITerm RESET_B] getNet]
@@ -316,16 +320,25 @@ proc walk_chain {block chain limit} {
 }
 
 source $project/constraints/func.sdc
+
+# Spare flops belong on no chain, so they are counted apart by their name.
+set spare_prefix spare_
 set scan_flops 0
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_s?dfrbp} $master]} continue
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_sdfrbp* $master]} {
     incr scan_flops
-  } elseif {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+  } else {
     incr plain
   }
 }
-verdict [expr {$plain == 0 && $scan_flops > 0}] "scan flops" "$scan_flops scan flops, $plain plain flops"
+verdict [expr {$plain == 0 && $scan_flops > 0}] "scan flops" \
+  "$scan_flops scan flops, $plain plain flops, and $spare_flops spare flops left out"
 set visited 0
 set lengths {}
 set crossings 0
@@ -372,6 +385,31 @@ if {$bypassed eq ""} {
   }
   verdict [expr {[string match "*without a lockup latch*" $caught]}] "scan bad case" \
     "[$bypassed getName] bypassed, [expr {$caught eq "" ? "not caught" : "caught at $caught"}]"
+}
+
+# bad case: a spare flop put at the head of chain 0 must fail the walk
+set spare ""
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    set spare $inst
+    break
+  }
+}
+set head [lindex [next_in_chain [[$block findBTerm "scan_in\[0\]"] getNet]] 0]
+if {$spare eq "" || $head eq ""} {
+  verdict 0 "spare bad case" [expr {$spare eq "" ? "no spare flop to put on a chain" : "chain 0 has no first flop"}]
+} else {
+  set data [[$head findITerm SCD] getNet]
+  [$head findITerm SCD] disconnect
+  [[$spare findITerm SCD] getNet] setDoNotTouch 0
+  [$spare findITerm SCD] disconnect
+  [$spare findITerm SCD] connect $data
+  set spliced [odb::dbNet_create $block check_floorplan_spare_q]
+  [$spare findITerm Q] connect $spliced
+  [$head findITerm SCD] connect $spliced
+  set problem [lindex [walk_chain $block 0 $scan_flops] 3]
+  verdict [string match "spare *" $problem] "spare bad case" \
+    "[$spare getName] ahead of [$head getName], [expr {$problem eq "" ? "not caught" : "caught: $problem"}]"
 }
 
 puts "check_floorplan: $failures failed"

@@ -43,6 +43,7 @@ proc bounded {paths} {
   }
   return 0
 }
+set spare_prefix spare_
 foreach mode {func shift} {
   puts "check_placed: reading constraints/$mode.sdc"
   source $project/constraints/$mode.sdc
@@ -68,14 +69,30 @@ foreach mode {func shift} {
   }
   verdict [expr {![llength $open]}] "constrained $mode" \
     [expr {[llength $open] ? "unconstrained: [lrange $open 0 9]" : "every endpoint and port timed or bounded"}]
+  # The spare flops have their clock pins tied low. They alone may be listed
+  # as unclocked, and only when the listing names every pin it counts.
   set other {}
+  set spare_pins 0
   foreach line [split $text \n] {
-    if {[string match "Warning: *" $line] && ![regexp {unconstrained endpoint|missing set_(in|out)put_delay} $line]} {
-      lappend other [string range $line 9 end]
+    if {![string match "Warning: *" $line] || [regexp {unconstrained endpoint|missing set_(in|out)put_delay} $line]} {
+      continue
     }
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count]} {
+      set pins [listed $text "unclocked register/latch pins"]
+      set spares [lsearch -all -inline -glob $pins $spare_prefix*]
+      if {[llength $pins] == $count && [llength $spares] == $count} {
+        set spare_pins $count
+        continue
+      }
+      set others [lsearch -all -inline -not -glob $pins $spare_prefix*]
+      lappend other "[string range $line 9 end] ([llength $pins] listed, [llength $spares] of them spares;\
+        [lrange $others 0 4])"
+      continue
+    }
+    lappend other [string range $line 9 end]
   }
-  verdict [expr {![llength $other]}] "check_setup $mode" \
-    [expr {[llength $other] ? [join $other "; "] : "no unclocked register, loop or clock conflict"}]
+  verdict [expr {![llength $other]}] "check_setup $mode" [expr {[llength $other] ? [join $other "; "] :
+    "no unclocked register, loop or clock conflict; $spare_pins unclocked spare flop clock pins left out"}]
 }
 
 # placement: legal cells, macros apart

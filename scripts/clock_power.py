@@ -27,6 +27,9 @@ TOTAL_FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage
 SRAM_WRITE_PINS = re.compile(r"^A_(ADDR\[\d+\]|DIN\[\d+\]|WEN|MEN)$")
 SRAM_READ_PINS = re.compile(r"^B_(ADDR\[\d+\]|MEN|REN)$")
 GATE_CELLS = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
+# Spare cells are known by their name. Their flops, clock pins tied low, stay
+# out of the registers' clock-pin figures.
+SPARE_PREFIX = "spare_"
 
 
 class Failure(Exception):
@@ -596,7 +599,8 @@ def hold_buffers(design, signoff, data):
         rows[inst] = (kind, by_sta, starts)
     others = [inst for inst, row in design.power.items()
               if row["cell"].startswith("sg13g2_dlygate") and not re.fullmatch(r"hold\d+", inst)]
-    return rows, others
+    spares = [inst for inst in others if inst.startswith(SPARE_PREFIX)]
+    return rows, [inst for inst in others if inst not in spares], spares
 
 
 # figures
@@ -687,6 +691,13 @@ def analyse(signoff, data):
         add(groups[name], inst, design)
     result["groups"] = groups
     result["member"] = member
+    spares = new_total()
+    spare_groups = Counter()
+    for inst in design.power:
+        if inst.startswith(SPARE_PREFIX):
+            add(spares, inst, design)
+            spare_groups[member[inst]] += 1
+    result.update(spares=spares, spare_groups=spare_groups)
     session_clock_group = set(design.output_clocks)
     result["clock_group_check"] = (len(session_clock_group), len(design.clock_group),
                                    len(session_clock_group ^ design.clock_group))
@@ -718,6 +729,7 @@ def analyse(signoff, data):
         net_figures(domains[clock], domain_nets[clock], design)
     registers = defaultdict(new_total)
     srams = defaultdict(new_total)
+    spare_registers = new_total()
     for row in data["clock_pins"]:
         inst = row["instance"]
         clock = design.pin_clocks.get(f"{inst}/{row['pin']}", "")
@@ -725,12 +737,16 @@ def analyse(signoff, data):
             if clock:
                 srams[clock]["pins"] += 1
                 srams[clock]["internal_w"] += row["internal_w"]
+        elif inst.startswith(SPARE_PREFIX):
+            spare_registers["cells"] += 1
+            spare_registers["internal_w"] += row["internal_w"]
+            spare_registers["clocked"] += bool(clock)
         elif member.get(inst) == "sequential":
             registers[clock]["cells"] += 1
             registers[clock]["internal_w"] += row["internal_w"]
             registers[clock]["all_internal_w"] += design.power[inst]["internal_w"]
     result.update(clocks=clocks, domains=domains, registers=registers, srams=srams, port_nets=port_nets,
-                  several=several, unclocked=unclocked)
+                  several=several, unclocked=unclocked, spare_registers=spare_registers)
 
     # parts
     part, chain_list, chain_kind, notes = classify(design)
@@ -759,7 +775,7 @@ def analyse(signoff, data):
                   checks=structure_checks(design, part, chain_list))
 
     # hold buffers
-    holds, other_delay = hold_buffers(design, signoff, data)
+    holds, other_delay, spare_delay = hold_buffers(design, signoff, data)
     hold_totals = defaultdict(new_total)
     agree = 0
     for inst, (kind, by_sta, starts) in holds.items():
@@ -772,7 +788,7 @@ def analyse(signoff, data):
     phy_ports_held = {pin for kind, by_sta, starts in holds.values() if kind == "phy"
                       for owner, pin in starts if owner == "port" and pin in signoff["phy_ports"]}
     result.update(holds=holds, hold_totals=hold_totals, hold_agree=agree, other_delay=other_delay,
-                  phy_ports_held=phy_ports_held)
+                  spare_delay=spare_delay, phy_ports_held=phy_ports_held)
 
     # width of the ruled nets
     widths = {(row["layer"], row["rule"]): row["width_um"] for row in data["layers"]}
@@ -937,6 +953,15 @@ def write_outputs(signoff, result, out):
     found, listed, differ = result["clock_group_check"]
     say(f"Our clock session finds {found} instances with a clocked output pin against the {listed} of "
         f"sign-off's list, {differ} differing.")
+    spares = result["spares"]
+    if spares["cells"]:
+        where = ", ".join(f"{count} in the {name} group" for name, count in sorted(result["spare_groups"].items()))
+        say(f"The instances include {int(spares['cells'])} spare cells (``{SPARE_PREFIX}*``), {where}, "
+            f"with {mw(spares['total_w'])} mW in all.")
+    else:
+        say(f"The design has no spare cells (``{SPARE_PREFIX}*``).")
+    tsv_row("spare", "spare cells, within the groups above", spares, figures["power_mw"] / 1e3,
+            note=", ".join(f"{name} {count}" for name, count in sorted(result["spare_groups"].items())))
     say("")
 
     # domains
@@ -984,6 +1009,10 @@ def write_outputs(signoff, result, out):
     if unclocked:
         say(f"{int(unclocked['cells'])} registers have no clock on their clock pin in the func mode "
             f"({mw(unclocked['internal_w'])} mW) and are left out.")
+    spare_registers = result["spare_registers"]
+    if spare_registers["cells"]:
+        say(f"The {int(spare_registers['cells'])} clock pins of spare cells ({mw(spare_registers['internal_w'])} mW, "
+            f"{int(spare_registers['clocked'])} of them with a clock) are left out as well.")
     say("")
 
     # parts
@@ -1129,6 +1158,8 @@ def write_outputs(signoff, result, out):
         f"{figures['clock_power_mw']:.3f} mW.")
     if result["other_delay"]:
         say(f"{len(result['other_delay'])} delay cells are not named like hold buffers and are left out.")
+    if result["spare_delay"]:
+        say(f"The {len(result['spare_delay'])} spare delay cells are left out too.")
     say("")
 
     # bounds

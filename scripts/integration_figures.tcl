@@ -191,9 +191,18 @@ unset_timing_derate
 sta::worst_slack_cmd max
 
 # sinks: register and latch clock pins, and the clock pins of every macro
+# The spare flops, whose clock pins are tied low, are left out by their name.
+set spare_prefix spare_
 set sinks {}
+set spares 0
 set macro_pins {}
-foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+foreach pin [all_registers -clock_pins] {
+  if {[string match $spare_prefix* [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
+  dict set sinks [get_full_name $pin] $pin
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -317,4 +326,4 @@ foreach {interface clock direction patterns} $interfaces {
 }
 close $table
 
-puts "integration figures: $corner $mode, [dict size $sinks] sinks, parasitics $parasitics_note"
+puts "integration figures: $corner $mode, [dict size $sinks] sinks, $spares spare flops left out, parasitics $parasitics_note"

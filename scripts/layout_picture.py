@@ -1,6 +1,9 @@
 """Picture of a rosarno_drx GDS with the kit's layer colours.
 
-    klayout -zz -r scripts/layout_picture.py -rd gds=FILE -rd png=FILE [-rd width=PIXELS]
+    klayout -zz -r scripts/layout_picture.py -rd gds=FILE -rd png=FILE [-rd width=PIXELS] [-rd marks=FILE]
+
+MARKS is a table of boxes in um (x0 y0 x1 y1 a line, such as the spare
+clusters that scripts/spare_report.py writes), drawn in black on top.
 """
 import os
 
@@ -36,7 +39,33 @@ while not iterator.at_end():
     iterator.next()
 
 layout = view.cellview(0).layout()
-box = view.cellview(0).cell.dbbox()
+top = view.cellview(0).cell
+marks = globals().get("marks")
+if marks:
+    if not os.path.isfile(marks):
+        raise SystemExit(f"layout_picture: no marks at {marks}")
+    layer = layout.layer(pya.LayerInfo(1000, 0, "marks"))
+    count = 0
+    with open(marks) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            x0, y0, x1, y1 = (float(value) for value in fields[:4])
+            # at least 24 um a side, so that a cluster shows at 800 pixels
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            half_x, half_y = max((x1 - x0) / 2, 12.0), max((y1 - y0) / 2, 12.0)
+            top.shapes(layer).insert(pya.DBox(cx - half_x, cy - half_y, cx + half_x, cy + half_y))
+            count += 1
+    props = pya.LayerPropertiesNode()
+    props.source = "1000/0@1"
+    props.fill_color = 0x000000
+    props.frame_color = 0xffff00
+    props.dither_pattern = 0
+    props.width = 2
+    view.insert_layer(view.end_layers(), props)
+    print(f"layout_picture: {count} marks from {marks}")
+box = top.dbbox()
 height = int(width * box.height() / box.width())
 view.save_image_with_options(png, width, height, 0, 0, 0, box, False)
 print(f"layout_picture: {png}, {width} x {height} pixels")

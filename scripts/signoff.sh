@@ -95,6 +95,10 @@ step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \
 step layout env LAYOUT_RESULTS="$results" LAYOUT_WORK="$(realpath -m "$own_build")/layoutchk/tests" \
   bash tests/layout_checks/run.sh final
 
+# spare cells against the base's plan, and the same check on doctored copies
+step spares env SPARES_WORK="$own_build/results/spares" SPARES_PLAN="$base/3_3_spare_plan.tsv" \
+  bash tests/spares/run.sh "$results/6_final.odb"
+
 # scan shift, four-state and stop-restart simulations on the final netlist
 # An ECO's scan chains are checked against the lengths its own log gives.
 final_odb=$(realpath -m "$results/6_final.odb")
@@ -105,13 +109,13 @@ if [ "$variant" != eco ]; then
 fi
 step netlist env "${sims_env[@]}" bash scripts/netlist_sims.sh "$results/6_final.odb"
 
-# hand-off views of a release run, with the stop-restart results above and the
-# record run's extraction
+# hand-off views of a release run, with the spare tables and stop-restart
+# results above and the record run's extraction
 if [ -n "$release_pid" ] && [ -n "${HANDOFF_RUN:-}" ]; then
   handoff_env=()
   if [ "$variant" != eco ]; then
     handoff_env=(HANDOFF_SOURCE="$results" HANDOFF_WORK="$own_build/handoff"
-      HANDOFF_RESULTS="$own_build/results/stop_restart")
+      HANDOFF_RESULTS="$own_build/results/stop_restart" HANDOFF_SPARES="$own_build/results/spares")
   fi
   step handoff make handoff RUN="$HANDOFF_RUN" "${handoff_env[@]}" \
     HANDOFF_SIGNOFF_PARASITICS="$own_build/signoff_record/$name/parasitics"

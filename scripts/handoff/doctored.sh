@@ -110,5 +110,13 @@ sed 's/"sha1": "[0-9a-f]*"/"sha1": "000000000000"/' "$views/stop_restart/results
   > "$copy/stop_restart/results.json"
 finish_case
 
+# spares: one spare cell listed 10 um east of its place
+start_case spare_moved spares spares
+rm -f "$copy/spares"
+mkdir "$copy/spares"
+ln -s "$views"/spares/* "$copy/spares/"
+doctor spares/spare_cells.tsv awk -F '\t' -v OFS='\t' 'NR == 2 { $5 = sprintf("%.3f", $5 + 10) } 1'
+finish_case
+
 echo "doctored: ${caught} caught, ${#missed[@]} missed${missed[*]:+ (${missed[*]})}"
 [ ${#missed[@]} -eq 0 ]

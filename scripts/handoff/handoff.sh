@@ -9,6 +9,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 # the stop-restart results of the run, written by the own checks under build/
 results=${HANDOFF_RESULTS:-$root/build/results/stop_restart}
+spares=${HANDOFF_SPARES:-$root/build/results/spares}
 
 # one OpenROAD session, then every output it owes
 session() {
@@ -53,6 +54,7 @@ check_command() {
       "$views/stop_restart/results.rst=$results/results.rst"
       "$views/stop_restart/results.json=$results/results.json") ;;
     signoff) argv=(python3 "$here/check_views.py" signoff "$views" $HANDOFF_SIGNOFF_SPEFS) ;;
+    spares) argv=(openroad -no_splash -python -exit "$here/check_spares.py" "$views" "$HANDOFF_ODB" "$spares") ;;
     *) return 1 ;;
   esac
 }
@@ -65,7 +67,7 @@ readback() {
   local checks=("$@")
   if [ ${#checks[@]} -eq 0 ]; then
     checks=(abstract gds netlists liberty_slow liberty_typ liberty_fast spef_slow spef_typ spef_fast
-      sdc_func sdc_shift corners copies)
+      sdc_func sdc_shift corners copies spares)
     if [ -n "${HANDOFF_SIGNOFF_SPEFS:-}" ]; then
       checks+=(signoff)
     else
@@ -125,6 +127,9 @@ describe() {
         "write_timing_model, functional mode, no port drivers or loads" "$corner" ;;
     constraints/func.sdc) printf '%s\t%s\t%s' "constraints/func.sdc" "copy, sources /opt/signoff/sdc.tcl" "-" ;;
     constraints/shift.sdc) printf '%s\t%s\t%s' "constraints/shift.sdc" "copy" "-" ;;
+    spares/*)
+      printf '%s\t%s\t%s' "build/results/spares/${file#spares/}" \
+        "copy, scripts/spare_report.py on $odb" "-" ;;
     stop_restart/*)
       printf '%s\t%s\t%s' "build/results/stop_restart/${file#stop_restart/}" \
         "copy, scripts/netlist_sims.sh on the netlist of $(results_source)" "typ" ;;

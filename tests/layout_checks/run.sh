@@ -75,6 +75,15 @@ expect clock_missing_database fail "missing database" \
   env CHECK_ODB="$work/missing.odb" CHECK_OUT="$work/clock_missing" \
   openroad -exit -no_init scripts/check_clock_tree.tcl
 
+# clock tree: a register's clock pin and a spare flop's swapped, so the
+# register is reached by no clock and the spare is on the tree
+expect clock_spare_doctor pass "now on" \
+  env DOCTOR_IN="$base_odb" DOCTOR_OUT="$work/clock_spare.odb" \
+  openroad -exit -no_init "$here/swap_spare_clock.tcl"
+expect clock_spare_swapped fail "CLOCK TREE FAIL \(slow\): 1 sinks reached by no clock.*1 spare flops on a clock" \
+  env CHECK_ODB="$work/clock_spare.odb" CHECK_OUT="$work/clock_spare" CHECK_PARASITICS=estimate \
+  openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
+
 # clock span: one register of a clock net west of FIFO A1 moved east of it
 expect span_doctor pass "east of FIFO A1" \
   openroad -python -exit "$here/move_clock_sink.py" "$base_odb" "$work/clock_span.odb"

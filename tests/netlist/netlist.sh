@@ -42,7 +42,7 @@ json.dump(dict(
     path=name,
     kind="database" if source.suffix == ".odb" else "netlist",
     final=source.resolve() == final.resolve() if final.exists() else False,
-    final_path=str(final.relative_to(root)),
+    final_path=str(final.relative_to(root)) if final.is_relative_to(root) else str(final),
     sha1=hashlib.sha1(source.read_bytes()).hexdigest()[:12],
     date=time.strftime("%Y-%m-%d %H:%M", time.localtime(source.stat().st_mtime)),
     commit=git("rev-parse", "--short", "HEAD").strip(),

@@ -14,6 +14,8 @@ import records  # noqa: E402
 
 # the testbench's clock vector, most significant bit first
 CLOCKS = ["clk_rx", "clk_pix_a", "clk_pix_b", "pclk", "clk_ref"]
+# Spare flops are scan flops on no chain, known by their name alone.
+SPARE_PREFIX = "spare_"
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
@@ -69,6 +71,7 @@ class Netlist:
         for left, right in ASSIGN.findall(self.text):
             self.alias.setdefault(net_name(right), []).append(net_name(left))
             self.source[net_name(left)] = net_name(right)
+        self.spares = {name for name in self.flops if name.startswith(SPARE_PREFIX)}
 
     def clock(self, flop):
         """The port behind a flop's clock pin, through buffers, inverters and clock gates."""
@@ -129,15 +132,19 @@ def command_trace(args):
                            clocks=[clock for clock, _ in traced], segments=traced,
                            stitched=segments.get(chain) if segments else None, traced=len(order),
                            end=port or "none", latches=latches, recorded=recorded.get(chain) if recorded else None,
-                           first=order[0] if order else "", last=order[-1] if order else ""))
-    result = dict(netlist=str(args.netlist), scan_flops=len(netlist.flops),
-                  on_chains=sum(c["traced"] for c in chains), chains=chains,
+                           first=order[0] if order else "", last=order[-1] if order else "",
+                           spares=[flop for flop in order if flop in netlist.spares]))
+    result = dict(netlist=str(args.netlist), scan_flops=len(netlist.flops) - len(netlist.spares),
+                  spare_flops=len(netlist.spares),
+                  on_chains=sum(c["traced"] - len(c["spares"]) for c in chains), chains=chains,
                   flow_log=str(args.flow_log) if recorded else None)
     Path(args.out).write_text(json.dumps(result, indent=1))
     for c in chains:
         print(f"chain {c['chain']} {c['clock']:24} traced {c['traced']:4} to {c['end']:12} "
-              f"flow {c['recorded']}, lockup latches after flops {[at for at, _ in c['latches']]}")
-    print(f"{result['on_chains']} of {result['scan_flops']} scan flops on a chain")
+              f"flow {c['recorded']}, lockup latches after flops {[at for at, _ in c['latches']]}"
+              + (f", spares {c['spares']}" if c["spares"] else ""))
+    print(f"{result['on_chains']} of {result['scan_flops']} scan flops on a chain, "
+          f"{result['spare_flops']} spare flops left out")
 
 
 def command_groups(args):
@@ -223,6 +230,8 @@ def verdicts(trace, work):
             problems.append(f"domains {c['segments']}, flow stitched {c['stitched']}")
         if any(clock not in CLOCKS for clock in c["clocks"]):
             problems.append(f"clocked from {c['clocks']}")
+        if c.get("spares"):
+            problems.append(f"{len(c['spares'])} spare flops on the chain, {c['spares'][0]} first")
         for label, rows in (("all clocks", together), ("own clocks", alone), ("skewed clocks", skewed)):
             sim = rows.get(c["chain"])
             if sim is None:
@@ -344,6 +353,9 @@ def write_results(data, out):
         if run:
             reference = (f" The reference lengths came from ``{run['flow_log']}``." if run.get("flow_log")
                          else " No flow log was found, so the reference lengths were traced in the netlist.")
+            if run.get("spare_flops"):
+                reference += (f" Its {run['spare_flops']} spare flops (``spare_*``) were left out of the "
+                              "count of scan flops, and none may stand on a chain.")
             lines += [f"{label[0].upper() + label[1:]} run. {records.describe(run['source'], name == 'netlist')}"
                       + reference, ""]
 
@@ -401,6 +413,7 @@ def command_record(args):
             data[args.section] = dict(source=source, table=table["table"], passed=table["passed"],
                                       failed=table["failed"], build=args.build, runtime=args.runtime,
                                       fault=args.fault, unmet=args.unmet, flow_log=flow_log)
+        data[args.section]["spare_flops"] = trace.get("spare_flops")
         records.save(args.record, data, GENERATOR)
         write_results(data, args.out)
 
