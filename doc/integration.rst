@@ -273,6 +273,20 @@ register like the other read data bits, and ``ID`` reads ``32'h5244_5802``.
 The reset and disabled levels of the syncs under each polarity are given in
 the interface specification, section Sync polarity.
 
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to the base layout for changes in metal alone
+(the specification, Spare cells). They change no port, pin, timing view or
+function: every spare has its inputs tied low by tie cells of its own and
+its outputs open, and the spare flops sit in reset with their clock pins
+tied low. Their names start with ``spare_``, and the hand-off lists each
+one with its master, cluster and place (``views/spares``). The chip's
+netlist checks should expect the spare flops as registers without a clock
+and the open outputs of the spare gates. A later metal-only change of the
+block moves no cell and changes only metal and via layers, so the chip's
+base masks stay as they are.
+
 Known limitations
 -----------------
 

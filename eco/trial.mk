@@ -12,7 +12,7 @@ TRIAL_THREADS ?= 4
 # the flow's routing layers
 TRIAL_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/config.mk)
 TRIAL_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
-.PHONY: trial trial-src trial-synth trial-layout trial-edit trial-route trial-signoff
+.PHONY: trial trial-src trial-synth trial-layout trial-edit-run trial-route-run trial-report trial-signoff
 
 trial: trial-synth trial-layout trial-signoff
 
@@ -37,27 +37,44 @@ trial-synth: trial-src
 	$(ORFS) VERILOG_FILES="$(TRIAL_VERILOG)" synth
 	test -s $(TRIAL_FLOW)/results/ihp-sg13g2/rosarno_drx/base/1_2_yosys.v
 
-trial-layout: trial-edit trial-route
-
-trial-edit:
+# The edit runs again with every net whose base wire covers a pin of the
+# spares in use (eco/trial/pin_blockers.py), and after a routing round with
+# markers, with the nets that the markers name, for three rounds at most.
+trial-layout:
 	test -s $(TRIAL_FROM)/6_final.odb
 	mkdir -p $(TRIAL_RESULTS)
 	rm -f $(TRIAL_RESULTS)/6_*
 	cp $(TRIAL_FROM)/6_final.odb $(TRIAL_RESULTS)/6_eco_in.odb
 	cp $(firstword $(wildcard $(TRIAL_FROM)/6_final.sdc $(TRIAL_FROM)/6_1_fill.sdc)) $(TRIAL_RESULTS)/6_eco_in.sdc
+	$(MAKE) --no-print-directory trial-edit-run
+	openroad -python -exit eco/trial/pin_blockers.py $(TRIAL_RESULTS)/6_0_trial.odb \
+	  $(TRIAL_RESULTS)/6_0_trial_blockers.txt
+	for round in 1 2 3; do \
+	  $(MAKE) --no-print-directory trial-edit-run && \
+	  if $(MAKE) --no-print-directory trial-route-run; then exit 0; fi; \
+	  test -s $(TRIAL_RESULTS)/6_0_trial_drc.rpt || exit 1; \
+	  grep -o 'net:[^ ]*' $(TRIAL_RESULTS)/6_0_trial_drc.rpt | cut -c5- | sort -u \
+	    | grep -vxF -f $(TRIAL_RESULTS)/6_0_trial_nets.txt >> $(TRIAL_RESULTS)/6_0_trial_blockers.txt; \
+	  echo "trial: round $$round left markers, the nets they name are routed again"; \
+	done; exit 1
+	$(MAKE) --no-print-directory trial-report
+
+trial-edit-run:
 	$(ORFS) FLOW_VARIANT=trial NUM_CORES=$(TRIAL_THREADS) RUN_LOG_NAME_STEM=6_0_trial \
 	  RUN_SCRIPT=$(CURDIR)/eco/trial/trial_eco.tcl run
 	test -s $(TRIAL_RESULTS)/6_0_trial.odb
 
-trial-route:
-	test -s $(TRIAL_RESULTS)/6_0_trial.odb
+trial-route-run:
 	rm -f $(TRIAL_RESULTS)/6_1_* $(TRIAL_RESULTS)/6_final.*
 	MIN_ROUTING_LAYER=$(TRIAL_MIN_LAYER) MAX_ROUTING_LAYER=$(TRIAL_MAX_LAYER) \
 	  openroad -python -threads $(TRIAL_THREADS) -exit eco/trial/trial_route.py \
 	  $(TRIAL_RESULTS)/6_0_trial.odb $(TRIAL_RESULTS)/6_1_fill.odb \
 	  > $(FLOW_WORK)/logs/ihp-sg13g2/rosarno_drx/trial/6_0_trial_route.log 2>&1 || \
-	  { tail -n 30 $(FLOW_WORK)/logs/ihp-sg13g2/rosarno_drx/trial/6_0_trial_route.log; exit 1; }
-	tail -n 12 $(FLOW_WORK)/logs/ihp-sg13g2/rosarno_drx/trial/6_0_trial_route.log
+	  { grep -a '^trial_route' $(FLOW_WORK)/logs/ihp-sg13g2/rosarno_drx/trial/6_0_trial_route.log; exit 1; }
+	grep -a '^trial_route' $(FLOW_WORK)/logs/ihp-sg13g2/rosarno_drx/trial/6_0_trial_route.log
+
+trial-report:
+	test -s $(TRIAL_RESULTS)/6_1_fill.odb
 	cp $(TRIAL_RESULTS)/6_eco_in.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=trial NUM_CORES=$(TRIAL_THREADS) do-6_report do-gds
 	test -s $(TRIAL_RESULTS)/6_final.gds

@@ -110,6 +110,7 @@ proc new_net {stem} {
 # its holding nets
 set used {}
 set holding {}
+
 proc spare {type domain anchor} {
   set best ""
   set best_distance 1e18
@@ -458,6 +459,25 @@ foreach net $touched {
   if {[sinks $net] > 8} {
     error "trial: [$net getName] has [sinks $net] sinks"
   }
+}
+
+# nets whose base wires cover a pin of the spares in use, from a first run
+# of this edit (eco/trial/pin_blockers.py)
+set blockers $::env(RESULTS_DIR)/6_0_trial_blockers.txt
+if {[file exists $blockers]} {
+  set handle [open $blockers]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "trial: no net $name"
+    }
+    touch $net
+    puts "trial: [$net getName] covers a pin of a spare in use and is routed again"
+  }
+  close $handle
 }
 
 # global routes of the touched nets

@@ -47,93 +47,79 @@ def shapes(wire):
     return found
 
 
-# cells that the change brought into use
-# A wire of the base that passes over such a cell can cover its pins, so
-# the nets with a shape over one are left to the router as well.
-used_boxes = []
-for inst in block.getInsts():
-    if inst.getName().startswith("spare_") and "_hold_" not in inst.getName() and any(
-            iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()):
-        box = inst.getBBox()
-        used_boxes.append((box.xMin() - 1000, box.yMin() - 1000, box.xMax() + 1000, box.yMax() + 1000))
-
-
-def over_used(entry):
-    if entry[0] == "via":
-        x0 = x1 = entry[2]
-        y0 = y1 = entry[3]
-    else:
-        x0, y0, x1, y1 = entry[2:]
-    return any(x0 <= bx1 and x1 >= bx0 and y0 <= by1 and y1 >= by0 for bx0, by0, bx1, by1 in used_boxes)
-
-
 # held nets
 # Their global routes go too, since the router reads a special net's guides
 # and stops when they do not reach its pins (DRT-0218). They are put back
 # with the wires.
-held = []
-released = []
-boxes = 0
-for net in block.getNets():
-    if net.isSpecial() or net.getId() in touched_ids or net.getSigType() in ("POWER", "GROUND"):
-        continue
-    wire = net.getWire()
-    if wire is None:
-        continue
-    found = shapes(wire)
-    if any(over_used(entry) for entry in found):
-        released.append(net.getName())
-        continue
-    special = odb.dbSWire_create(net, "ROUTED")
-    for entry in found:
-        if entry[0] == "via":
-            odb.dbSBox_create(special, entry[1], entry[2], entry[3], "NONE")
-        else:
-            odb.dbSBox_create(special, *entry[1:], "NONE")
-        boxes += 1
-    guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
-               guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
-    net.clearGuides()
-    wire.detach()
-    net.setSpecial()
-    held.append((net, wire, guides))
-print("trial_route: %d spares in use, %d nets held as %d special shapes, %d nets to route, %d nets over the spares in use left to the router (%s)"
-      % (len(used_boxes), len(held), boxes, len(touched_nets), len(released), " ".join(released[:40])))
+def hold():
+    held = []
+    boxes = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getId() in touched_ids or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        special = odb.dbSWire_create(net, "ROUTED")
+        for entry in shapes(wire):
+            if entry[0] == "via":
+                odb.dbSBox_create(special, entry[1], entry[2], entry[3], "NONE")
+            else:
+                odb.dbSBox_create(special, *entry[1:], "NONE")
+            boxes += 1
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+                   guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+        net.clearGuides()
+        wire.detach()
+        net.setSpecial()
+        held.append((net, wire, guides))
+    return held, boxes
+
+
+def put_back(held):
+    for net, wire, guides in held:
+        for special in list(net.getSWires()):
+            odb.dbSWire_destroy(special)
+        net.clearSpecial()
+        wire.attach(net)
+        for layer, via_layer, box, congested, to_term, jumper in guides:
+            guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+
 
 # The base's stored pin access refers to access points of pins that the
 # held nets now make special, and the router stops on them when it writes
 # back (DRT-0300). It is cleared, and the router works it out again.
-depth = max(inst.getPinAccessIdx() for inst in block.getInsts()) + 1
-for lib in block.getDataBase().getLibs():
-    for master in lib.getMasters():
-        for index in range(depth):
-            master.clearPinAccess(index)
-for inst in block.getInsts():
-    inst.setPinAccessIdx(-1)
-    for iterm in inst.getITerms():
-        iterm.clearPrefAccessPoints()
+def clear_pin_access():
+    depth = max(inst.getPinAccessIdx() for inst in block.getInsts()) + 1
+    for lib in block.getDataBase().getLibs():
+        for master in lib.getMasters():
+            for index in range(depth):
+                master.clearPinAccess(index)
+    for inst in block.getInsts():
+        inst.setPinAccessIdx(-1)
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+
 
 # route
+# A marker that the held wires cause does not go away in later iterations,
+# so the router stops after eight.
 design.evalTclString("set_routing_layers -signal %s-%s" % (os.environ["MIN_ROUTING_LAYER"], os.environ["MAX_ROUTING_LAYER"]))
 report = os.path.join(os.path.dirname(target), "6_0_trial_drc.rpt")
-result = design.evalTclString("detailed_route -or_seed 42 -output_drc %s -verbose 1" % report)
+held, boxes = hold()
+print("trial_route: %d nets held as %d special shapes, %d nets to route" % (len(held), boxes, len(touched_nets)))
+clear_pin_access()
+result = design.evalTclString("detailed_route -or_seed 42 -droute_end_iter 8 -output_drc %s -verbose 1" % report)
 print("trial_route: detailed_route returned '%s'" % result)
 markers = 0
 if os.path.exists(report):
     with open(report) as handle:
         markers = sum(1 for line in handle if "violation type" in line)
+put_back(held)
 print("trial_route: %d router markers" % markers)
 
-# wires back
-for net, wire, guides in held:
-    for special in list(net.getSWires()):
-        odb.dbSWire_destroy(special)
-    net.clearSpecial()
-    wire.attach(net)
-    for layer, via_layer, box, congested, to_term, jumper in guides:
-        guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
-        guide.setIsConnectedToTerm(to_term)
-        guide.setIsJumper(jumper)
 unrouted = [net.getName() for net in touched_nets if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
 if unrouted:
     sys.exit("trial_route: %d touched nets have no wire: %s" % (len(unrouted), " ".join(unrouted[:10])))
