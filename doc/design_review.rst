@@ -354,8 +354,8 @@ during clock tree synthesis.
      - The flop joins a leaf of the clock that the register has in the RTL,
        within 300 um, never an SRAM feed or a delay chain net, and the
        reset join has the same bound.
-     - equivalence (clock and edge of each register) and the clock tree
-       check in the metal-only trial of run r26
+     - equivalence (clock and edge of each register) and sign-off's clocks
+       group in the metal-only trial of run r26
    * - S5
      - A direct scan hop has no hold fix in metal alone: with an early
        spare spliced before a flop on a late leaf, the 0.19 ns that
@@ -364,7 +364,8 @@ during clock tree synthesis.
      - A spare is spliced between flops on the leaf it joins, and each
        cluster has an ``sg13g2_dlygate4sd3_1`` for a hop that has no such
        pair.
-     - shift-mode hold in the metal-only trial's sign-off
+     - shift-mode hold in the metal-only trial's sign-off, and the scan
+       shift simulation of its netlist
    * - S6
      - The reach counted only the spare's own delay. With the next stage's
        slower edge, 250 um of wire costs a one-sized gate up to 0.64 ns,
@@ -408,3 +409,13 @@ during clock tree synthesis.
      - low
      - The plan is reworded on each point.
      - the specification, Spare cells
+
+Run r26, the trial base of release 1.4, and its metal-only trial ran the
+checks named in the last column, except where the run record says not:
+the spare report passed on the final database of the base configuration
+and on the trial's (four spares used); the trial kept ``base_layers``,
+pins, pin order and outline with no cell added or moved, 21 nets rerouted,
+and passed equivalence, the RTL check, slack (hold +0.126 ns in both modes
+at the fast corner), clocks and the scan shift of its netlist. Its routing
+check failed on four Metal2 spacing errors against held wires, which no
+row above foresaw (run record r26, Sign-off of the trial).

@@ -8,7 +8,7 @@ TRIAL_SRC     = build/trial/src
 TRIAL_FLOW    = build/trial/flow
 TRIAL_FROM   ?= $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/eco
 TRIAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/rosarno_drx/trial
-TRIAL_THREADS ?= 4
+TRIAL_THREADS ?= 6
 # the flow's routing layers
 TRIAL_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/config.mk)
 TRIAL_MAX_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)

@@ -35,3 +35,5 @@ r22,2026-12-26,eco,0.148,0.000,0.026,0,0,709410,base run of release 1.3's clock 
 r23,2026-12-26,eco,0.135,0.000,0.128,14,0,716245,release 1.3 chain at b2c3159 (12 threads) on the base that make release builds at 12 threads (f6abf8ed0def = r22 base; copied from a stopped release run): ECO stage with splits of unsized drivers; buf_1 on long nets to buf_4; hold margins 0.15; port nets kept out of repairs; antenna repair allows congestion (14 global-route overflows before detailed routing; 0 router violations). Base config SIGNOFF PASS (43.351 mW; goals met; own checks pass); release 1.3 (sync ECO) SIGNOFF FAIL on the setup goal alone (+0.050 ns of at least 0.078; FIFO A3 read to u_pix_a.u_unpack.data_q[20]) at 43.388 mW; not the release run
 r24,2026-12-27,eco,0.272,0.000,0.136,0,0,717915,release run of release 1.3: make release RUN=r24 from a clean clone at d937ee9 (12 threads; new 15-core machine; 3 h 56 min): base f6abf8ed0def and ECO stage 64c1685b00b5 as r23; sync ECO a0cce345bded with sg13g2_buf_4 on five slow o21ai_1 drivers (0 start cells moved or resized; 0 overflow in its incremental global route). Base config SIGNOFF PASS with the release bars (record 21 of 21 against r23). Release 1.3 recorded run SIGNOFF PASS (43.398 mW; goals 8 of 8); release run SIGNOFF FAIL on the record bar alone (setup 0.27197 against r23 record 0.050385); own checks pass on both netlists; hand-off views of both (figures are release 1.3 sync)
 r25,2026-12-27,eco,0.272,0.000,0.136,0,0,717915,release run of release 1.3: make release RUN=r25 from a clean clone at 381dcfd (12 threads; 15-core machine; 3 h 40 min): base f6abf8ed0def; ECO stage 64c1685b00b5 and sync ECO a0cce345bded as r24. Both configurations SIGNOFF PASS in the recorded run and in the release run with the release bars (record 21 of 21 each against r24's rows); release 1.3 43.398 mW (goals 8 of 8); own checks pass on both netlists; hand-off views of both with 14 of 14 read-back checks (figures are release 1.3 sync). An earlier start of r25 at 03:59 was stopped with the machine before it ended and is no result
+r26,2026-12-27,eco,0.133,0.000,0.126,0,0,736051,trial base of release 1.4 at 73204bd (12 threads): 61 spare clusters (1281 cells) after global placement; 0 global-route overflow and 0 router markers; base configuration SIGNOFF FAIL on grid and ir alone (2318 spare supply pins on no net: global_connect passes over dont_touch cells; fixed in b1b805b) with goals 6 of 6 (43.359 mW); sync layout stopped; metal-only trial of CTRL bit 2 from four spares with every untouched wire held (runs/r26.rst). An earlier start at 66bfa5c was stopped during CTS when the review changed the mix
+r27,2026-12-27,eco,-,-,-,0,-,-,base of release 1.4 with the spare supply fix at b1b805b (12 threads; own checks of c6a0ef0 pulled before its sign-off): 0 spare supply pins open; spare report PASS on the timing ECO stage database (c6220ea5c129); recorded sign-off of the base configuration: grid, ir, lvs, slack, clocks, equiv, rtl passed, electrical FAIL on one pin (u_link.word2_q[2] Q 312.1 fF of 300 at slow); stopped with the session before its sign-off and the sync configuration ended; no record

@@ -16,6 +16,8 @@ import records  # noqa: E402
 CLOCKS = ["clk_rx", "clk_pix_a", "clk_pix_b", "pclk", "clk_ref"]
 # Spare flops are scan flops on no chain, known by their name alone.
 SPARE_PREFIX = "spare_"
+# Spares that a metal-only change brought into use join a chain by design.
+USED_SPARES = {name for name in os.environ.get("SPARES_USED", "").split(",") if name}
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
@@ -71,7 +73,7 @@ class Netlist:
         for left, right in ASSIGN.findall(self.text):
             self.alias.setdefault(net_name(right), []).append(net_name(left))
             self.source[net_name(left)] = net_name(right)
-        self.spares = {name for name in self.flops if name.startswith(SPARE_PREFIX)}
+        self.spares = {name for name in self.flops if name.startswith(SPARE_PREFIX) and name not in USED_SPARES}
 
     def clock(self, flop):
         """The port behind a flop's clock pin, through buffers, inverters and clock gates."""

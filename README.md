@@ -21,6 +21,7 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.2 | 9225ea5 | r21 | SIGNOFF PASS, release bars, both configurations | the same databases as r19 and r20, built and signed off by one `make release` from the sources, with release 1.2's hand-off views |
 | 1.3 (not signed off) | d937ee9 | r24 | base configuration SIGNOFF PASS, release bars; release 1.3 SIGNOFF FAIL on the record bar alone (setup +0.272 ns against run r23's recorded +0.050) | clock power: release 1.3's clock plan and ECO stage, and release 1.2's ECO on that base with edge buffers on slow start drivers; 43.40 mW at the workload against release 1.1's 52.59 |
 | 1.3 | 381dcfd | r25 | SIGNOFF PASS, release bars, both configurations | the sources of d937ee9, built and signed off by one `make release` from a clean clone; the databases of r24 to the byte, compared with r24's record rows; release 1.3's hand-off views |
+| 1.4 (not signed off) | 73204bd | r26 | trial base: SIGNOFF FAIL on grid and ir alone (2,318 spare supply pins on no net, fixed in b1b805b); no release run yet | spare cells for metal-only changes (the specification, Spare cells), and a metal-only trial on that base (runs/r26.rst) |
 
 Release 1.3 (clock power) is the current release, and its reference build
 is commit 381dcfd with run r25 (runs/r25.rst). One `make release` there, in
@@ -36,8 +37,20 @@ to the byte (sha1 64c1685b00b5 for the base, a0cce345bded for release 1.3),
 and the record rows that the release bars compared with are run r24's. The
 hand-off views of release 1.3 are made by `make release` at that commit
 under build/sync/handoff/views, and their manifest is
-runs/r25_sync_handoff_manifest.tsv. The repository's default build is
-release 1.3's.
+runs/r25_sync_handoff_manifest.tsv. Release 1.3 is built from commit
+381dcfd; the work tree now builds release 1.4 (below).
+
+Release 1.4 (spare cells for metal-only changes) is in progress, and the
+work tree builds it: the base flow places 61 clusters of spare cells after
+global placement, and release 1.2's sync polarity ECO runs on that base as
+before. Its trial base, run r26 (runs/r26.rst), met every goal of release
+1.4 in the base configuration (43.36 mW, setup +0.133 ns, hold +0.126 ns)
+and failed sign-off on the spares' open supply pins alone, which commit
+b1b805b fixes. On its final database the metal-only trial (`make trial`)
+made CTRL bit 2 a scratch bit from four spares with no cell added, moved or
+resized, and routed the 21 nets it touched while every other wire stayed
+as it was (same record). Release 1.4 has no release run yet, so release
+1.3 stays the current release.
 
 Releases 1.1 and 1.2 are built from their commits in the table. Release
 1.2's reference build is commit 9225ea5 with run r21 (runs/r21.rst): one
@@ -83,7 +96,12 @@ release 1.2's signed-off figures are in runs/r21.rst.
 
 ## Open items
 
-- The detailed router does not keep the wires of untouched nets (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes.
+- Release 1.4 has no release run. Its base with the supply fix (run r27, commit b1b805b with the own checks of c6a0ef0) was built through the timing ECO stage; its base configuration's recorded sign-off passed grid and IR drop but failed electrical on one pin (`u_link.word2_q[2]` Q at 312.1 fF against 300 at the slow corner, after the ECO stage's final reroute), and the run was stopped before its sign-off and its sync configuration ended. The sync configuration of release 1.4 has not been signed off on any base.
+- The metal-only trial's layout has four Metal2 spacing errors between new wires and held ones, which the router does not report against special wires (runs/r26.rst, Sign-off of the trial).
+- runs/signoff.csv holds run r26's recorded rows for the base configuration. The sync configuration's rows of release 1.3 were taken out, since they describe a layout without spares (cell area 2.7% below release 1.4's); the first release run of release 1.4 therefore compares that configuration with its own recorded run, which is a weaker record bar than a comparison with an earlier run.
+- The base router runs Metal2 over the open pins of unused spares. A metal-only change therefore routes again the nets whose wires cover the pins it uses (five nets in the trial, runs/r26.rst, Metal-only trial), and such nets count as rerouted.
+- The reach of the spares is judged on the logic cells; 52 repair buffers in channels without logic lie beyond 250 um of any cluster (run r26, up to 337 um).
+- The detailed router does not keep the wires of untouched nets by itself (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes. The metal-only trial holds them as special wires instead (the specification, Spare cells, Using the spares).
 - The timing ECO stage upsizes for capacitance and slew without regard to hold. Hold-aware upsizing is not done (run record r19, Worst hold path).
 - Run r25's databases repeat run r24's to the byte at the flow's pinned twelve threads on machines of one kind; no other thread count or machine kind was tried.
 - The sync polarity ECO's check that no net has an instance's name has been routed in runs r24 and r25 only; an earlier trial without the naming fix left four nets without parasitics at sign-off (runs/r24.rst, Trial t34).
@@ -96,8 +114,8 @@ that need only the sources, the model self-test, the unit tests, the
 stop-restart and four-state simulations, the flow through placement with its
 checks and `signoff run --early`, and release 1.2's patched copy with its
 bench, and it ends with a line of passed and failed steps (14). A clean clone
-of commit 42778f6 passed all 14 in CI's setting (`.ci/run` with an empty
-HOME, 13 minutes on the current machine).
+of commit f2bfe58 passed all 14 in CI's setting (`.ci/run` with an empty
+HOME, 14 minutes on the current machine, beside other runs).
 
 `make signoff` (scripts/signoff_levels.sh) builds and signs off every level:
 the base flow (`make finish`) and its timing ECO stage (`make eco`), release
@@ -106,8 +124,9 @@ then signs off `signoff/rosarno_drx.toml` and `signoff/rosarno_drx_sync.toml`
 with `signoff run --record` and runs the project's own checks on both final
 netlists (scripts/signoff.sh): floorplan targets, clock-tree insertion and
 skew, clock nets across the FIFO pillars, TopMetal2 spacing, IR feed points,
-each also on a doctored input that must fail, and the scan shift, four-state
-and stop-restart simulations. It also writes the clock network power table
+the spare report (scripts/spare_report.py: clusters, cell types, reach and
+share), each also on a doctored input that must fail, and the scan shift,
+four-state and stop-restart simulations. It also writes the clock network power table
 of each configuration from its recorded run (scripts/clock_power.py). It
 prints a verdict line for each configuration and fails when either fails.
 Logs are in build/logs. It runs outside CI. Release run r21 took 3 hours
@@ -129,6 +148,15 @@ stage's database when it has release 1.1's checksum (eco/release_1.1.sha1) and
 signs off the base again otherwise, then runs the patched copy
 (`make sync-src`), its synthesis (`make sync-synth`), the layout ECO
 (`make sync-layout`) and sign-off of release 1.2 with the release bars.
+
+`make trial` is release 1.4's metal-only trial on the base's final
+database: the patched copy for a scratch bit in CTRL and its synthesis
+(`make trial-synth`), the edit that wires four spares into it
+(`make trial-edit`), the routing of the touched nets with every other wire
+held (`make trial-route`), and its sign-off with
+`signoff/rosarno_drx_trial.toml` (`make trial-signoff`), whose `[frozen]`
+keeps `base_layers`, pins, pin order and outline. It runs outside
+`make signoff`.
 
 Other targets: `make place`, `cts`, `grt`, `route` and `finish` (the flow in
 build/flow), `make eco ECO_ROUNDS=2`, `make eco-round ECO_FROM=... ECO_VARIANT=...`,
