@@ -1357,6 +1357,13 @@ router only avoids, and takes its global routes off for the run. The router
 then routes the touched nets alone, and the wires and global routes go back
 unchanged. The base's stored pin access is cleared before the run, since
 it names access points of pins that the held nets now make special, and
-the router works it out again. The antenna check follows, and a violation
-may be repaired only by a jumper to a higher layer, since a diode is a new
-cell. The metal-only trial (below) shows the method on the base.
+the router works it out again. The base's router runs Metal2 over the open pins of spares, so the nets
+whose wires cover a pin that the change uses are routed again with the
+touched ones, and after a routing round with markers, the nets that the
+markers name. The antenna check follows, and a violation may be repaired
+only by a jumper to a higher layer, since a diode is a new cell. The router
+checks a new wire against a held one with fewer spacing rules than against
+a routed wire, so the sign-off routing check can find spacing errors that
+it did not report. Run r26's metal-only trial (a scratch bit in CTRL from
+four spares, ``make trial``) made a change in metal alone this way, with
+21 nets rerouted and four such errors left (run record r26).
