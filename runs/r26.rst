@@ -314,8 +314,11 @@ Not done
 --------
 
 - The sync configuration was not run on this base (its layout ECO was
-  stopped), so the sync ECO with spares and its keeping of the spares'
-  dont_touch (the fix in ``eco/sync_eco.tcl``) are unchecked by a run.
+  stopped). On run r27's base the sync layout ECO ran with the fix that
+  keeps the spares' dont_touch (``eco/sync_eco.tcl``): it added three
+  repair cells, moved or resized no start cell, and the spare report passed
+  on its final database (``SPARES PASS: 61 clusters, 1281 cells, 0 used``).
+  It was not signed off.
 - The trial's DRC, grid and IR drop checks and its function groups were
   not run (above), and its four routing errors are not mended.
 - The trial's ``make trial-layout`` ran at six threads (now its pinned count) and then at eight;
