@@ -114,8 +114,8 @@ that need only the sources, the model self-test, the unit tests, the
 stop-restart and four-state simulations, the flow through placement with its
 checks and `signoff run --early`, and release 1.2's patched copy with its
 bench, and it ends with a line of passed and failed steps (14). A clean clone
-of commit f2bfe58 passed all 14 in CI's setting (`.ci/run` with an empty
-HOME, 14 minutes on the current machine, beside other runs).
+of commit 63d9b4c passed all 14 in CI's setting (`.ci/run` with an empty
+HOME, 13 minutes on the current machine, beside other runs).
 
 `make signoff` (scripts/signoff_levels.sh) builds and signs off every level:
 the base flow (`make finish`) and its timing ECO stage (`make eco`), release
