@@ -294,3 +294,55 @@ proc upsize_near_limit {margin} {
   puts "cap_split: $upsized drivers upsized, $kept pins near their limit left as they are, [llength $unsized] drivers of them without a larger size to be split"
   return $unsized
 }
+
+# Scan flip-flops that drive long nets take sg13g2_sdfrbpq_2 from a lower
+# share of their limit. Twice the load that broke the limit after this stage
+# was a scan flop's output on a long net: in a trial on r17's base one at 74%
+# gained an antenna diode and a detour and ended at 303 fF, and in run r27
+# u_link.word2_q[2] (897 um between its pins, seven loads and a scan input)
+# read 201 fF before the stage, 67% of its 300 fF, and 311 fF after it: its
+# wire went from 926 to 1,289 um with 360 um more on Metal3, as the antenna
+# rounds' detailed routing moved it. A growth of 1.6 is covered from 62.5%.
+# On r27's base, 102 flop outputs on nets longer than 700 um were between
+# 60% and 70% of their limits. (A closing round after the stage's routing,
+# which upsized that one flop on r27's ECO result and routed its six nets
+# again, let the detailed router reroute 279 nets against 988 violations
+# that it found on the loaded routes, and setup fell to -0.208 ns on a
+# clk_pix_a path whose o21ai_1 then drove 121 fF; it was not taken.)
+proc upsize_long_flops {margin min_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set larger [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+  set upsized 0
+  foreach pin [drivers_near_limit $margin] {
+    if {![regexp {^(.+)/Q$} $pin -> inst_name]} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set length [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$length <= $min_length} {
+      continue
+    }
+    $inst swapMaster $larger
+    puts [format "cap_split: %s on %.0f um near its limit, %s to sg13g2_sdfrbpq_2" $pin $length [$inst getName]]
+    incr upsized
+  }
+  puts "cap_split: $upsized flops on nets longer than $min_length um upsized"
+  return $upsized
+}

@@ -200,6 +200,7 @@ source [file join [file dirname [info script]] cap_split.tcl]
 # 503 cells and lost 0.18 ns of setup against the one at 75% (202 cells).
 # Drivers near a limit without a larger size are split as well.
 set unsized [upsize_near_limit 0.3]
+upsize_long_flops 0.4 700
 split_long_nets sg13g2_buf_4 0.3 $unsized
 repair_timing -setup -setup_margin $::env(DRX_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(DRX_ECO_HOLD_MARGIN) -repair_tns 100
