@@ -8,6 +8,7 @@
 # wires, which the router only avoids. The wires go back unchanged
 # afterwards. The touched nets are listed in 6_0_trial_nets.txt beside IN.
 import os
+import re
 import sys
 
 import odb
@@ -47,6 +48,43 @@ def shapes(wire):
     return found
 
 
+# The router's patches (the RECT entries of a routed net in DEF, mostly
+# 0.2 x 0.57 um of Metal2 below a via) are part of a wire but not of its
+# paths, and the Python API cannot read them (dbWireDecoder.getRect takes
+# C++ references). They are read from a DEF of the block. Without them, the
+# trial's new wires passed 0.17 um from four held patches, which the router
+# did not see and sign-off's routing check reported as Metal2 spacing errors.
+def patches():
+    path = os.path.join(os.path.dirname(target), "6_0_trial_patches.def")
+    odb.write_def(block, path)
+    found = {}
+    name = None
+    inside = False
+    rect = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)\s+RECT\s+"
+                      r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                name = start.group(1)
+            match = rect.search(line)
+            if match:
+                layer = tech.getDB().getTech().findLayer(match.group(1))
+                if layer is None:
+                    sys.exit("trial_route: no layer %s in a patch of %s" % (match.group(1), name))
+                x, y, x0, y0, x1, y1 = (int(value) for value in match.groups()[1:])
+                found.setdefault(name, []).append((layer, x + x0, y + y0, x + x1, y + y1))
+    os.remove(path)
+    return found
+
+
 # held nets
 # Their global routes go too, since the router reads a special net's guides
 # and stops when they do not reach its pins (DRT-0218). They are put back
@@ -54,6 +92,7 @@ def shapes(wire):
 def hold():
     held = []
     boxes = 0
+    patched = patches()
     for net in block.getNets():
         if net.isSpecial() or net.getId() in touched_ids or net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -66,6 +105,9 @@ def hold():
                 odb.dbSBox_create(special, entry[1], entry[2], entry[3], "NONE")
             else:
                 odb.dbSBox_create(special, *entry[1:], "NONE")
+            boxes += 1
+        for layer, x0, y0, x1, y1 in patched.get(net.getName(), []):
+            odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
             boxes += 1
         guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
                    guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
