@@ -1361,9 +1361,14 @@ the router works it out again. The base's router runs Metal2 over the open pins 
 whose wires cover a pin that the change uses are routed again with the
 touched ones, and after a routing round with markers, the nets that the
 markers name. The antenna check follows, and a violation may be repaired
-only by a jumper to a higher layer, since a diode is a new cell. The router
-checks a new wire against a held one with fewer spacing rules than against
-a routed wire, so the sign-off routing check can find spacing errors that
-it did not report. Run r26's metal-only trial (a scratch bit in CTRL from
-four spares, ``make trial``) made a change in metal alone this way, with
-21 nets rerouted and four such errors left (run record r26).
+only by a jumper to a higher layer, since a diode is a new cell. A held
+wire's copy takes the router's patches too (the short pieces of metal,
+mostly 0.2 by 0.57 um of Metal2 below a via, that the router adds to a net
+beside its paths), which the routing step reads from a DEF of the block.
+Run r26's metal-only trial (a scratch bit in CTRL from four spares,
+``make trial``) made a change in metal alone this way, with 21 nets
+rerouted, but its copies lacked the patches: the new wires passed 0.17 um
+from four of them, and the sign-off routing check found four Metal2
+spacing errors that the router had not seen (run record r26). With the
+patches held, run r29 routed the same change with no router marker and its
+routing check passed (run record r26, The trial with the patches held).

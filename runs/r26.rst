@@ -269,14 +269,14 @@ figure                trial      against
 
 ``frozen`` kept ``base_layers`` (the same cells in the same places, fill
 included), pins, pin order and outline. The four spacing errors lie
-between new wires and held ones: the router checks a new wire against
-special wires with fewer rules than against routed wires, and reported
-none. A further trial ran the router once more over the design with every
-wire back in place, so that it would see and mend them, but it stopped at
-once on the held nets' global routes (DRT-0218), which the base's final
-database keeps for every net but which no longer reach every pin. That
-pass is not in the step, and the four errors stay open for release 1.5's
-ECO (the README, Open items).
+between new wires and held ones, and the router reported none. This record
+first read that as the router checking special wires with fewer rules; the
+cause, found later, is that the held copies lacked the router's patches
+(The trial with the patches held, below). A further trial ran the router
+once more over the design with every wire back in place, so that it would
+see and mend them, but it stopped at once on the held nets' global routes
+(DRT-0218), which the base's final database keeps for every net but which
+no longer reach every pin. That pass is not in the step.
 
 The sign-off above is of the layout routed at six threads
 (``TRIAL_THREADS=6``); the further trial routed at eight threads, also
@@ -300,15 +300,60 @@ result, and no cell of the base moved. What went into the plan
   and the stored pin access cleared; 21 of 45,122 nets changed.
 - The base routes Metal2 over the open pins of spares, so the nets that
   cover a used pin are routed again (five here).
-- A held wire is checked with fewer spacing rules than a routed one, so
-  new wires can break a spacing rule against it that the router does not
-  report (four Metal2 errors here). This is open.
+- New wires broke a spacing rule against held ones that the router did
+  not report (four Metal2 errors here). The held copies lacked the router's
+  patches; with them held too, run r29's routing check passed (below).
 
 .. image:: r26_trial.png
 
 The picture is the trial's GDS (``klayout -zz -r scripts/layout_picture.py``
 with the cluster centres of the spare report as marks): the 61 clusters
 in black.
+
+The trial with the patches held (run r29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four errors were read off the trial's final database: each lies 0.17
+um from a Metal2 patch of a held net (for example ``_01272_``'s RECT of
+0.2 by 0.57 um below its via at 564.96, 1211.70 um, whose lower edge stood
+0.17 um above the new wire of ``trial_ctrl_2_net_1``). The router adds such
+patches to a wire beside its paths, and the held copies were made from the
+paths alone, so the router never saw them; the wires put back afterwards
+brought them back. The routing step now reads every net's patches from a
+DEF of the block and holds them as well (``eco/trial/trial_route.py``; the
+Python API cannot read a patch from the wire itself).
+
+Run r29 is ``make trial-layout TRIAL_THREADS=3`` on this run's final
+database (the ECO stage's, as above), from a work tree of commit 2822427
+with that change (committed as 22e0b69, which changes nothing else), beside
+a release run; three threads, not the pinned six, to leave the
+release run its twelve. Its edit used the same four spares and 16 touched
+nets, and the router routed 21 nets with every other wire held::
+
+    trial_route: 45101 nets held as 786501 special shapes, 21 nets to route
+    trial_route: 0 router markers
+    trial_route: check_antennas returned 0
+
+The held shapes grew by 75,800 patches against the first trial. Sign-off
+of the trial configuration then ran two subsets (``--only``, three lanes
+each)::
+
+    PASS  antenna      1 of 1 items passed, 89 s
+    PASS  frozen       4 of 4 items passed, 126 s
+    PASS  equiv        6 of 6 items passed, 160 s
+    PASS  electrical   19 of 19 items passed, 248 s
+    PASS  slack        36 of 36 items passed, 249 s
+    PASS  routing      6 of 6 items passed, 258 s
+    PASS  lvs          11 of 11 items passed, 489 s
+    PASS  drc          3 of 3 items passed, 1987 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+with setup +0.13255 ns and hold +0.12569 ns. The function groups, grid, IR
+drop, goals and the other groups were not run on r29 (the function groups
+for the reason above; grid and IR drop since this base's spare supplies are
+open). The scan shift was not run again on r29's netlist. The pinned
+six-thread layout with the patches held was not run.
 
 Not done
 --------
@@ -319,7 +364,8 @@ Not done
   repair cells, moved or resized no start cell, and the spare report passed
   on its final database (``SPARES PASS: 61 clusters, 1281 cells, 0 used``).
   It was not signed off.
-- The trial's DRC, grid and IR drop checks and its function groups were
-  not run (above), and its four routing errors are not mended.
+- The trial's grid and IR drop checks and its function groups were not
+  run (above). Its four routing errors were mended in run r29 (above),
+  whose DRC passed.
 - The trial's ``make trial-layout`` ran at six threads (now its pinned count) and then at eight;
   the eight-thread layout was not signed off.

@@ -37,3 +37,4 @@ r24,2026-12-27,eco,0.272,0.000,0.136,0,0,717915,release run of release 1.3: make
 r25,2026-12-27,eco,0.272,0.000,0.136,0,0,717915,release run of release 1.3: make release RUN=r25 from a clean clone at 381dcfd (12 threads; 15-core machine; 3 h 40 min): base f6abf8ed0def; ECO stage 64c1685b00b5 and sync ECO a0cce345bded as r24. Both configurations SIGNOFF PASS in the recorded run and in the release run with the release bars (record 21 of 21 each against r24's rows); release 1.3 43.398 mW (goals 8 of 8); own checks pass on both netlists; hand-off views of both with 14 of 14 read-back checks (figures are release 1.3 sync). An earlier start of r25 at 03:59 was stopped with the machine before it ended and is no result
 r26,2026-12-27,eco,0.133,0.000,0.126,0,0,736051,trial base of release 1.4 at 73204bd (12 threads): 61 spare clusters (1281 cells) after global placement; 0 global-route overflow and 0 router markers; base configuration SIGNOFF FAIL on grid and ir alone (2318 spare supply pins on no net: global_connect passes over dont_touch cells; fixed in b1b805b) with goals 6 of 6 (43.359 mW); sync layout stopped; metal-only trial of CTRL bit 2 from four spares with every untouched wire held (runs/r26.rst). An earlier start at 66bfa5c was stopped during CTS when the review changed the mix
 r27,2026-12-27,eco,-,-,-,0,-,-,base of release 1.4 with the spare supply fix at b1b805b (12 threads; own checks of c6a0ef0 pulled before its sign-off): 0 spare supply pins open; spare report PASS on the timing ECO stage database (c6220ea5c129); recorded sign-off of the base configuration: grid, ir, lvs, slack, clocks, equiv, rtl passed, electrical FAIL on one pin (u_link.word2_q[2] Q 312.1 fF of 300 at slow); stopped with the session before its sign-off and the sync configuration ended; no record
+r29,2026-12-27,trial,0.133,0.000,0.126,,0,,metal-only trial of release 1.4 again on run r26's final database with the held nets' router patches held too (eco/trial/trial_route.py of 22e0b69; make trial-layout at 3 threads beside release run r28): 21 nets routed with 0 router markers; sign-off subsets frozen equiv antenna electrical slack routing lvs drc PASS (the four Metal2 spacing errors of r26's trial gone); function groups grid ir goals not run (runs/r26.rst)

@@ -97,7 +97,7 @@ release 1.2's signed-off figures are in runs/r21.rst.
 ## Open items
 
 - Release 1.4 has no release run. Its base with the supply fix (run r27, commit b1b805b with the own checks of c6a0ef0) was built through the timing ECO stage; its base configuration's recorded sign-off passed grid and IR drop but failed electrical on one pin (`u_link.word2_q[2]` Q at 312.1 fF against 300 at the slow corner, after the ECO stage's final reroute), and the run was stopped before its sign-off and its sync configuration ended. Its sync layout ECO kept every spare intact (spare report PASS, no start cell moved or resized), but the sync configuration of release 1.4 has not been signed off on any base.
-- The metal-only trial's layout has four Metal2 spacing errors between new wires and held ones, which the router does not report against special wires (runs/r26.rst, Sign-off of the trial).
+- The metal-only trial's grid, IR drop, goals and function groups have not been run (runs/r26.rst). Its four Metal2 spacing errors of run r26 came from held copies without the router's patches; run r29, with the patches held, passed routing and DRC (runs/r26.rst, The trial with the patches held), at three threads rather than the pinned six.
 - runs/signoff.csv holds run r26's recorded rows for the base configuration. The sync configuration's rows of release 1.3 were taken out, since they describe a layout without spares (cell area 2.7% below release 1.4's); the first release run of release 1.4 therefore compares that configuration with its own recorded run, which is a weaker record bar than a comparison with an earlier run.
 - The base router runs Metal2 over the open pins of unused spares. A metal-only change therefore routes again the nets whose wires cover the pins it uses (five nets in the trial, runs/r26.rst, Metal-only trial), and such nets count as rerouted.
 - The reach of the spares is judged on the logic cells; 52 repair buffers in channels without logic lie beyond 250 um of any cluster (run r26, up to 337 um).
