@@ -40,8 +40,12 @@ foreach net [$block getNets] {
 # edge_limit on a path with less than slack_limit of setup slack is listed;
 # it gets a buffer beside it, which then drives all its loads (below). The
 # global routes' estimate replaces these parasitics before the repair.
+# slack_limit is the setup goal (0.078 ns) plus twice that 86 ps. With 0.5,
+# run r28 buffered ten drivers on release 1.4's base, nine of them on paths
+# with 0.35 to 0.41 ns of setup slack, and the ECO added 68 cells against its
+# goal of 64; the 0.138 ns path of _74714_ is the one under 0.25.
 set edge_limit 1.0
-set slack_limit 0.5
+set slack_limit 0.25
 set edge_buffer sg13g2_buf_4
 define_process_corner -ext_model_index 0 X
 set start_spef $::env(RESULTS_DIR)/6_eco_in.spef

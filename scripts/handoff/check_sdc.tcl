@@ -25,6 +25,48 @@ set report [captured {
   check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 }]
 set lines [lmap line [split $report \n] { if {[string trim $line] eq ""} continue; set line }]
-verdict [expr {[llength $lines] == 0}] check_setup "[llength $lines] lines from check_setup[some $lines]"
+
+# The spare flops (release 1.4) have their clock pins tied low, so
+# check_setup lists them as unclocked register pins. Such a pin is expected
+# only on a flop named spare_DOMAIN_NN_dff_K whose CLK net a tie-low cell
+# drives; any other unclocked pin, and the warning's count if it names one,
+# stays in the report.
+proc spare_clock_tied {inst} {
+  set pin [get_pins -quiet $inst/CLK]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_pins 0
+set kept {}
+set header {}
+set count 0
+foreach line $lines {
+  set text [string trim $line]
+  if {[regexp {^Warning: There (?:are|is) ([0-9]+) unclocked register/latch pins?\.$} $text -> count]} {
+    set header $line
+    continue
+  }
+  if {[regexp {^(spare_[a-z_]+_[0-9]+_dff_[0-9]+)/CLK$} $text -> inst] && [spare_clock_tied $inst]} {
+    incr spare_pins
+    continue
+  }
+  lappend kept $line
+}
+if {$header ne {} && $count != $spare_pins} {
+  set kept [linsert $kept 0 $header]
+}
+verdict [expr {[llength $kept] == 0}] check_setup \
+  "[llength $kept] lines from check_setup, besides $spare_pins unclocked clock pins of spare flops tied low[some $kept]"
 
 finish "sdc check"

@@ -88,6 +88,12 @@ start_case sdc_port sdc_func sdc_func
 doctor rosarno_drx_func.sdc sed '0,/get_ports {phy_lock}/s//get_ports {phy_locked}/'
 finish_case
 
+# SDC: an unclocked flop that is not a spare (a spare flop renamed), whose
+# clock pin check_setup lists beside the spares' tied ones
+start_case sdc_unclocked sdc_func sdc_func
+doctor rosarno_drx.v sed '0,/spare_clk_rx_00_dff_0 /s//extra_clk_rx_00_dff_0 /'
+finish_case
+
 # corners: the slow SPEF as extracted, without sign-off's scaling
 start_case spef_unscaled corners "liberty_slow liberty_typ liberty_fast corners"
 rm -f "$copy/rosarno_drx_slow.spef"
