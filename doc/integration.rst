@@ -287,6 +287,20 @@ and the open outputs of the spare gates. A later metal-only change of the
 block moves no cell and changes only metal and via layers, so the chip's
 base masks stay as they are.
 
+The block holds 61 clusters of spares (31 in the CLK_RX domain, 13 in
+CLK_PIXA's, 11 in CLK_PIXB's, 5 in PCLK's and one in CLK_REF's), 1,281
+cells in all: 122 scan flip-flops with reset (``sg13g2_sdfrbpq_1``), 122
+each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_inv_1``, 61 each
+of ``sg13g2_buf_4``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``,
+``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_dlygate4sd3_1``,
+``sg13g2_tiehi`` and ``sg13g2_tielo``, and 305 tie-low cells that hold
+their inputs (run r28's spare report). The chip's static timing should
+expect the 122 spare flops' clock pins as unclocked register pins: OpenSTA's
+``check_setup`` lists them, and the block's own read-back of its SDC views
+takes exactly those pins, on flops named ``spare_*_dff_*`` whose clock net a
+tie-low cell drives. The spares draw leakage only, which the block's power
+figures include.
+
 Known limitations
 -----------------
 

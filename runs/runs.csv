@@ -38,3 +38,4 @@ r25,2026-12-27,eco,0.272,0.000,0.136,0,0,717915,release run of release 1.3: make
 r26,2026-12-27,eco,0.133,0.000,0.126,0,0,736051,trial base of release 1.4 at 73204bd (12 threads): 61 spare clusters (1281 cells) after global placement; 0 global-route overflow and 0 router markers; base configuration SIGNOFF FAIL on grid and ir alone (2318 spare supply pins on no net: global_connect passes over dont_touch cells; fixed in b1b805b) with goals 6 of 6 (43.359 mW); sync layout stopped; metal-only trial of CTRL bit 2 from four spares with every untouched wire held (runs/r26.rst). An earlier start at 66bfa5c was stopped during CTS when the review changed the mix
 r27,2026-12-27,eco,-,-,-,0,-,-,base of release 1.4 with the spare supply fix at b1b805b (12 threads; own checks of c6a0ef0 pulled before its sign-off): 0 spare supply pins open; spare report PASS on the timing ECO stage database (c6220ea5c129); recorded sign-off of the base configuration: grid, ir, lvs, slack, clocks, equiv, rtl passed, electrical FAIL on one pin (u_link.word2_q[2] Q 312.1 fF of 300 at slow); stopped with the session before its sign-off and the sync configuration ended; no record
 r29,2026-12-27,trial,0.133,0.000,0.126,,0,,metal-only trial of release 1.4 again on run r26's final database with the held nets' router patches held too (eco/trial/trial_route.py of 22e0b69; make trial-layout at 3 threads beside release run r28): 21 nets routed with 0 router markers; sign-off subsets frozen equiv antenna electrical slack routing lvs drc PASS (the four Metal2 spacing errors of r26's trial gone); function groups grid ir goals not run (runs/r26.rst)
+r28,2026-12-27,eco,0.138,0.000,0.131,0,0,735879,first release run of release 1.4: make release RUN=r28 from a clean clone at 2822427 (12 threads; 2 h 24 min): base 4430129f4a24 (as r27) and ECO stage 3720a552d8d5 with upsize_long_flops (104 flops); base SIGNOFF PASS in the recorded run (43.339 mW; goals 6 of 6) and FAIL in the release run on record alone (excepted_endpoints 12486 against r26's 12490: antenna diode pins); release 1.4 (sync) SIGNOFF FAIL on cells_added 68 of at most 64 alone (43.377 mW, setup 0.361, hold 0.121); hand-off SDC read-back failed on the spare flops' tied clock pins (no manifest); own checks otherwise pass; fixes in 5d6cec2 (runs/r28.rst)

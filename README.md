@@ -22,6 +22,7 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.3 (not signed off) | d937ee9 | r24 | base configuration SIGNOFF PASS, release bars; release 1.3 SIGNOFF FAIL on the record bar alone (setup +0.272 ns against run r23's recorded +0.050) | clock power: release 1.3's clock plan and ECO stage, and release 1.2's ECO on that base with edge buffers on slow start drivers; 43.40 mW at the workload against release 1.1's 52.59 |
 | 1.3 | 381dcfd | r25 | SIGNOFF PASS, release bars, both configurations | the sources of d937ee9, built and signed off by one `make release` from a clean clone; the databases of r24 to the byte, compared with r24's record rows; release 1.3's hand-off views |
 | 1.4 (not signed off) | 73204bd | r26 | trial base: SIGNOFF FAIL on grid and ir alone (2,318 spare supply pins on no net, fixed in b1b805b); no release run yet | spare cells for metal-only changes (the specification, Spare cells), and a metal-only trial on that base (runs/r26.rst) |
+| 1.4 (not signed off) | 2822427 | r28 | first release run: base SIGNOFF PASS in its recorded run, FAIL in the release run on the record bar alone (`excepted_endpoints` 12,486 against run r26's 12,490); release 1.4 SIGNOFF FAIL on `cells_added` alone (68 of at most 64); hand-off SDC read-back failed on the spare flops' tied clock pins; fixes in 5d6cec2 and r28's base rows in runs/signoff.csv | the spare cells of r26 with the ECO stage's rule for long flop nets (runs/r28.rst) |
 
 Release 1.3 (clock power) is the current release, and its reference build
 is commit 381dcfd with run r25 (runs/r25.rst). One `make release` there, in
@@ -43,14 +44,24 @@ runs/r25_sync_handoff_manifest.tsv. Release 1.3 is built from commit
 Release 1.4 (spare cells for metal-only changes) is in progress, and the
 work tree builds it: the base flow places 61 clusters of spare cells after
 global placement, and release 1.2's sync polarity ECO runs on that base as
-before. Its trial base, run r26 (runs/r26.rst), met every goal of release
-1.4 in the base configuration (43.36 mW, setup +0.133 ns, hold +0.126 ns)
-and failed sign-off on the spares' open supply pins alone, which commit
-b1b805b fixes. On its final database the metal-only trial (`make trial`)
-made CTRL bit 2 a scratch bit from four spares with no cell added, moved or
-resized, and routed the 21 nets it touched while every other wire stayed
-as it was (same record). Release 1.4 has no release run yet, so release
-1.3 stays the current release.
+before. Its first release run, r28 at commit 2822427 (runs/r28.rst), met
+every goal of release 1.4 in both configurations but one: the base read
+43.34 mW, setup +0.138 ns and hold +0.131 ns with SIGNOFF PASS in its
+recorded run, and release 1.4 43.38 mW, setup +0.361 ns and hold +0.121 ns.
+It was not signed off: the base's release run failed the record bar on
+`excepted_endpoints` (12,486 against run r26's committed 12,490, since the
+antenna diodes' pins count as endpoints and the diodes changed with the
+ECO stage), release 1.4 added 68 cells against its goal of 64 (ten edge
+buffers where one answers a seen loss), and the hand-off's SDC read-back
+failed on the spare flops' tied clock pins. Commit 5d6cec2 answers the last
+two, and runs/signoff.csv now holds r28's base rows; the base flow and
+the ECO stage are unchanged since 2822427, so the next release run builds
+r28's base database again. On the trial base r26, the metal-only trial
+(`make trial`) made CTRL bit 2 a scratch bit from four spares with no cell
+added, moved or resized, and routed the 21 nets it touched while every
+other wire stayed as it was (runs/r26.rst; run r29 with the router's
+patches held passed routing and DRC). Release 1.4 has no passing release
+run yet, so release 1.3 stays the current release.
 
 Releases 1.1 and 1.2 are built from their commits in the table. Release
 1.2's reference build is commit 9225ea5 with run r21 (runs/r21.rst): one
@@ -96,9 +107,10 @@ release 1.2's signed-off figures are in runs/r21.rst.
 
 ## Open items
 
-- Release 1.4 has no release run. Its base with the supply fix (run r27, commit b1b805b with the own checks of c6a0ef0) was built through the timing ECO stage; its base configuration's recorded sign-off passed grid and IR drop but failed electrical on one pin (`u_link.word2_q[2]` Q at 312.1 fF against 300 at the slow corner, after the ECO stage's final reroute), and the run was stopped before its sign-off and its sync configuration ended. Its sync layout ECO kept every spare intact (spare report PASS, no start cell moved or resized), but the sync configuration of release 1.4 has not been signed off on any base.
+- Release 1.4 has no passing release run. Run r28 (runs/r28.rst) failed on three items, each with its cause read and a fix committed after it, but no release run has shown those fixes yet: the base's record bar (runs/signoff.csv now holds r28's base rows), release 1.4's `cells_added` (the sync ECO's edge-buffer limit, 5d6cec2; its trial on r28's base is in the record), and the hand-off's SDC read-back on the spare flops' tied clock pins (5d6cec2, checked on r28's views). Run r27's capacitance miss on `u_link.word2_q[2]` is fixed in 2822427 (electrical 19 of 19 in r28).
 - The metal-only trial's grid, IR drop, goals and function groups have not been run (runs/r26.rst). Its four Metal2 spacing errors of run r26 came from held copies without the router's patches; run r29, with the patches held, passed routing and DRC (runs/r26.rst, The trial with the patches held), at three threads rather than the pinned six.
-- runs/signoff.csv holds run r26's recorded rows for the base configuration. The sync configuration's rows of release 1.3 were taken out, since they describe a layout without spares (cell area 2.7% below release 1.4's); the first release run of release 1.4 therefore compares that configuration with its own recorded run, which is a weaker record bar than a comparison with an earlier run.
+- runs/signoff.csv holds run r28's recorded rows for the base configuration and none for the sync configuration: release 1.3's were taken out, since they describe a layout without spares, and r28's sync rows describe an ECO that changed after it. The next release run therefore compares that configuration with its own recorded run, which is a weaker record bar than a comparison with an earlier run. The base's `excepted_endpoints` moves with the antenna diodes, whose input pins the timer counts as endpoints (runs/r28.rst).
+- A detailed-router run on a loaded routed database reports hundreds of markers before any change (928 in its first iteration on run r27's ECO result, nearly all Metal1 spacing at clock buffers' pins) and reroutes neighbours to clear them, so no routing round after the ECO stage is used (runs/r28.rst).
 - The base router runs Metal2 over the open pins of unused spares. A metal-only change therefore routes again the nets whose wires cover the pins it uses (five nets in the trial, runs/r26.rst, Metal-only trial), and such nets count as rerouted.
 - The reach of the spares is judged on the logic cells; 52 repair buffers in channels without logic lie beyond 250 um of any cluster (run r26, up to 337 um).
 - The detailed router does not keep the wires of untouched nets by itself (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes. The metal-only trial holds them as special wires instead (the specification, Spare cells, Using the spares).
