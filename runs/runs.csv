@@ -39,3 +39,4 @@ r26,2026-12-27,eco,0.133,0.000,0.126,0,0,736051,trial base of release 1.4 at 732
 r27,2026-12-27,eco,-,-,-,0,-,-,base of release 1.4 with the spare supply fix at b1b805b (12 threads; own checks of c6a0ef0 pulled before its sign-off): 0 spare supply pins open; spare report PASS on the timing ECO stage database (c6220ea5c129); recorded sign-off of the base configuration: grid, ir, lvs, slack, clocks, equiv, rtl passed, electrical FAIL on one pin (u_link.word2_q[2] Q 312.1 fF of 300 at slow); stopped with the session before its sign-off and the sync configuration ended; no record
 r29,2026-12-27,trial,0.133,0.000,0.126,,0,,metal-only trial of release 1.4 again on run r26's final database with the held nets' router patches held too (eco/trial/trial_route.py of 22e0b69; make trial-layout at 3 threads beside release run r28): 21 nets routed with 0 router markers; sign-off subsets frozen equiv antenna electrical slack routing lvs drc PASS (the four Metal2 spacing errors of r26's trial gone); function groups grid ir goals not run (runs/r26.rst)
 r28,2026-12-27,eco,0.138,0.000,0.131,0,0,735879,first release run of release 1.4: make release RUN=r28 from a clean clone at 2822427 (12 threads; 2 h 24 min): base 4430129f4a24 (as r27) and ECO stage 3720a552d8d5 with upsize_long_flops (104 flops); base SIGNOFF PASS in the recorded run (43.339 mW; goals 6 of 6) and FAIL in the release run on record alone (excepted_endpoints 12486 against r26's 12490: antenna diode pins); release 1.4 (sync) SIGNOFF FAIL on cells_added 68 of at most 64 alone (43.377 mW, setup 0.361, hold 0.121); hand-off SDC read-back failed on the spare flops' tied clock pins (no manifest); own checks otherwise pass; fixes in 5d6cec2 (runs/r28.rst)
+r30,2026-12-27,eco,0.344,0.000,0.130,0,0,737615,release run of release 1.4: make release RUN=r30 from a clean clone at c4420ec (12 threads; 2 h 18 min): base 4430129f4a24 and ECO stage 3720a552d8d5 as r28; sync ECO fa97bc634dd0 with one edge buffer (cells_added 59). Both configurations SIGNOFF PASS in the recorded run and in the release run with the release bars (base record 21 of 21 against r28's rows; release 1.4 goals 8 of 8, 43.372 mW, record against its own recorded run); own checks pass on both netlists; hand-off views of both with 15 of 15 read-back checks (figures are release 1.4 sync)

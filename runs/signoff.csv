@@ -18,3 +18,22 @@ rosarno_drx,setup_slack_ns,0.138114
 rosarno_drx,synth_cells,44098
 rosarno_drx,timed_endpoints,30004
 rosarno_drx,wire_length_um,4.0522e+06
+rosarno_drx_sync,bench_burst_words_peak,1675
+rosarno_drx_sync,bench_cycles,84063
+rosarno_drx_sync,bench_delivered_pct,100
+rosarno_drx_sync,bench_new_lead_cycles,2839
+rosarno_drx_sync,bench_retry_lead_cycles,866
+rosarno_drx_sync,bench_turnaround_cycles,130
+rosarno_drx_sync,cell_area_um2,737615
+rosarno_drx_sync,core_area_um2,2.91742e+06
+rosarno_drx_sync,die_area_um2,2.99412e+06
+rosarno_drx_sync,excepted_endpoints,12536
+rosarno_drx_sync,exceptions,31
+rosarno_drx_sync,hold_slack_ns,0.129752
+rosarno_drx_sync,max_delays_ns,126.656
+rosarno_drx_sync,period_ns,8.333
+rosarno_drx_sync,power_mw,43.3718
+rosarno_drx_sync,setup_slack_ns,0.343714
+rosarno_drx_sync,synth_cells,43983
+rosarno_drx_sync,timed_endpoints,30064
+rosarno_drx_sync,wire_length_um,4.07717e+06

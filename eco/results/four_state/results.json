@@ -5,15 +5,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "a0cce345bded",
-   "date": "2026-12-27 07:54",
-   "commit": "381dcfd",
+   "sha1": "fa97bc634dd0",
+   "date": "2026-12-27 20:25",
+   "commit": "c4420ec",
    "changed": [],
-   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "262758 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 4,
-   "runs": 35
+   "build": 2,
+   "runs": 16
   },
   "result": {
    "verdict": "PASS",
@@ -33,15 +33,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "a0cce345bded",
-   "date": "2026-12-27 07:54",
-   "commit": "381dcfd",
+   "sha1": "fa97bc634dd0",
+   "date": "2026-12-27 20:25",
+   "commit": "c4420ec",
    "changed": [],
-   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "262758 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 4,
-   "runs": 35
+   "build": 2,
+   "runs": 17
   },
   "result": {
    "verdict": "FAIL",

@@ -5,11 +5,11 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "a0cce345bded",
-   "date": "2026-12-27 07:54",
-   "commit": "381dcfd",
+   "sha1": "fa97bc634dd0",
+   "date": "2026-12-27 20:25",
+   "commit": "c4420ec",
    "changed": [],
-   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "262758 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "table": [
    {
@@ -36,6 +36,7 @@
     "recorded": 603,
     "first": "u_parser.entry_seq_q[114]$_DFFE_PN0P_",
     "last": "u_link.word2_q[11]$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -83,6 +84,7 @@
     "recorded": 603,
     "first": "u_rsdec.in_data_q[2]$_DFFE_PN0P_",
     "last": "u_track_b.pos_pixel[10]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -130,6 +132,7 @@
     "recorded": 603,
     "first": "u_sched.phy_tx_data[10]$_DFF_PN0_",
     "last": "u_sched.u_pick_b.pick_base_q[10]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -177,6 +180,7 @@
     "recorded": 604,
     "first": "u_track_b.g_bank[1].g_slot[4].u_slot.count[0]$_DFFE_PN0P_",
     "last": "u_track_a.g_bank[5].g_slot[5].u_slot.count[1]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 604,
      "measured": 604,
@@ -224,6 +228,7 @@
     "recorded": 603,
     "first": "u_sched.u_pick_b.skip_near_q[37]$_DFF_PN0_",
     "last": "u_track_b.pending[32]$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -285,6 +290,7 @@
     "recorded": 604,
     "first": "u_sched.u_pick_b.skip_far_q[7]$_DFF_PN0_",
     "last": "u_pix_a.gate_hold_q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 604,
      "measured": 604,
@@ -346,6 +352,7 @@
     "recorded": 606,
     "first": "u_pix_a.u_unpack.rgb[20]$_DFF_PN0_",
     "last": "u_pix_b.u_unpack.read_black_q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 606,
      "measured": 606,
@@ -420,6 +427,7 @@
     "recorded": 608,
     "first": "u_pix_b.u_unpack.data_q[30]$_DFFE_PN0P_",
     "last": "u_ref.g_mask_sync[2].u_sync.q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 608,
      "measured": 608,
@@ -446,11 +454,12 @@
   ],
   "passed": 8,
   "failed": 0,
-  "build": "52",
-  "runtime": "1",
+  "build": "35",
+  "runtime": "0",
   "fault": "",
   "unmet": "",
-  "flow_log": "build/flow/logs/ihp-sg13g2/rosarno_drx/sync/6_0_sync.log"
+  "flow_log": "build/flow/logs/ihp-sg13g2/rosarno_drx/sync/6_0_sync.log",
+  "spare_flops": 122
  },
  "bad": {
   "source": {
@@ -458,11 +467,11 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "a0cce345bded",
-   "date": "2026-12-27 07:54",
-   "commit": "381dcfd",
+   "sha1": "fa97bc634dd0",
+   "date": "2026-12-27 20:25",
+   "commit": "c4420ec",
    "changed": [],
-   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "262758 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "table": [
    {
@@ -489,6 +498,7 @@
     "recorded": 603,
     "first": "u_parser.entry_seq_q[114]$_DFFE_PN0P_",
     "last": "u_link.word2_q[11]$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -536,6 +546,7 @@
     "recorded": 603,
     "first": "u_rsdec.in_data_q[2]$_DFFE_PN0P_",
     "last": "u_track_b.pos_pixel[10]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -583,6 +594,7 @@
     "recorded": 603,
     "first": "u_sched.phy_tx_data[10]$_DFF_PN0_",
     "last": "u_sched.u_pick_b.pick_base_q[10]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -630,6 +642,7 @@
     "recorded": 604,
     "first": "u_track_b.g_bank[1].g_slot[4].u_slot.count[0]$_DFFE_PN0P_",
     "last": "u_track_a.g_bank[5].g_slot[5].u_slot.count[1]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 604,
      "measured": 604,
@@ -677,6 +690,7 @@
     "recorded": 603,
     "first": "u_sched.u_pick_b.skip_near_q[37]$_DFF_PN0_",
     "last": "u_track_b.pending[32]$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -738,6 +752,7 @@
     "recorded": 604,
     "first": "u_sched.u_pick_b.skip_far_q[7]$_DFF_PN0_",
     "last": "u_pix_a.gate_hold_q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 604,
      "measured": 604,
@@ -799,6 +814,7 @@
     "recorded": 606,
     "first": "u_pix_a.u_unpack.rgb[20]$_DFF_PN0_",
     "last": "u_pix_b.u_unpack.read_black_q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 606,
      "measured": 606,
@@ -864,6 +880,7 @@
     "recorded": 608,
     "first": "u_pix_b.u_unpack.data_q[30]$_DFFE_PN0P_",
     "last": "u_rst_apb.stage1_q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 608,
      "measured": 607,
@@ -900,11 +917,12 @@
   ],
   "passed": 7,
   "failed": 2,
-  "build": "51",
-  "runtime": "0",
+  "build": "40",
+  "runtime": "1",
   "fault": "the SCD pin of flop 305 of chain 7 (u_rst_apb.stage2_q$_DFF_PN0_) was moved from net u_rst_apb.stage1_q to net u_ref.g_gray_sync[11].u_sync.d, which leaves out u_rst_apb.stage1_q$_DFF_PN0_",
   "unmet": "",
-  "flow_log": "build/flow/logs/ihp-sg13g2/rosarno_drx/sync/6_0_sync.log"
+  "flow_log": "build/flow/logs/ihp-sg13g2/rosarno_drx/sync/6_0_sync.log",
+  "spare_flops": 122
  },
  "lockup": {
   "source": {
@@ -912,11 +930,11 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "a0cce345bded",
-   "date": "2026-12-27 07:54",
-   "commit": "381dcfd",
+   "sha1": "fa97bc634dd0",
+   "date": "2026-12-27 20:25",
+   "commit": "c4420ec",
    "changed": [],
-   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "262758 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "table": [
    {
@@ -943,6 +961,7 @@
     "recorded": 603,
     "first": "u_parser.entry_seq_q[114]$_DFFE_PN0P_",
     "last": "u_link.word2_q[11]$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -990,6 +1009,7 @@
     "recorded": 603,
     "first": "u_rsdec.in_data_q[2]$_DFFE_PN0P_",
     "last": "u_track_b.pos_pixel[10]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -1037,6 +1057,7 @@
     "recorded": 603,
     "first": "u_sched.phy_tx_data[10]$_DFF_PN0_",
     "last": "u_sched.u_pick_b.pick_base_q[10]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -1084,6 +1105,7 @@
     "recorded": 604,
     "first": "u_track_b.g_bank[1].g_slot[4].u_slot.count[0]$_DFFE_PN0P_",
     "last": "u_track_a.g_bank[5].g_slot[5].u_slot.count[1]$_DFFE_PN0P_",
+    "spares": [],
     "together": {
      "expected": 604,
      "measured": 604,
@@ -1131,6 +1153,7 @@
     "recorded": 603,
     "first": "u_sched.u_pick_b.skip_near_q[37]$_DFF_PN0_",
     "last": "u_track_b.pending[32]$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 603,
      "measured": 603,
@@ -1192,6 +1215,7 @@
     "recorded": 604,
     "first": "u_sched.u_pick_b.skip_far_q[7]$_DFF_PN0_",
     "last": "u_pix_a.gate_hold_q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 604,
      "measured": 604,
@@ -1253,6 +1277,7 @@
     "recorded": 606,
     "first": "u_pix_a.u_unpack.rgb[20]$_DFF_PN0_",
     "last": "u_pix_b.u_unpack.read_black_q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 606,
      "measured": 606,
@@ -1327,6 +1352,7 @@
     "recorded": 608,
     "first": "u_pix_b.u_unpack.data_q[30]$_DFFE_PN0P_",
     "last": "u_ref.g_mask_sync[2].u_sync.q$_DFF_PN0_",
+    "spares": [],
     "together": {
      "expected": 608,
      "measured": 608,
@@ -1353,10 +1379,11 @@
   ],
   "passed": 7,
   "failed": 1,
-  "build": "57",
+  "build": "38",
   "runtime": "1",
   "fault": "the lockup latch of chain 5 after flop 242 (scan_lockup_5_1) had its GATE_N tied low, so it is always transparent",
   "unmet": "",
-  "flow_log": "build/flow/logs/ihp-sg13g2/rosarno_drx/sync/6_0_sync.log"
+  "flow_log": "build/flow/logs/ihp-sg13g2/rosarno_drx/sync/6_0_sync.log",
+  "spare_flops": 122
  }
 }

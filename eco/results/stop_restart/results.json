@@ -5,15 +5,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "a0cce345bded",
-   "date": "2026-12-27 07:54",
-   "commit": "381dcfd",
+   "sha1": "fa97bc634dd0",
+   "date": "2026-12-27 20:25",
+   "commit": "c4420ec",
    "changed": [],
-   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "262758 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 59,
-   "runs": 40,
+   "build": 44,
+   "runs": 23,
    "jobs": 4
   },
   "cases": [
@@ -740,15 +740,15 @@
    "kind": "database",
    "final": true,
    "final_path": "build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.odb",
-   "sha1": "a0cce345bded",
-   "date": "2026-12-27 07:54",
-   "commit": "381dcfd",
+   "sha1": "fa97bc634dd0",
+   "date": "2026-12-27 20:25",
+   "commit": "c4420ec",
    "changed": [],
-   "removed": "268225 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
+   "removed": "262758 physical cells (sg13g2_antennanp, sg13g2_fill_1, sg13g2_fill_2)"
   },
   "times": {
-   "build": 69,
-   "runs": 3,
+   "build": 40,
+   "runs": 1,
    "jobs": 4
   },
   "cut": "the RESET_B pin of u_rst_pixa.stage2_q$_DFF_PN0_ was disconnected from net pixa_reset_in_n and tied to 1'b1",

@@ -9,7 +9,7 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout of release 1.3, run r25](runs/r25_final.png)
+![final layout of release 1.4, run r30, spare clusters marked in black](runs/r30_final.png)
 
 ## Releases
 
@@ -23,45 +23,34 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.3 | 381dcfd | r25 | SIGNOFF PASS, release bars, both configurations | the sources of d937ee9, built and signed off by one `make release` from a clean clone; the databases of r24 to the byte, compared with r24's record rows; release 1.3's hand-off views |
 | 1.4 (not signed off) | 73204bd | r26 | trial base: SIGNOFF FAIL on grid and ir alone (2,318 spare supply pins on no net, fixed in b1b805b); no release run yet | spare cells for metal-only changes (the specification, Spare cells), and a metal-only trial on that base (runs/r26.rst) |
 | 1.4 (not signed off) | 2822427 | r28 | first release run: base SIGNOFF PASS in its recorded run, FAIL in the release run on the record bar alone (`excepted_endpoints` 12,486 against run r26's 12,490); release 1.4 SIGNOFF FAIL on `cells_added` alone (68 of at most 64); hand-off SDC read-back failed on the spare flops' tied clock pins; fixes in 5d6cec2 and r28's base rows in runs/signoff.csv | the spare cells of r26 with the ECO stage's rule for long flop nets (runs/r28.rst) |
+| 1.4 | c4420ec | r30 | SIGNOFF PASS, release bars, both configurations | the sources of r28 with the fixes of 5d6cec2, built and signed off by one `make release` from a clean clone; the base databases of r28 to the byte, compared with r28's record rows; release 1.4's hand-off views |
 
-Release 1.3 (clock power) is the current release, and its reference build
-is commit 381dcfd with run r25 (runs/r25.rst). One `make release` there, in
-a clean clone with an empty build folder, built every level and signed off
-both configurations with the release bars: the base configuration
-(release 1.3's clock plan `DRX_CLOCK_PLAN=1.3` and ECO stage, the
-specification's Clock power and Release 1.3's ECO stage) at 43.35 mW,
-setup +0.135 ns, hold +0.128 ns, and release 1.3 itself (release 1.2's
-sync polarity ECO on that base, with edge buffers on slow start drivers) at
-43.40 mW against release 1.1's 52.59, setup +0.272 ns, hold +0.136 ns.
-Every own check passed on both final netlists. The databases are run r24's
-to the byte (sha1 64c1685b00b5 for the base, a0cce345bded for release 1.3),
-and the record rows that the release bars compared with are run r24's. The
-hand-off views of release 1.3 are made by `make release` at that commit
-under build/sync/handoff/views, and their manifest is
-runs/r25_sync_handoff_manifest.tsv. Release 1.3 is built from commit
-381dcfd; the work tree now builds release 1.4 (below).
+Release 1.4 (spare cells for metal-only changes) is the current release,
+and its reference build is commit c4420ec with run r30 (runs/r30.rst). One
+`make release` there, in a clean clone with an empty build folder, built
+every level and signed off both configurations with the release bars: the
+base configuration (the base flow with 61 clusters of spare cells, 1,281
+cells, and the timing ECO stage) at 43.339 mW, setup +0.13811 ns,
+hold +0.13145 ns, and release 1.4 itself (release 1.2's sync polarity
+ECO on that base) at 43.372 mW, setup +0.34371 ns, hold
++0.12975 ns, against its goals of at most 44.0 mW, +0.078 ns and +0.024
+ns. Every own check passed on both final netlists, the spare report among
+them. The base databases are run r28's to the byte (sha1 4430129f4a24 for
+the base flow, 3720a552d8d5 for the ECO stage), and the base's record rows
+are run r28's; release 1.4's database is fa97bc634dd0, and its record bar
+compared with its own recorded run. Its hand-off views are made by `make
+release` at that commit under build/sync/handoff/views, with the manifest
+runs/r30_sync_handoff_manifest.tsv and the spare table under views/spares.
+The first release run of release 1.4, r28 (runs/r28.rst), failed on three
+items, which commit 5d6cec2 and r28's record rows answered. On the trial
+base r26, the metal-only trial (`make trial`) made CTRL bit 2 a scratch
+bit from four spares with no cell added, moved or resized (runs/r26.rst;
+run r29 with the router's patches held passed routing and DRC).
 
-Release 1.4 (spare cells for metal-only changes) is in progress, and the
-work tree builds it: the base flow places 61 clusters of spare cells after
-global placement, and release 1.2's sync polarity ECO runs on that base as
-before. Its first release run, r28 at commit 2822427 (runs/r28.rst), met
-every goal of release 1.4 in both configurations but one: the base read
-43.34 mW, setup +0.138 ns and hold +0.131 ns with SIGNOFF PASS in its
-recorded run, and release 1.4 43.38 mW, setup +0.361 ns and hold +0.121 ns.
-It was not signed off: the base's release run failed the record bar on
-`excepted_endpoints` (12,486 against run r26's committed 12,490, since the
-antenna diodes' pins count as endpoints and the diodes changed with the
-ECO stage), release 1.4 added 68 cells against its goal of 64 (ten edge
-buffers where one answers a seen loss), and the hand-off's SDC read-back
-failed on the spare flops' tied clock pins. Commit 5d6cec2 answers the last
-two, and runs/signoff.csv now holds r28's base rows; the base flow and
-the ECO stage are unchanged since 2822427, so the next release run builds
-r28's base database again. On the trial base r26, the metal-only trial
-(`make trial`) made CTRL bit 2 a scratch bit from four spares with no cell
-added, moved or resized, and routed the 21 nets it touched while every
-other wire stayed as it was (runs/r26.rst; run r29 with the router's
-patches held passed routing and DRC). Release 1.4 has no passing release
-run yet, so release 1.3 stays the current release.
+Release 1.3 (clock power) is built from commit 381dcfd with run r25
+(runs/r25.rst): one `make release` there signed off both configurations
+with the release bars, release 1.3 itself at 43.40 mW, setup +0.272 ns,
+hold +0.136 ns, with its hand-off manifest runs/r25_sync_handoff_manifest.tsv.
 
 Releases 1.1 and 1.2 are built from their commits in the table. Release
 1.2's reference build is commit 9225ea5 with run r21 (runs/r21.rst): one
@@ -78,6 +67,8 @@ record was then run r23's, from before the edge buffers (runs/r24.rst).
 
 Every figure is release 1.3's (the sync configuration) from run r25's
 sign-off runs and own checks, which read SIGNOFF PASS with the release bars;
+release 1.4's figures, from run r30, are in runs/r30.rst and have not been
+copied into this table;
 release 1.2's signed-off figures are in runs/r21.rst.
 
 | target (the specification's limit) | measured | run |
@@ -107,9 +98,9 @@ release 1.2's signed-off figures are in runs/r21.rst.
 
 ## Open items
 
-- Release 1.4 has no passing release run. Run r28 (runs/r28.rst) failed on three items, each with its cause read and a fix committed after it, but no release run has shown those fixes yet: the base's record bar (runs/signoff.csv now holds r28's base rows), release 1.4's `cells_added` (the sync ECO's edge-buffer limit, 5d6cec2; its trial on r28's base is in the record), and the hand-off's SDC read-back on the spare flops' tied clock pins (5d6cec2, checked on r28's views). Run r27's capacitance miss on `u_link.word2_q[2]` is fixed in 2822427 (electrical 19 of 19 in r28).
+- Release 1.4 is signed off by run r30 (runs/r30.rst); its first release run r28 failed on three items that commit 5d6cec2 and r28's record rows answered (runs/r28.rst). Its margins against release 1.3 fell in hold (+0.136 to +0.130 ns), CLK_PIXA skew (0.262 to 0.322 ns) and CLK_RX skew (0.506 to 0.521 ns), each within its goal or limit; the cause of CLK_PIXA's is read only as far as its extreme sinks (runs/r30.rst).
 - The metal-only trial's grid, IR drop, goals and function groups have not been run (runs/r26.rst). Its four Metal2 spacing errors of run r26 came from held copies without the router's patches; run r29, with the patches held, passed routing and DRC (runs/r26.rst, The trial with the patches held), at three threads rather than the pinned six.
-- runs/signoff.csv holds run r28's recorded rows for the base configuration and none for the sync configuration: release 1.3's were taken out, since they describe a layout without spares, and r28's sync rows describe an ECO that changed after it. The next release run therefore compares that configuration with its own recorded run, which is a weaker record bar than a comparison with an earlier run. The base's `excepted_endpoints` moves with the antenna diodes, whose input pins the timer counts as endpoints (runs/r28.rst).
+- runs/signoff.csv holds run r30's recorded rows of both configurations (the base's equal run r28's). Run r30 compared release 1.4 with its own recorded run, since no earlier row of that configuration described a layout with spares, which is a weaker record bar than a comparison with an earlier run. The base's `excepted_endpoints` moves with the antenna diodes, whose input pins the timer counts as endpoints (runs/r28.rst).
 - A detailed-router run on a loaded routed database reports hundreds of markers before any change (928 in its first iteration on run r27's ECO result, nearly all Metal1 spacing at clock buffers' pins) and reroutes neighbours to clear them, so no routing round after the ECO stage is used (runs/r28.rst).
 - The base router runs Metal2 over the open pins of unused spares. A metal-only change therefore routes again the nets whose wires cover the pins it uses (five nets in the trial, runs/r26.rst, Metal-only trial), and such nets count as rerouted.
 - The reach of the spares is judged on the logic cells; 52 repair buffers in channels without logic lie beyond 250 um of any cluster (run r26, up to 337 um).
