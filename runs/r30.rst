@@ -17,10 +17,10 @@ flow or the timing ECO stage.
   and in its release run with the release bars (goals 8 of 8, record 21 of
   21 against its own recorded run): 43.372 mW at the workload, setup
   +0.34371 ns, hold +0.12975 ns, 59 cells added and none moved.
-
-So release 1.4 is signed off by this run, at commit c4420ec.
 - Every own check passed in both configurations, the hand-off read-back
   (15 of 15 in each) and the spare report among them.
+
+So release 1.4 is signed off by this run, at commit c4420ec.
 
 .. image:: r30_final.png
 
@@ -39,6 +39,15 @@ The log of ``scripts/signoff_levels.sh``::
     20:00:22 sync layout ECO
     20:27:43 sync layout ECO: exit 0
     20:27:43 sync sign-off
+    21:18:51 done
+    rosarno_drx: PASS
+      signoff_record: SIGNOFF PASS
+      signoff_release: SIGNOFF PASS
+      make signoff: rosarno_drx PASS, 8 passed, 0 failed
+    rosarno_drx_sync: PASS
+      signoff_record: SIGNOFF PASS
+      signoff_release: SIGNOFF PASS
+      make signoff: rosarno_drx_sync PASS, 8 passed, 0 failed
 
 The whole run took 2 hours 18 minutes (19:00 to 21:18 UTC): the base flow
 and the ECO stage 60 minutes, the sync layout ECO 27 minutes, the sync
