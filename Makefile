@@ -38,6 +38,7 @@ include model/murphi/Makefile.inc
 -include eco/eco.mk
 -include eco/layout.mk
 -include eco/trial.mk
+-include eco/de.mk
 
 clean:
 	rm -rf build/*

@@ -202,7 +202,10 @@ the specification (Clocks, resets and clock stops, Release budget). While
 ``rx`` is in reset, ``phy_tx_valid`` is low, and while a pixel domain is in
 reset its display outputs are low. From release 1.2 each sync can be set
 active low, and the interface specification, section Sync polarity, gives
-what each sync level then means in reset and while a stream is disabled. A
+what each sync level then means in reset and while a stream is disabled.
+From release 1.5 the data enable of each panel can be set active low too;
+its levels in reset and while the stream is disabled are in section
+Data-enable polarity of the interface specification. A
 PCLK stop does not reset the APB domain, so the configuration survives
 power-manager gating, and an APB read of live status or a counter of a domain
 in reset completes with ``apb_slverr``.
@@ -300,6 +303,26 @@ expect the 122 spare flops' clock pins as unclocked register pins: OpenSTA's
 takes exactly those pins, on flops named ``spare_*_dff_*`` whose clock net a
 tie-low cell drives. The spares draw leakage only, which the block's power
 figures include.
+
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only change on the final layout of release 1.4: the
+same cells in the same places, fill included, with only metal and via
+layers changed, so the chip's base masks stay as they are. It keeps the
+pins, their order and the outline. ``CTRL`` bits 2 and 3 select an
+active-low ``pa_de`` and ``pb_de``, and ``ID`` reads ``32'h5244_5803``. The
+data-enable level in reset, while a stream is disabled before its first
+enable and after a run, is given in the interface specification, section
+Data-enable polarity. Note that a panel with an active-low data enable sees
+it asserted while its pixel domain is in reset and until the stream is
+first enabled.
+
+The change uses 16 spare cells, four of them flops, which now have clocks
+and sit on scan chains. The chip's static timing therefore sees four fewer
+unclocked spare clock pins (118 of 122), and the scan chains 5, 6 and 7
+grow by one, one and two flops against release 1.4. The hand-off lists the
+spares in use in ``views/spares``.
 
 Known limitations
 -----------------

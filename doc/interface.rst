@@ -74,7 +74,8 @@ From release 1.2 each sync of each panel can be made active low. Bit 31 of
 ``A_HSYNC`` selects an active-low ``pa_hsync`` and bit 31 of ``A_VSYNC`` an
 active-low ``pa_vsync``. ``B_HSYNC`` and ``B_VSYNC`` do the same for panel B.
 The bits reset to 0, which gives the active-high syncs of release 1.1. Data
-enable is active high on both panels.
+enable is active high on both panels up to release 1.4 (section Data-enable
+polarity below).
 
 A pixel engine takes the two bits with the rest of its timing copy when its
 synchronized enable rises, and applies them in the output register of each
@@ -82,10 +83,12 @@ sync, so every display output still comes from a register of its pixel
 domain. A polarity written while the stream is enabled reads back at once but
 has no effect on the panel until the stream is disabled and enabled again.
 
-A disabled engine drives all its outputs low, as a pixel domain in reset
-does. Note that low is the asserted level of an active-low sync. A panel with
-active-low syncs therefore sees both of them asserted, with data enable low,
-for as long as its stream is disabled or its domain is in reset.
+A disabled engine drives its syncs and RGB low, as a pixel domain in reset
+does. Note that low is the asserted level of an active-low sync. A panel
+with active-low syncs therefore sees both of them asserted for as long as
+its stream is disabled or its domain is in reset. Data enable is low there
+too, except after a run with an active-low data enable (section
+Data-enable polarity).
 
 The engine starts on the second pixel clock edge after its synchronized
 enable rises, because the first edge loads the enable register and the
@@ -94,7 +97,8 @@ and they stay there for four cycles while position (0, 0) passes through the
 pipeline. Pixel (0, 0) reaches the ports on the fifth edge of run, and from
 then on each sync is asserted within its interval of the timing (Rosarno-DRX
 specification, Pixel engines). When the synchronized enable falls, the
-outputs go low on the second edge after it.
+outputs go low on the second edge after it (data enable to its inactive
+level).
 
 =============================== ============== ==============================
 situation                       active high    active low
@@ -111,6 +115,45 @@ from pixel (0, 0) on            high within    low within the sync interval,
 For example, panel A at the default timing with bit 31 of ``A_HSYNC`` set
 drives ``pa_hsync`` low in x = 2,008 to 2,051 of every line and high
 elsewhere, from the first frame after the enable.
+
+Data-enable polarity
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the data enable of each panel can be made active low, for
+panels that take an active-low DE. Bit 2 of ``CTRL`` selects an active-low
+``pa_de`` and bit 3 an active-low ``pb_de``. The bits reset to 0, which
+gives the active-high data enable of earlier releases, and they read back
+at once.
+
+The engine copies its bit when its synchronized enable rises, together with
+the timing and the sync polarity bits, so a bit written while the stream
+runs has no effect on the panel until the stream is disabled and enabled
+again. Because the bits share ``CTRL`` with the enables, software usually
+writes the polarity in the same write that enables the stream.
+
+Unlike the syncs, data enable sits at its inactive level whenever no pixel
+is shown: in blanking, in the first four cycles of run, and while the
+stream is disabled. A disabled engine holds the polarity it took at its last
+enable, so with bit 2 set ``pa_de`` stays high after the stream is
+disabled. Until the first enable after a reset the engine holds 0, so
+``pa_de`` is low.
+
+=============================== ============== ==============================
+situation                       active high    active low
+=============================== ============== ==============================
+pixel domain in reset           low            low (asserted)
+disabled, before the first      low            low (asserted), since the
+enable after reset                             engine has not yet taken the
+                                               bit
+first four cycles of run        low            high
+blanking                        low            high
+visible pixel                   high           low
+disabled after a run            low            high
+=============================== ============== ==============================
+
+A panel with an active-low data enable therefore sees it asserted while the
+pixel domain is in reset and until its stream is first enabled. The
+syncs behave as in section Sync polarity under either data-enable polarity.
 
 APB
 ~~~
@@ -131,10 +174,13 @@ All registers are 32 bits. Unlisted bits read as zero.
 ======= ================= ====== ==================================================
 offset  name              access function
 ======= ================= ====== ==================================================
-0x000   ``ID``            RO     ``32'h5244_5802`` (``32'h5244_5801`` in
+0x000   ``ID``            RO     ``32'h5244_5803`` (``32'h5244_5802`` in
+                                 releases 1.2 to 1.4, ``32'h5244_5801`` in
                                  release 1.1)
-0x004   ``CTRL``          RW     bit 0: stream A enable; bit 1: stream B enable.
-                                 Reset value 0
+0x004   ``CTRL``          RW     bit 0: stream A enable; bit 1: stream B
+                                 enable; bit 2: ``pa_de`` active low and
+                                 bit 3: ``pb_de`` active low (from release
+                                 1.5). Reset value 0
 0x008   ``STATUS``        RO     live status from the ``ref`` domain, below
 0x00C   ``IRQ_STATUS``    RW1C   pending interrupt events, below
 0x010   ``IRQ_MASK``      RW     enables for ``IRQ_STATUS`` bits. Reset value 0

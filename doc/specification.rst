@@ -1372,3 +1372,51 @@ from four of them, and the sign-off routing check found four Metal2
 spacing errors that the router had not seen (run record r26). With the
 patches held, run r29 routed the same change with no router marker and its
 routing check passed (run record r26, The trial with the patches held).
+
+Data-enable polarity (release 1.5)
+----------------------------------
+
+Release 1.5 adds an active-low option for the data enable of each panel
+(the interface specification, Data-enable polarity) and raises the ID to
+``32'h5244_5803``. It is made in metal alone on release 1.4's final
+database, the sync polarity ECO's result: the same cells in the same
+places, fill included, with only metal and via layers changed. As for
+release 1.2, the change lives in eco/ as patches (eco/de/rtl.patch and
+eco/de/tb.patch, applied after release 1.2's patches by ``make de-src``),
+and the copy's synthesis is the reference of the equivalence check.
+
+In the RTL, ``CTRL`` bits 2 and 3 are two registers of the APB bank
+(``cfg_a_de_low`` and ``cfg_b_de_low``), each engine copies its bit into
+``de_low_q`` with the timing when its synchronized enable rises, and the
+output register of DE takes ``visible ^ de_low`` while the engine runs and
+``de_low`` in its last cycle before the gated clock stops. So DE sits at the
+inactive level of the copied polarity whenever no pixel is shown.
+
+The ECO script (eco/de/de_eco.tcl) builds this from 16 spares:
+
+===================== ======================================================
+part                  spares
+===================== ======================================================
+each CTRL bit         a flop and a MUX2 for the register, an inverter and an
+                      AOI21 in front of the read data bit's next-state gate,
+                      as in run r26's trial
+each engine's copy    a flop and a MUX2 on the hold of the sync polarity
+                      copies, and a BUF4 beside them that drives the copy
+                      across the block to the output register
+each DE output        an XNOR of the existing run-and-visible NAND with the
+                      copy, in place of the inverter that fed the register
+===================== ======================================================
+
+The inverter that the XNOR replaces keeps its input and loses its output
+net, like an unused spare. The ID needs no spare: release 1.2 put the new
+ID on read data bits 0 and 1 through two multiplexers while an ID read is
+captured, with a tie-low cell on bit 0 and a tie-high cell on bit 1, so bit
+0's multiplexer moves to the tie-high net, and the tie-low cell is left
+without a load.
+
+The spare flops take the clock of their RTL register: the configuration
+clock of the APB bank, and the ungated clock of each engine, on which the
+sync polarity copies sit (not the gated clock of the output register). Each
+is spliced into a scan chain beside a flop of that tree, as section Spare
+cells describes, and the touched nets are routed with every other wire
+held.

@@ -96,15 +96,24 @@ step layout env LAYOUT_RESULTS="$results" LAYOUT_WORK="$(realpath -m "$own_build
   bash tests/layout_checks/run.sh final
 
 # spare cells against the base's plan, and the same check on doctored copies
+# A metal-only change names the spares it uses in a list beside its edit.
+spares_used=""
+[ -f "$results/6_0_${variant}_spares.txt" ] && spares_used=$(tr -d '\n' < "$results/6_0_${variant}_spares.txt")
 step spares env SPARES_WORK="$own_build/results/spares" SPARES_PLAN="$base/3_3_spare_plan.tsv" \
-  bash tests/spares/run.sh "$results/6_final.odb"
+  SPARES_USED="$spares_used" bash tests/spares/run.sh "$results/6_final.odb"
+
+# mask layers of a metal-only change, against its start
+if [ -n "${MASK_START:-}" ]; then
+  step masks bash tests/mask_layers/run.sh "$MASK_START" "$results/6_final.gds" "$MASK_BAD_START" \
+    "$own_build/results/mask_layers"
+fi
 
 # scan shift, four-state and stop-restart simulations on the final netlist
 # An ECO's scan chains are checked against the lengths its own log gives.
 final_odb=$(realpath -m "$results/6_final.odb")
 sims_env=(FINAL_ODB="$final_odb")
 if [ "$variant" != eco ]; then
-  sims_env+=(BUILD_ROOT="$(realpath -m "$own_build")" RESULTS_SEED=0 DRX_ID="${DRX_ID:-}"
+  sims_env+=(BUILD_ROOT="$(realpath -m "$own_build")" RESULTS_SEED=0 DRX_ID="${DRX_ID:-}" SPARES_USED="$spares_used"
     FLOW_LOG="$(realpath -m "${FLOW_WORK:-build/flow}/logs/ihp-sg13g2/rosarno_drx/$variant/6_0_$variant.log")")
 fi
 step netlist env "${sims_env[@]}" bash scripts/netlist_sims.sh "$results/6_final.odb"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Every level from the sources: the base flow and its timing ECO stage, the
-# sync polarity ECO on that database, and sign-off of both configurations
+# sync polarity ECO on that database, the metal-only data-enable ECO on the
+# sync ECO's result, and sign-off of the three configurations
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -25,18 +26,20 @@ stamp() {
   echo "$(date -u +%H:%M:%S) $*"
 }
 
-# The patched copy's synthesis needs nothing from the base, so it runs
+# The patched copies' syntheses need nothing from the base, so they run
 # beside the flow.
 background sync_synth make --no-print-directory sync-synth
 synth_pid=$!
+background de_synth make --no-print-directory de-synth
+de_synth_pid=$!
 
 stamp "base flow"
 make --no-print-directory finish > "$logs/flow.log" 2>&1 &&
   make --no-print-directory eco > "$logs/eco.log" 2>&1
 flow_status=$?
 stamp "base flow and timing ECO stage: exit $flow_status"
-wait $synth_pid
-stamp "sync synthesis: exit $(status_of sync_synth)"
+wait $synth_pid $de_synth_pid
+stamp "sync synthesis: exit $(status_of sync_synth), data-enable synthesis: exit $(status_of de_synth)"
 
 # Base sign-off runs beside the ECO's layout on four lanes, as the layout
 # takes twelve threads.
@@ -53,18 +56,36 @@ if [ $flow_status = 0 ] && [ "$(status_of sync_synth)" = 0 ]; then
   stamp "sync layout ECO: exit $layout_status"
 fi
 
+# The data-enable ECO starts from the sync ECO's final database, and its
+# layout runs beside the sync sign-off.
+de_layout_status=1
 if [ $layout_status = 0 ]; then
   stamp "sync sign-off"
   SIGNOFF_CONFIG=signoff/rosarno_drx_sync.toml FINAL_VARIANT=sync OWN_BUILD=build/sync \
-    DRX_ID="32'h5244_5802" bash scripts/signoff.sh > "$logs/signoff_sync.log" 2>&1
-  echo $? > "$logs/signoff_sync.status"
+    DRX_ID="32'h5244_5802" background signoff_sync bash scripts/signoff.sh
+  sync_pid=$!
+  if [ "$(status_of de_synth)" = 0 ]; then
+    stamp "data-enable layout ECO"
+    make --no-print-directory de-layout > "$logs/de_layout.log" 2>&1
+    de_layout_status=$?
+    stamp "data-enable layout ECO: exit $de_layout_status"
+  fi
+  if [ $de_layout_status = 0 ]; then
+    stamp "data-enable sign-off"
+    SIGNOFF_CONFIG=signoff/rosarno_drx_de.toml FINAL_VARIANT=de OWN_BUILD=build/de \
+      DRX_ID="32'h5244_5803" MASK_START=build/flow/results/ihp-sg13g2/rosarno_drx/sync/6_final.gds \
+      MASK_BAD_START=build/flow/results/ihp-sg13g2/rosarno_drx/eco/6_final.gds \
+      bash scripts/signoff.sh > "$logs/signoff_de.log" 2>&1
+    echo $? > "$logs/signoff_de.status"
+  fi
+  wait $sync_pid
 fi
 [ $flow_status = 0 ] && wait $base_pid
 stamp "done"
 
 # verdict of each configuration
 failed=0
-for level in base:rosarno_drx:build sync:rosarno_drx_sync:build/sync; do
+for level in base:rosarno_drx:build sync:rosarno_drx_sync:build/sync de:rosarno_drx_de:build/de; do
   IFS=: read -r part name own_build <<< "$level"
   verdict=PASS
   if [ "$(status_of signoff_$part)" != 0 ]; then
@@ -81,4 +102,6 @@ done
 [ $flow_status = 0 ] || echo "base flow failed, see $logs/flow.log and $logs/eco.log"
 [ "$(status_of sync_synth)" = 0 ] || echo "sync synthesis failed, see $logs/sync_synth.log"
 [ $flow_status != 0 ] || [ $layout_status = 0 ] || echo "sync layout failed, see $logs/sync_layout.log"
+[ "$(status_of de_synth)" = 0 ] || echo "data-enable synthesis failed, see $logs/de_synth.log"
+[ $layout_status != 0 ] || [ $de_layout_status = 0 ] || echo "data-enable layout failed, see $logs/de_layout.log"
 [ $failed -eq 0 ]

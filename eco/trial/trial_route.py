@@ -6,7 +6,8 @@
 # and marking wires FIXED does not stop it. So every other signal net is
 # made special for the run, its wire detached and copied into special
 # wires, which the router only avoids. The wires go back unchanged
-# afterwards. The touched nets are listed in 6_0_trial_nets.txt beside IN.
+# afterwards. The touched nets are listed in STEM_nets.txt beside IN, where
+# STEM is $ECO_STEM (6_0_trial unless set).
 import os
 import re
 import sys
@@ -15,11 +16,12 @@ import odb
 from openroad import Design, Tech
 
 source, target = sys.argv[1], sys.argv[2]
+stem = os.environ.get("ECO_STEM", "6_0_trial")
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
 block = design.getBlock()
-with open(os.path.join(os.path.dirname(source), "6_0_trial_nets.txt")) as handle:
+with open(os.path.join(os.path.dirname(source), stem + "_nets.txt")) as handle:
     touched = [line.strip() for line in handle if line.strip()]
 touched_nets = []
 for name in touched:
@@ -55,7 +57,7 @@ def shapes(wire):
 # trial's new wires passed 0.17 um from four held patches, which the router
 # did not see and sign-off's routing check reported as Metal2 spacing errors.
 def patches():
-    path = os.path.join(os.path.dirname(target), "6_0_trial_patches.def")
+    path = os.path.join(os.path.dirname(target), stem + "_patches.def")
     odb.write_def(block, path)
     found = {}
     name = None
@@ -149,7 +151,7 @@ def clear_pin_access():
 # A marker that the held wires cause does not go away in later iterations,
 # so the router stops after eight.
 design.evalTclString("set_routing_layers -signal %s-%s" % (os.environ["MIN_ROUTING_LAYER"], os.environ["MAX_ROUTING_LAYER"]))
-report = os.path.join(os.path.dirname(target), "6_0_trial_drc.rpt")
+report = os.path.join(os.path.dirname(target), stem + "_drc.rpt")
 held, boxes = hold()
 print("trial_route: %d nets held as %d special shapes, %d nets to route" % (len(held), boxes, len(touched_nets)))
 clear_pin_access()
