@@ -11,9 +11,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set flow_dir [file normalize [file join [file dirname [info script]] .. .. flow]]
 
+proc connected {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 array set start_cell {}
 foreach inst [$block getInsts] {
-  set start_cell([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  set start_cell([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [connected $inst]]
 }
 puts "de: [array size start_cell] cells in the start database"
 
@@ -510,7 +519,8 @@ foreach {engine domain} {a clk_pix_a b clk_pix_b} {
 
 # ID 32'h5244_5803
 # Bit 0 of the ID is the tie-high of bit 1 now. The tie-low that gave it
-# keeps no load.
+# keeps its net without a load: a cell with no pin connected counts as
+# removed in sign-off's comparison with the start.
 set id_bit_0 [$block findInst sync_id_bit_0]
 set id_bit_1 [$block findInst sync_id_bit_1]
 if {$id_bit_0 eq "NULL" || $id_bit_1 eq "NULL"} {
@@ -522,7 +532,6 @@ if {[[$tie_low getMaster] getName] ne "sg13g2_tielo" || [[$tie_high getMaster] g
   error "de: the ID bits are not taken from tie cells"
 }
 connect [pin $id_bit_0 A1] [net_of $id_bit_1 A1]
-cut_output $tie_low L_LO
 
 foreach net [lsort -unique $holding] {
   $net setDoNotTouch 1
@@ -537,8 +546,8 @@ foreach inst [$block getInsts] {
   if {![info exists start_cell($name)]} {
     error "de: $name was added"
   }
-  if {$start_cell($name) ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-    error "de: $name moved or changed"
+  if {$start_cell($name) ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] [connected $inst]]} {
+    error "de: $name moved, changed or lost its last connection"
   }
 }
 if {[llength [$block getInsts]] != [array size start_cell]} {

@@ -115,23 +115,30 @@ release 1.2's signed-off figures are in runs/r21.rst.
 `.ci/run` with `TEST_CORES=12`. In three lanes it runs the sign-off groups
 that need only the sources, the model self-test, the unit tests, the
 stop-restart and four-state simulations, the flow through placement with its
-checks and `signoff run --early`, and release 1.2's patched copy with its
-bench, and it ends with a line of passed and failed steps (14). A clean clone
+checks and `signoff run --early`, the patched copies of releases 1.2 and 1.5
+with their benches, and the mutants of release 1.5's new logic
+(tests/de_mutants), and it ends with a line of passed and failed steps (17). A clean clone
 of commit 63d9b4c passed all 14 in CI's setting (`.ci/run` with an empty
 HOME, 13 minutes on the current machine, beside other runs).
 
 `make signoff` (scripts/signoff_levels.sh) builds and signs off every level:
-the base flow (`make finish`) and its timing ECO stage (`make eco`), release
-1.2's patched copy and its synthesis beside the flow, and the layout ECO. It
-then signs off `signoff/rosarno_drx.toml` and `signoff/rosarno_drx_sync.toml`
-with `signoff run --record` and runs the project's own checks on both final
-netlists (scripts/signoff.sh): floorplan targets, clock-tree insertion and
+the base flow (`make finish`) and its timing ECO stage (`make eco`), the
+patched copies of releases 1.2 and 1.5 and their syntheses beside the flow,
+release 1.2's layout ECO (`make sync-layout`) and release 1.5's metal-only
+ECO on its result (`make de-layout`). It then signs off
+`signoff/rosarno_drx.toml`, `signoff/rosarno_drx_sync.toml` and
+`signoff/rosarno_drx_de.toml` with `signoff run --record` and runs the
+project's own checks on the three final netlists (scripts/signoff.sh):
+floorplan targets, clock-tree insertion and
 skew, clock nets across the FIFO pillars, TopMetal2 spacing, IR feed points,
 the spare report (scripts/spare_report.py: clusters, cell types, reach and
 share), each also on a doctored input that must fail, and the scan shift,
-four-state and stop-restart simulations. It also writes the clock network power table
+four-state and stop-restart simulations, and for release 1.5 the mask
+layers that changed against release 1.4 (tests/mask_layers, which fails
+unless only metal and via layers differ, and fails as it must on a pair of
+layouts with new cells). It also writes the clock network power table
 of each configuration from its recorded run (scripts/clock_power.py). It
-prints a verdict line for each configuration and fails when either fails.
+prints a verdict line for each configuration and fails when any fails.
 Logs are in build/logs. It runs outside CI. Release run r21 took 3 hours
 16 minutes for both configurations at the flow's twelve threads, and
 release runs r24 and r25 3 hours 56 and 3 hours 40 minutes on machines of
@@ -140,17 +147,27 @@ the current kind (15 cores).
 `make release RUN=rNN` does the same with a recorded sign-off run of each
 configuration, then `signoff run --release` (nothing may be open, figures
 within 2% of the committed record) beside the own checks, and the hand-off
-views of both releases with the recorded run's extraction. Results go only
-under build/ (release 1.2's under build/sync), so the manifest is made from a
-clean work tree. `make results` copies them over the committed tables, and
-`make results BUILD_ROOT=build/sync RESULTS_DEST=eco/results
-SIGNOFF_NAME=rosarno_drx_sync` does so for release 1.2.
+views of every release with the recorded run's extraction. Results go only
+under build/ (release 1.2's under build/sync, release 1.5's under build/de),
+so the manifest is made from a clean work tree. `make results` copies them
+over the committed tables, `make results BUILD_ROOT=build/sync
+RESULTS_DEST=eco/results SIGNOFF_NAME=rosarno_drx_sync` does so for release
+1.2, and `make results BUILD_ROOT=build/de RESULTS_DEST=eco/de/results
+SIGNOFF_NAME=rosarno_drx_de` for release 1.5.
 
 `make sync-release RUN=rNN` is the ECO's part alone. It reuses the timing ECO
 stage's database when it has release 1.1's checksum (eco/release_1.1.sha1) and
 signs off the base again otherwise, then runs the patched copy
 (`make sync-src`), its synthesis (`make sync-synth`), the layout ECO
 (`make sync-layout`) and sign-off of release 1.2 with the release bars.
+
+`make de` is release 1.5's part alone on a build that holds release 1.4's
+final database: the patched copy (`make de-src`, release 1.2's patches and
+then eco/de/rtl.patch and eco/de/tb.patch) and its synthesis
+(`make de-synth`), the edit that wires 16 spares into the change
+(eco/de/de_eco.tcl), the routing of the touched nets with every other wire
+held, in up to three rounds (`make de-layout`), and its sign-off with the
+own checks (`make de-signoff`).
 
 `make trial` is release 1.4's metal-only trial on the base's final
 database: the patched copy for a scratch bit in CTRL and its synthesis
