@@ -124,14 +124,16 @@ if {[catch {
 
 # sinks: register and latch clock pins, and the clock pins of every macro
 # The spare flops are on no tree, so they are left out of the sinks, and a
-# clock that reaches one of them fails the check.
+# clock that reaches one of them fails the check. A spare flop that a
+# metal-only change names as used ($SPARES_USED) is an ordinary sink.
 set spare_prefix spare_
+set used_spares [split [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}] ,]
 set sinks {}
 set spares 0
 set clocked_spares {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-  if {[string match $spare_prefix* $name]} {
+  if {[string match $spare_prefix* $name] && [file dirname $name] ni $used_spares} {
     incr spares
     if {[llength [get_property $pin clocks]]} { lappend clocked_spares $name }
     continue

@@ -91,14 +91,15 @@ step clock_power python3 scripts/clock_power.py "$record_folder" --out "$own_bui
 step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \
   openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
 
-# clock tree, TopMetal2 spacing and feed points, each also on a doctored input
-step layout env LAYOUT_RESULTS="$results" LAYOUT_WORK="$(realpath -m "$own_build")/layoutchk/tests" \
-  bash tests/layout_checks/run.sh final
-
-# spare cells against the base's plan, and the same check on doctored copies
 # A metal-only change names the spares it uses in a list beside its edit.
 spares_used=""
 [ -f "$results/6_0_${variant}_spares.txt" ] && spares_used=$(tr -d '\n' < "$results/6_0_${variant}_spares.txt")
+
+# clock tree, TopMetal2 spacing and feed points, each also on a doctored input
+step layout env LAYOUT_RESULTS="$results" LAYOUT_WORK="$(realpath -m "$own_build")/layoutchk/tests" \
+  SPARES_USED="$spares_used" bash tests/layout_checks/run.sh final
+
+# spare cells against the base's plan, and the same check on doctored copies
 step spares env SPARES_WORK="$own_build/results/spares" SPARES_PLAN="$base/3_3_spare_plan.tsv" \
   SPARES_USED="$spares_used" bash tests/spares/run.sh "$results/6_final.odb"
 

@@ -4,11 +4,13 @@
 read_db $::env(DOCTOR_IN)
 set block [ord::get_db_block]
 
+# Spares that a change uses ($SPARES_USED) are registers like any other.
+set used_spares [split [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}] ,]
 set spare ""
 set register ""
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && [$inst getName] ni $used_spares} {
     if {$spare eq ""} { set spare $inst }
   } elseif {$register eq "" && [[$inst findITerm CLK] getNet] ne "NULL"} {
     set register $inst
