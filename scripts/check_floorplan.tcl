@@ -266,7 +266,7 @@ proc walk_chain {block chain limit} {
   while {$problem eq ""} {
     lassign [next_in_chain $net] next port
     if {$next eq ""} break
-    if {[string match $::spare_prefix* [$next getName]]} {
+    if {[is_spare $next]} {
       set problem "spare [$next getName] on the chain"
       break
     }
@@ -322,14 +322,20 @@ proc walk_chain {block chain limit} {
 source $project/constraints/func.sdc
 
 # Spare flops belong on no chain, so they are counted apart by their name.
+# Those that a metal-only change names as used ($SPARES_USED) are scan flops
+# like the others.
 set spare_prefix spare_
+set used_spares [split [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}] ,]
+proc is_spare {inst} {
+  return [expr {[string match $::spare_prefix* [$inst getName]] && [$inst getName] ni $::used_spares}]
+}
 set scan_flops 0
 set plain 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^sg13g2_s?dfrbp} $master]} continue
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[is_spare $inst]} {
     incr spare_flops
   } elseif {[string match sg13g2_sdfrbp* $master]} {
     incr scan_flops
@@ -390,7 +396,7 @@ if {$bypassed eq ""} {
 # bad case: a spare flop put at the head of chain 0 must fail the walk
 set spare ""
 foreach inst [$block getInsts] {
-  if {[string match $spare_prefix* [$inst getName]] && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {[is_spare $inst] && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
     set spare $inst
     break
   }

@@ -87,13 +87,13 @@ record_folder=build/signoff/$name
 [ -n "$release_pid" ] && record_folder=$own_build/signoff_record/$name
 step clock_power python3 scripts/clock_power.py "$record_folder" --out "$own_build/results/clock_power"
 
-# floorplan targets on the final layout
-step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" \
-  openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
-
 # A metal-only change names the spares it uses in a list beside its edit.
 spares_used=""
 [ -f "$results/6_0_${variant}_spares.txt" ] && spares_used=$(tr -d '\n' < "$results/6_0_${variant}_spares.txt")
+
+# floorplan targets on the final layout
+step floorplan env DESIGN="$results/6_final.odb" SYNTH="$base/1_synth.odb" SPARES_USED="$spares_used" \
+  openroad -no_splash -threads "$jobs" -exit scripts/check_floorplan.tcl
 
 # clock tree, TopMetal2 spacing and feed points, each also on a doctored input
 step layout env LAYOUT_RESULTS="$results" LAYOUT_WORK="$(realpath -m "$own_build")/layoutchk/tests" \
