@@ -990,6 +990,11 @@ keep.
 
 - Five mutants of the sign-off draw survive the bench. Each is equivalent for
   the reason given under Mutants.
+- From release 1.5 a panel with an active-low data enable sees DE asserted
+  (low) while its pixel domain is in reset and from reset until its stream
+  is first enabled, since the engine's copy of the polarity resets to 0
+  and is taken only when the enable rises. Taking the bit while disabled
+  would need a synchronizer for it in each engine.
 - The FIFO read bank-select register has no reset. It is loaded on every
   read, so no output depends on its start value.
 - The interrupt mask, the status levels and the received flags cross into
@@ -1420,3 +1425,13 @@ sync polarity copies sit (not the gated clock of the output register). Each
 is spliced into a scan chain beside a flop of that tree, as section Spare
 cells describes, and the touched nets are routed with every other wire
 held.
+
+The edit writes the names of the spares it uses beside its database
+(``6_0_de_spares.txt``), and the own checks take exactly those as cells in
+use: the spare report allows their connections, and the floorplan check,
+the clock tree check and the scan shift count the four flops as scan flops
+and clock sinks, while any other spare on a chain or a tree still fails
+them. A layer-by-layer comparison of the final GDS with release 1.4's
+(``tests/mask_layers``) fails unless only metal and via layers differ. In
+run r33 the change rerouted 74 nets, and Metal1 to Metal5 and Via1 to
+Via4 changed (run record r33).

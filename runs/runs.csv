@@ -40,3 +40,6 @@ r27,2026-12-27,eco,-,-,-,0,-,-,base of release 1.4 with the spare supply fix at 
 r29,2026-12-27,trial,0.133,0.000,0.126,,0,,metal-only trial of release 1.4 again on run r26's final database with the held nets' router patches held too (eco/trial/trial_route.py of 22e0b69; make trial-layout at 3 threads beside release run r28): 21 nets routed with 0 router markers; sign-off subsets frozen equiv antenna electrical slack routing lvs drc PASS (the four Metal2 spacing errors of r26's trial gone); function groups grid ir goals not run (runs/r26.rst)
 r28,2026-12-27,eco,0.138,0.000,0.131,0,0,735879,first release run of release 1.4: make release RUN=r28 from a clean clone at 2822427 (12 threads; 2 h 24 min): base 4430129f4a24 (as r27) and ECO stage 3720a552d8d5 with upsize_long_flops (104 flops); base SIGNOFF PASS in the recorded run (43.339 mW; goals 6 of 6) and FAIL in the release run on record alone (excepted_endpoints 12486 against r26's 12490: antenna diode pins); release 1.4 (sync) SIGNOFF FAIL on cells_added 68 of at most 64 alone (43.377 mW, setup 0.361, hold 0.121); hand-off SDC read-back failed on the spare flops' tied clock pins (no manifest); own checks otherwise pass; fixes in 5d6cec2 (runs/r28.rst)
 r30,2026-12-27,eco,0.344,0.000,0.130,0,0,737615,release run of release 1.4: make release RUN=r30 from a clean clone at c4420ec (12 threads; 2 h 18 min): base 4430129f4a24 and ECO stage 3720a552d8d5 as r28; sync ECO fa97bc634dd0 with one edge buffer (cells_added 59). Both configurations SIGNOFF PASS in the recorded run and in the release run with the release bars (base record 21 of 21 against r28's rows; release 1.4 goals 8 of 8, 43.372 mW, record against its own recorded run); own checks pass on both netlists; hand-off views of both with 15 of 15 read-back checks (figures are release 1.4 sync)
+r31,2026-12-27,de,0.344,0.000,0.130,,0,737615,release 1.5 built in the work tree at 6cf2d0f on run r30's release 1.4 database (fa97bc634dd0; make de-layout at 6 threads): 16 spares used and none added or moved; routing with every other wire held in two rounds (8 markers then 0; 72 nets routed); sign-off of rosarno_drx_de 30 groups PASS (frozen equiv crossings drc lvs goals among them; 43.380 mW) with record not run; cells_removed 1 (the freed tie-low with no pin left; fixed in 89231c9); spare report; scan shift 8 of 8; stop-restart 64 of 64; four-state and mask-layer check pass (runs/r33.rst)
+r32,2026-12-27,eco,-,-,-,-,-,-,release run of release 1.5 at 6cf2d0f from a clean clone; stopped in the base flow's detailed routing after 34 minutes for the fix of 89231c9 (runs/r33.rst)
+r33,2026-12-27,de,0.344,0.000,0.130,,0,737615,release run of release 1.5: make release RUN=r33 from a clean clone at 89231c9 (12 threads; de layout 6 threads; 2 h 57 min): base 4430129f4a24 and ECO stage 3720a552d8d5 and sync ECO fa97bc634dd0 as r30; base and release 1.4 SIGNOFF PASS in recorded and release runs (record against r30's rows); release 1.5 cf8f95f92858 SIGNOFF PASS in its recorded run and with the release bars (goals 9 of 9: 43.380 mW, cells added/moved/removed 0, nets_rerouted 74); own checks 7 of 9: floorplan and clock tree failed the four spare flops in use (fixed in b493500 and 262d9f1, then passing on this database outside the run); de hand-off manifest work tree modified (own record rows); not a signed-off release (runs/r33.rst)

@@ -18,6 +18,25 @@ rosarno_drx,setup_slack_ns,0.138114
 rosarno_drx,synth_cells,44098
 rosarno_drx,timed_endpoints,30004
 rosarno_drx,wire_length_um,4.0522e+06
+rosarno_drx_de,bench_burst_words_peak,1675
+rosarno_drx_de,bench_cycles,84063
+rosarno_drx_de,bench_delivered_pct,100
+rosarno_drx_de,bench_new_lead_cycles,2839
+rosarno_drx_de,bench_retry_lead_cycles,866
+rosarno_drx_de,bench_turnaround_cycles,130
+rosarno_drx_de,cell_area_um2,737615
+rosarno_drx_de,core_area_um2,2.91742e+06
+rosarno_drx_de,die_area_um2,2.99412e+06
+rosarno_drx_de,excepted_endpoints,12554
+rosarno_drx_de,exceptions,31
+rosarno_drx_de,hold_slack_ns,0.129752
+rosarno_drx_de,max_delays_ns,126.656
+rosarno_drx_de,period_ns,8.333
+rosarno_drx_de,power_mw,43.3804
+rosarno_drx_de,setup_slack_ns,0.343714
+rosarno_drx_de,synth_cells,44253
+rosarno_drx_de,timed_endpoints,30088
+rosarno_drx_de,wire_length_um,4.08263e+06
 rosarno_drx_sync,bench_burst_words_peak,1675
 rosarno_drx_sync,bench_cycles,84063
 rosarno_drx_sync,bench_delivered_pct,100

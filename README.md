@@ -24,6 +24,7 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.4 (not signed off) | 73204bd | r26 | trial base: SIGNOFF FAIL on grid and ir alone (2,318 spare supply pins on no net, fixed in b1b805b); no release run yet | spare cells for metal-only changes (the specification, Spare cells), and a metal-only trial on that base (runs/r26.rst) |
 | 1.4 (not signed off) | 2822427 | r28 | first release run: base SIGNOFF PASS in its recorded run, FAIL in the release run on the record bar alone (`excepted_endpoints` 12,486 against run r26's 12,490); release 1.4 SIGNOFF FAIL on `cells_added` alone (68 of at most 64); hand-off SDC read-back failed on the spare flops' tied clock pins; fixes in 5d6cec2 and r28's base rows in runs/signoff.csv | the spare cells of r26 with the ECO stage's rule for long flop nets (runs/r28.rst) |
 | 1.4 | c4420ec | r30 | SIGNOFF PASS, release bars, both configurations | the sources of r28 with the fixes of 5d6cec2, built and signed off by one `make release` from a clean clone; the base databases of r28 to the byte, compared with r28's record rows; release 1.4's hand-off views |
+| 1.5 (not signed off) | 89231c9 | r33 | SIGNOFF PASS with the release bars in all three configurations; `make release` FAIL on release 1.5's own floorplan and clock tree checks alone, which failed its four spare flops in use (fixed in b493500 and 262d9f1); its hand-off manifest not clean (own record rows in the work tree) | data-enable polarity (`CTRL` bits 2 and 3) and ID `32'h5244_5803` in metal alone on release 1.4's final database, from 16 spares, 74 nets rerouted (the specification, Data-enable polarity; runs/r33.rst) |
 
 Release 1.4 (spare cells for metal-only changes) is the current release,
 and its reference build is commit c4420ec with run r30 (runs/r30.rst). One
@@ -46,6 +47,16 @@ items, which commit 5d6cec2 and r28's record rows answered. On the trial
 base r26, the metal-only trial (`make trial`) made CTRL bit 2 a scratch
 bit from four spares with no cell added, moved or resized (runs/r26.rst;
 run r29 with the router's patches held passed routing and DRC).
+
+Release 1.5 (data-enable polarity, in metal alone) has no signed-off
+release run yet. Its release run r33 (runs/r33.rst), from a clean clone of
+89231c9, built every level and read SIGNOFF PASS with the release bars in
+the base configuration, release 1.4 and release 1.5 (43.380 mW, setup
++0.34371 ns, hold +0.12975 ns, no cell added, moved or removed, 74 nets
+rerouted of at most 200), but two own checks of release 1.5 failed on its
+spare flops in use, a fault of the checks that 262d9f1 fixes, and its
+hand-off manifest names a modified work tree. A release run at a commit
+with those fixes and r33's committed record rows is still to be made.
 
 Release 1.3 (clock power) is built from commit 381dcfd with run r25
 (runs/r25.rst): one `make release` there signed off both configurations
@@ -98,11 +109,14 @@ release 1.2's signed-off figures are in runs/r21.rst.
 
 ## Open items
 
+- Release 1.5 is not signed off: release run r33 passed sign-off with the release bars in every configuration, but release 1.5's floorplan and clock tree checks failed its four spare flops in use (fixed in b493500 and 262d9f1, and passing on r33's database when run outside a release run), and its hand-off manifest reads "modified" because its own record rows stood in runs/signoff.csv during the hand-off. Release 1.4's r30 manifest (runs/r30_sync_handoff_manifest.tsv) reads "modified" for the same reason. With r33's rows committed, every configuration has rows, so the next release run's hand-offs see a clean tree; the path that leaves the rows in place was not changed (runs/r33.rst).
+- A panel with an active-low data enable sees DE asserted (low) while its pixel domain is in reset and from reset until its stream is first enabled (the interface specification, Data-enable polarity).
+- The netlist simulations of release 1.5 run with the polarity bits at reset; active-low DE was simulated on the RTL bench and its mutants only.
 - Release 1.4 is signed off by run r30 (runs/r30.rst); its first release run r28 failed on three items that commit 5d6cec2 and r28's record rows answered (runs/r28.rst). Its margins against release 1.3 fell in hold (+0.136 to +0.130 ns), CLK_PIXA skew (0.262 to 0.322 ns) and CLK_RX skew (0.506 to 0.521 ns), each within its goal or limit; the cause of CLK_PIXA's is read only as far as its extreme sinks (runs/r30.rst).
 - The metal-only trial's grid, IR drop, goals and function groups have not been run (runs/r26.rst). Its four Metal2 spacing errors of run r26 came from held copies without the router's patches; run r29, with the patches held, passed routing and DRC (runs/r26.rst, The trial with the patches held), at three threads rather than the pinned six.
 - runs/signoff.csv holds run r30's recorded rows of both configurations (the base's equal run r28's). Run r30 compared release 1.4 with its own recorded run, since no earlier row of that configuration described a layout with spares, which is a weaker record bar than a comparison with an earlier run. The base's `excepted_endpoints` moves with the antenna diodes, whose input pins the timer counts as endpoints (runs/r28.rst).
 - A detailed-router run on a loaded routed database reports hundreds of markers before any change (928 in its first iteration on run r27's ECO result, nearly all Metal1 spacing at clock buffers' pins) and reroutes neighbours to clear them, so no routing round after the ECO stage is used (runs/r28.rst).
-- The base router runs Metal2 over the open pins of unused spares. A metal-only change therefore routes again the nets whose wires cover the pins it uses (five nets in the trial, runs/r26.rst, Metal-only trial), and such nets count as rerouted.
+- The base router runs Metal2 over the open pins of unused spares. A metal-only change therefore routes again the nets whose wires cover the pins it uses (five nets in the trial, runs/r26.rst, Metal-only trial; twelve in release 1.5, runs/r33.rst), and such nets count as rerouted.
 - The reach of the spares is judged on the logic cells; 52 repair buffers in channels without logic lie beyond 250 um of any cluster (run r26, up to 337 um).
 - The detailed router does not keep the wires of untouched nets by itself (DRT-1010 in run r11, 191 untouched nets rerouted in the release 1.2 trials of run r20), so both ECO steps remove every signal wire and route again along the kept global routes. The metal-only trial holds them as special wires instead (the specification, Spare cells, Using the spares).
 - The timing ECO stage upsizes for capacitance and slew without regard to hold. Hold-aware upsizing is not done (run record r19, Worst hold path).
@@ -117,9 +131,10 @@ that need only the sources, the model self-test, the unit tests, the
 stop-restart and four-state simulations, the flow through placement with its
 checks and `signoff run --early`, the patched copies of releases 1.2 and 1.5
 with their benches, and the mutants of release 1.5's new logic
-(tests/de_mutants), and it ends with a line of passed and failed steps (17). A clean clone
-of commit 63d9b4c passed all 14 in CI's setting (`.ci/run` with an empty
-HOME, 13 minutes on the current machine, beside other runs).
+(tests/de_mutants), and it ends with a line of passed and failed steps
+(17). A clean clone of commit 89231c9 passed all 17 in CI's setting but
+with three test cores at low priority beside release run r33 (`.ci/run`
+with an empty HOME, 20 minutes).
 
 `make signoff` (scripts/signoff_levels.sh) builds and signs off every level:
 the base flow (`make finish`) and its timing ECO stage (`make eco`), the
