@@ -76,36 +76,38 @@ record was then run r23's, from before the edge buffers (runs/r24.rst).
 
 ## Targets and results
 
-Every figure is release 1.3's (the sync configuration) from run r25's
-sign-off runs and own checks, which read SIGNOFF PASS with the release bars;
-release 1.4's figures, from run r30, are in runs/r30.rst and have not been
-copied into this table;
-release 1.2's signed-off figures are in runs/r21.rst.
+Every figure is release 1.5's (``rosarno_drx_de``) from release run r33's
+recorded sign-off and own checks (runs/r33.rst). Sign-off passed there with
+the release bars; the clock tree and floorplan figures come from the fixed
+checks of 262d9f1 run on r33's database outside the release run, and
+release 1.5 is not yet signed off (Open items). Release 1.4's figures are in
+runs/r30.rst, release 1.3's in runs/r25.rst and release 1.2's in
+runs/r21.rst.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| power at the workload, release 1.3's goal at most 48.0 mW | 43.398 mW (clock group 13.853) | r25 |
-| setup at the slow corner, 3% uncertainty, 5% OCV | +0.272 ns | r25 |
-| hold at every corner, 50 ps | +0.136 ns at the fast corner | r25 |
-| PHY, display and APB port budgets, port skew | met, port registers within 0.106 ns of their clock's mean | r25 |
-| CLK_RX insertion at most 2.7 ns | 2.525 ns at the slow corner | r25 |
-| skew within 0.6 ns in each domain, macros included | CLK_RX 0.506, CLK_PIXA 0.262, CLK_PIXB 0.268, PCLK 0.152, CLK_REF 0.012 ns at slow, 0.187 at most at fast | r25 |
-| clock-pin slew at typical, 150 ps | 68.7 ps at most | r25 |
-| slew, capacitance, fanout | met, closest 284.3 fF of 300 and an SRAM write enable at 0.454 ns of 0.595 at slow | r25 |
-| retry turnaround at most 160 CLK_RX cycles | 130 | r25 |
-| containers delivered at peak load, 100% | 100% | r25 |
-| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r25 |
-| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1 | r25 |
-| pin edges, PHY pin order, macro orientation | as planned | r25 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no router marker, nothing on TopMetal2 | r25 |
-| static IR drop within 3% per rail | 0.11% (VSS), 0.10% (VDD) at 43.4 mW | r25 |
-| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r25 |
-| DRC and LVS | pass, pass | r25 |
-| scan, eight balanced chains | 603 to 608 flops, shift passes every chain | r25 |
-| four-state check | no unknown control output after reset | r25 |
-| coverage at least 90% of lines and branches | 99.6% and 99.2% | r25 |
-| mutants | 29 of 30 (general draw), 16 of 20 (control draw) | r25 |
-| planned size | 43,983 cells at synthesis, 717,915 um2 of cells at the end | r25 |
+| power at the workload, release 1.5's goal at most 44.0 mW | 43.380 mW (clock group 13.913) | r33 |
+| setup at the slow corner, 3% uncertainty, 5% OCV | +0.344 ns | r33 |
+| hold at every corner, 50 ps | +0.130 ns at the fast corner | r33 |
+| PHY, display and APB port budgets, port skew | met, port registers within 0.110 ns of their clock's mean | r33 |
+| CLK_RX insertion at most 2.7 ns | 2.489 ns at the slow corner | r33, fixed check |
+| skew within 0.6 ns in each domain, macros included | CLK_RX 0.521, CLK_PIXA 0.322, CLK_PIXB 0.264, PCLK 0.158, CLK_REF 0.011 ns at slow, 0.183 at most at fast | r33, fixed check |
+| clock-pin slew at typical, 150 ps | 73.2 ps at most | r33 |
+| slew, capacitance, fanout | met at every corner; closest an SRAM enable at 0.451 ns of 0.595 (slew, slow), an SRAM output at 46.2 fF of 64 and fanout 8 of 8 | r33 |
+| retry turnaround at most 160 CLK_RX cycles | 130 | r33 |
+| containers delivered at peak load, 100% | 100% | r33 |
+| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r33 |
+| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1 | r33 |
+| pin edges, PHY pin order, macro orientation | as planned | r33, fixed check |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no routing violation, nothing on TopMetal2 | r33 |
+| static IR drop within 3% per rail | 0.11% (VSS), 0.10% (VDD) at 43.4 mW | r33 |
+| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r33 |
+| DRC and LVS | pass, pass | r33 |
+| scan, eight balanced chains | 603 to 610 flops, shift passes every chain | r33 |
+| four-state check | no unknown control output after reset | r33 |
+| coverage at least 90% of lines and branches | 99.6% and 99.2% | r33 |
+| mutants | 29 of 30 (general draw), 16 of 20 (control draw); 14 of 14 hand-written mutants of the new logic (tests/de_mutants, in CI) | r33, CI |
+| planned size | 44,253 cells at synthesis (patched RTL), 737,615 um2 of cells at the end | r33 |
 
 ## Open items
 
