@@ -109,9 +109,9 @@ shift.
 
 For balancing, the registers that face each interface matter more than the
 whole tree. The budgets count from the mean arrival of each clock, so these
-registers should lie near it. In run r21 (release 1.2) they do: the panel
-registers arrive within 0.07 ns of their clock's mean at the slow corner,
-and the sign-off's port-skew check passes with 0.108 ns at most (in run r13 the panel
+registers should lie near it. In run r33 (release 1.5) they do: the panel
+registers arrive within 0.02 ns of their clock's mean at the slow corner,
+and the sign-off's port-skew check passes with 0.110 ns at most (in run r13 the panel
 registers were 0.59 and 0.70 ns late, over the limits of 0.5 and 0.667 ns).
 
 .. include:: integration_figures.rst
@@ -327,11 +327,15 @@ spares in use in ``views/spares``.
 Known limitations
 -----------------
 
-- The tables in these notes and the hand-off views of release 1.2 come from
-  run r21 (manifest ``runs/r21_sync_handoff_manifest.tsv``). Release 1.1's
-  views, from the same run, differ from them only where the ECO changed
-  the layout, and its ``ID`` reads ``32'h5244_5801`` with syncs active high
-  only.
+- The tables in these notes come from run r33, release 1.5's layout, whose
+  sign-off passed with the release bars but which is not yet a signed-off
+  release (two of the block's own checks failed on its spare flops in use,
+  a fault of those checks). Release 1.5's hand-off views of that run are
+  listed in ``runs/r33_de_handoff_manifest.tsv``, release 1.4's in
+  ``runs/r30_sync_handoff_manifest.tsv`` and release 1.2's in
+  ``runs/r21_sync_handoff_manifest.tsv``. Releases 1.2 to 1.4 differ from
+  release 1.5 only where their changes touched the layout, and read the IDs
+  given in the interface specification, Registers.
 - The SPEF of a corner belongs to the physical netlist,
   ``rosarno_drx_physical.v``, since it holds the antenna diodes' pins. Read
   against the netlist without physical cells it leaves some drivers partly

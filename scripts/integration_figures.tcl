@@ -191,13 +191,15 @@ unset_timing_derate
 sta::worst_slack_cmd max
 
 # sinks: register and latch clock pins, and the clock pins of every macro
-# The spare flops, whose clock pins are tied low, are left out by their name.
+# The spare flops, whose clock pins are tied low, are left out by their name,
+# apart from those that a metal-only change names as used ($SPARES_USED).
 set spare_prefix spare_
+set used_spares [split [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}] ,]
 set sinks {}
 set spares 0
 set macro_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match $spare_prefix* [get_full_name $pin]]} {
+  if {[string match $spare_prefix* [get_full_name $pin]] && [file dirname [get_full_name $pin]] ni $used_spares} {
     incr spares
     continue
   }
