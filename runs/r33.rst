@@ -326,9 +326,10 @@ Not done
   262d9f1 was made in this session.
 - The floorplan and clock tree checks with the fix ran on r33's database
   in the work tree, not inside a release run.
-- A configuration without committed record rows still leaves a release
-  run's hand-off on a modified work tree; that path is now unused, and
-  was not changed.
+- For a configuration without committed record rows, scripts/signoff.sh
+  now waits for the release bars and puts runs/signoff.csv back before the
+  hand-off (commit after this record). No run has taken that path: with
+  r33's rows committed, every configuration has rows.
 - The bench cases and the mutants ran on the patched RTL only; the
   netlist simulations (stop-restart, four-state, scan shift) use the
   polarity bits at their reset value, so DE active low was not simulated

@@ -45,6 +45,8 @@ mkdir -p "$own_build/results" build
 record_lock=build/.signoff_record.lock
 committed_rows=0
 git show HEAD:runs/signoff.csv 2> /dev/null | grep -q "^$name," && committed_rows=1
+csv_clean=0
+git diff --quiet HEAD -- runs/signoff.csv 2> /dev/null && csv_clean=1
 
 record() {
   (
@@ -118,6 +120,14 @@ if [ "$variant" != eco ]; then
     FLOW_LOG="$(realpath -m "${FLOW_WORK:-build/flow}/logs/ihp-sg13g2/rosarno_drx/$variant/6_0_$variant.log")")
 fi
 step netlist env "${sims_env[@]}" bash scripts/netlist_sims.sh "$results/6_final.odb"
+
+# Without committed rows of this configuration, the release bars read this
+# run's rows in runs/signoff.csv, so the hand-off waits for them and puts the
+# table back first, to write its manifest from a clean work tree.
+if [ -n "$release_pid" ] && [ -n "${HANDOFF_RUN:-}" ] && [ "$committed_rows" = 0 ] && [ "$csv_clean" = 1 ]; then
+  wait "$release_pid"
+  (flock 9; git checkout -q HEAD -- runs/signoff.csv) 9> "$record_lock"
+fi
 
 # hand-off views of a release run, with the spare tables and stop-restart
 # results above and the record run's extraction

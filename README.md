@@ -111,7 +111,7 @@ runs/r21.rst.
 
 ## Open items
 
-- Release 1.5 is not signed off: release run r33 passed sign-off with the release bars in every configuration, but release 1.5's floorplan and clock tree checks failed its four spare flops in use (fixed in b493500 and 262d9f1, and passing on r33's database when run outside a release run), and its hand-off manifest reads "modified" because its own record rows stood in runs/signoff.csv during the hand-off. Release 1.4's r30 manifest (runs/r30_sync_handoff_manifest.tsv) reads "modified" for the same reason. With r33's rows committed, every configuration has rows, so the next release run's hand-offs see a clean tree; the path that leaves the rows in place was not changed (runs/r33.rst).
+- Release 1.5 is not signed off: release run r33 passed sign-off with the release bars in every configuration, but release 1.5's floorplan and clock tree checks failed its four spare flops in use (fixed in b493500 and 262d9f1, and passing on r33's database when run outside a release run), and its hand-off manifest reads "modified" because its own record rows stood in runs/signoff.csv during the hand-off. Release 1.4's r30 manifest (runs/r30_sync_handoff_manifest.tsv) reads "modified" for the same reason. With r33's rows committed, every configuration has rows, so the next release run's hand-offs see a clean tree. For a configuration without rows, scripts/signoff.sh now waits for the release bars and puts the table back before the hand-off; no run has taken that path yet (runs/r33.rst).
 - A panel with an active-low data enable sees DE asserted (low) while its pixel domain is in reset and from reset until its stream is first enabled (the interface specification, Data-enable polarity).
 - The netlist simulations of release 1.5 run with the polarity bits at reset; active-low DE was simulated on the RTL bench and its mutants only.
 - Release 1.4 is signed off by run r30 (runs/r30.rst); its first release run r28 failed on three items that commit 5d6cec2 and r28's record rows answered (runs/r28.rst). Its margins against release 1.3 fell in hold (+0.136 to +0.130 ns), CLK_PIXA skew (0.262 to 0.322 ns) and CLK_RX skew (0.506 to 0.521 ns), each within its goal or limit; the cause of CLK_PIXA's is read only as far as its extreme sinks (runs/r30.rst).
