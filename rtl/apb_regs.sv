@@ -29,6 +29,9 @@ module apb_regs (
   output logic [11:0] cfg_a_v_total,
   output logic [11:0] cfg_a_v_sync_start,
   output logic [11:0] cfg_a_v_sync_end,
+  output logic        cfg_a_hsync_low,
+  output logic        cfg_a_vsync_low,
+  output logic        cfg_a_de_low,
   output logic        cfg_enable_b,
   output logic [11:0] cfg_b_h_active,
   output logic [11:0] cfg_b_h_total,
@@ -38,6 +41,9 @@ module apb_regs (
   output logic [11:0] cfg_b_v_total,
   output logic [11:0] cfg_b_v_sync_start,
   output logic [11:0] cfg_b_v_sync_end,
+  output logic        cfg_b_hsync_low,
+  output logic        cfg_b_vsync_low,
+  output logic        cfg_b_de_low,
 
   // counter snapshots
   output logic        snap_req_toggle_rx,
@@ -59,7 +65,7 @@ module apb_regs (
   input  logic        irq_clear_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5244_5801;
+  localparam logic [31:0] ID_VALUE = 32'h5244_5803;
 
   // word addresses
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -113,6 +119,12 @@ module apb_regs (
   logic [23:0] b_hsync_q;
   logic [23:0] b_vtiming_q;
   logic [23:0] b_vsync_q;
+  logic        a_hsync_low_q;
+  logic        a_vsync_low_q;
+  logic        b_hsync_low_q;
+  logic        b_vsync_low_q;
+  logic        a_de_low_q;
+  logic        b_de_low_q;
 
   logic [7:0]  status_sync;
   logic [3:0]  irq_status_sync;
@@ -196,18 +208,40 @@ module apb_regs (
       b_hsync_q <= {12'd1360, 12'd1328};
       b_vtiming_q <= {12'd500, 12'd480};
       b_vsync_q <= {12'd488, 12'd483};
+      a_hsync_low_q <= 1'b0;
+      a_vsync_low_q <= 1'b0;
+      b_hsync_low_q <= 1'b0;
+      b_vsync_low_q <= 1'b0;
+      a_de_low_q <= 1'b0;
+      b_de_low_q <= 1'b0;
     end else if (write_access) begin
       case (word_addr)
-        ADDR_CTRL: ctrl_q <= apb_wdata[1:0];
+        ADDR_CTRL: begin
+          ctrl_q <= apb_wdata[1:0];
+          a_de_low_q <= apb_wdata[2];
+          b_de_low_q <= apb_wdata[3];
+        end
         ADDR_IRQ_MASK: irq_mask_q <= apb_wdata[3:0];
         ADDR_A_HTIMING: a_htiming_q <= {apb_wdata[27:16], apb_wdata[11:0]};
-        ADDR_A_HSYNC: a_hsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+        ADDR_A_HSYNC: begin
+          a_hsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+          a_hsync_low_q <= apb_wdata[31];
+        end
         ADDR_A_VTIMING: a_vtiming_q <= {apb_wdata[27:16], apb_wdata[11:0]};
-        ADDR_A_VSYNC: a_vsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+        ADDR_A_VSYNC: begin
+          a_vsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+          a_vsync_low_q <= apb_wdata[31];
+        end
         ADDR_B_HTIMING: b_htiming_q <= {apb_wdata[27:16], apb_wdata[11:0]};
-        ADDR_B_HSYNC: b_hsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+        ADDR_B_HSYNC: begin
+          b_hsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+          b_hsync_low_q <= apb_wdata[31];
+        end
         ADDR_B_VTIMING: b_vtiming_q <= {apb_wdata[27:16], apb_wdata[11:0]};
-        ADDR_B_VSYNC: b_vsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+        ADDR_B_VSYNC: begin
+          b_vsync_q <= {apb_wdata[27:16], apb_wdata[11:0]};
+          b_vsync_low_q <= apb_wdata[31];
+        end
         default: ;
       endcase
     end
@@ -289,19 +323,19 @@ module apb_regs (
     read_data = 32'd0;
     case (word_addr)
       ADDR_ID: read_data = ID_VALUE;
-      ADDR_CTRL: read_data = {30'd0, ctrl_q};
+      ADDR_CTRL: read_data = {28'd0, b_de_low_q, a_de_low_q, ctrl_q};
       ADDR_STATUS: read_data = {24'd0, status_sync};
       ADDR_IRQ_STATUS: read_data = {28'd0, irq_status_sync};
       ADDR_IRQ_MASK: read_data = {28'd0, irq_mask_q};
       ADDR_SNAPSHOT: read_data = {29'd0, snapshot_ready};
       ADDR_A_HTIMING: read_data = {4'd0, a_htiming_q[23:12], 4'd0, a_htiming_q[11:0]};
-      ADDR_A_HSYNC: read_data = {4'd0, a_hsync_q[23:12], 4'd0, a_hsync_q[11:0]};
+      ADDR_A_HSYNC: read_data = {a_hsync_low_q, 3'd0, a_hsync_q[23:12], 4'd0, a_hsync_q[11:0]};
       ADDR_A_VTIMING: read_data = {4'd0, a_vtiming_q[23:12], 4'd0, a_vtiming_q[11:0]};
-      ADDR_A_VSYNC: read_data = {4'd0, a_vsync_q[23:12], 4'd0, a_vsync_q[11:0]};
+      ADDR_A_VSYNC: read_data = {a_vsync_low_q, 3'd0, a_vsync_q[23:12], 4'd0, a_vsync_q[11:0]};
       ADDR_B_HTIMING: read_data = {4'd0, b_htiming_q[23:12], 4'd0, b_htiming_q[11:0]};
-      ADDR_B_HSYNC: read_data = {4'd0, b_hsync_q[23:12], 4'd0, b_hsync_q[11:0]};
+      ADDR_B_HSYNC: read_data = {b_hsync_low_q, 3'd0, b_hsync_q[23:12], 4'd0, b_hsync_q[11:0]};
       ADDR_B_VTIMING: read_data = {4'd0, b_vtiming_q[23:12], 4'd0, b_vtiming_q[11:0]};
-      ADDR_B_VSYNC: read_data = {4'd0, b_vsync_q[23:12], 4'd0, b_vsync_q[11:0]};
+      ADDR_B_VSYNC: read_data = {b_vsync_low_q, 3'd0, b_vsync_q[23:12], 4'd0, b_vsync_q[11:0]};
       ADDR_RX_CORRECTED: read_data = {16'd0, counters_rx[15:0]};
       ADDR_RX_UNCORR: read_data = {16'd0, counters_rx[31:16]};
       ADDR_RX_CRC_ERR: read_data = {16'd0, counters_rx[47:32]};
@@ -369,6 +403,9 @@ module apb_regs (
   assign cfg_a_v_total = a_vtiming_q[23:12];
   assign cfg_a_v_sync_start = a_vsync_q[11:0];
   assign cfg_a_v_sync_end = a_vsync_q[23:12];
+  assign cfg_a_hsync_low = a_hsync_low_q;
+  assign cfg_a_vsync_low = a_vsync_low_q;
+  assign cfg_a_de_low = a_de_low_q;
 
   assign cfg_enable_b = ctrl_q[1];
   assign cfg_b_h_active = b_htiming_q[11:0];
@@ -379,6 +416,9 @@ module apb_regs (
   assign cfg_b_v_total = b_vtiming_q[23:12];
   assign cfg_b_v_sync_start = b_vsync_q[11:0];
   assign cfg_b_v_sync_end = b_vsync_q[23:12];
+  assign cfg_b_hsync_low = b_hsync_low_q;
+  assign cfg_b_vsync_low = b_vsync_low_q;
+  assign cfg_b_de_low = b_de_low_q;
 
   assign irq_mask = irq_mask_q;
   assign irq_clear_toggle = clear_toggle_q;

@@ -2,7 +2,8 @@
 // The timing is copied from the APB registers when the synchronized enable
 // rises, and everything but the enable synchronizer and that copy runs on a
 // gated clock that stops while the engine is disabled. The last cycle before
-// the clock stops clears the outputs, so a disabled engine drives them low.
+// the clock stops clears the outputs, so a disabled engine drives them low,
+// apart from DE, which rests at the inactive level of its copied polarity.
 module pixel_engine #(
   parameter int P = 32,
   parameter int BANKS = 4
@@ -19,6 +20,9 @@ module pixel_engine #(
   input  logic [11:0]                        cfg_v_total,
   input  logic [11:0]                        cfg_v_sync_start,
   input  logic [11:0]                        cfg_v_sync_end,
+  input  logic                               cfg_hsync_low,
+  input  logic                               cfg_vsync_low,
+  input  logic                               cfg_de_low,
   input  logic                               start_toggle,
   input  logic [5:0]                         start_slot,
   input  logic [63:0]                        received,
@@ -54,6 +58,9 @@ module pixel_engine #(
   logic [11:0] v_total_q;
   logic [11:0] v_sync_start_q;
   logic [11:0] v_sync_end_q;
+  logic        hsync_low_q;
+  logic        vsync_low_q;
+  logic        de_low_q;
 
   sync_2ff u_enable_sync (
     .clk  (clk),
@@ -75,6 +82,9 @@ module pixel_engine #(
       v_total_q <= '0;
       v_sync_start_q <= '0;
       v_sync_end_q <= '0;
+      hsync_low_q <= 1'b0;
+      vsync_low_q <= 1'b0;
+      de_low_q <= 1'b0;
     end else begin
       enabled_q <= enable_sync;
       if (enable_sync && !enabled_q) begin
@@ -86,6 +96,9 @@ module pixel_engine #(
         v_total_q <= cfg_v_total;
         v_sync_start_q <= cfg_v_sync_start;
         v_sync_end_q <= cfg_v_sync_end;
+        hsync_low_q <= cfg_hsync_low;
+        vsync_low_q <= cfg_vsync_low;
+        de_low_q <= cfg_de_low;
       end
     end
   end
@@ -98,7 +111,8 @@ module pixel_engine #(
   logic gate_hold_q;
 
   // The clock runs one cycle past the fall of the enable, and run is already
-  // low in that cycle, so the gated registers are cleared before it stops.
+  // low in that cycle, so the gated registers take their idle values before
+  // it stops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_hold_q <= 1'b0;
@@ -193,6 +207,9 @@ module pixel_engine #(
     .visible   (h_visible && v_visible),
     .h_sync    (h_sync),
     .v_sync    (v_sync),
+    .hsync_low (hsync_low_q),
+    .vsync_low (vsync_low_q),
+    .de_low    (de_low_q),
     .word_valid(word_valid),
     .word_black(word_black),
     .rd_data   (rd_data),

@@ -12,6 +12,9 @@ module pixel_unpack (
   input  logic        visible,
   input  logic        h_sync,
   input  logic        v_sync,
+  input  logic        hsync_low,
+  input  logic        vsync_low,
+  input  logic        de_low,
   input  logic        word_valid,
   input  logic        word_black,
   input  logic [31:0] rd_data,
@@ -110,12 +113,12 @@ module pixel_unpack (
       rgb_q <= '0;
       hsync_q <= 1'b0;
       vsync_q <= 1'b0;
-      de_q <= 1'b0;
+      de_q <= de_low;
     end else begin
       rgb_q <= show_q[2] ? pixel : '0;
-      hsync_q <= h_sync_q[2];
-      vsync_q <= v_sync_q[2];
-      de_q <= visible_q[2];
+      hsync_q <= h_sync_q[2] ^ hsync_low;
+      vsync_q <= v_sync_q[2] ^ vsync_low;
+      de_q <= visible_q[2] ^ de_low;
     end
   end
 

@@ -104,6 +104,9 @@ module rosarno_drx (
   logic [11:0] cfg_a_v_total;
   logic [11:0] cfg_a_v_sync_start;
   logic [11:0] cfg_a_v_sync_end;
+  logic        cfg_a_hsync_low;
+  logic        cfg_a_vsync_low;
+  logic        cfg_a_de_low;
   logic        cfg_enable_b;
   logic [11:0] cfg_b_h_active;
   logic [11:0] cfg_b_h_total;
@@ -113,6 +116,9 @@ module rosarno_drx (
   logic [11:0] cfg_b_v_total;
   logic [11:0] cfg_b_v_sync_start;
   logic [11:0] cfg_b_v_sync_end;
+  logic        cfg_b_hsync_low;
+  logic        cfg_b_vsync_low;
+  logic        cfg_b_de_low;
 
   // counter snapshots
   logic        snap_req_toggle_rx;
@@ -362,6 +368,9 @@ module rosarno_drx (
     .cfg_a_v_total(cfg_a_v_total),
     .cfg_a_v_sync_start(cfg_a_v_sync_start),
     .cfg_a_v_sync_end(cfg_a_v_sync_end),
+    .cfg_a_hsync_low(cfg_a_hsync_low),
+    .cfg_a_vsync_low(cfg_a_vsync_low),
+    .cfg_a_de_low(cfg_a_de_low),
     .cfg_enable_b(cfg_enable_b),
     .cfg_b_h_active(cfg_b_h_active),
     .cfg_b_h_total(cfg_b_h_total),
@@ -371,6 +380,9 @@ module rosarno_drx (
     .cfg_b_v_total(cfg_b_v_total),
     .cfg_b_v_sync_start(cfg_b_v_sync_start),
     .cfg_b_v_sync_end(cfg_b_v_sync_end),
+    .cfg_b_hsync_low(cfg_b_hsync_low),
+    .cfg_b_vsync_low(cfg_b_vsync_low),
+    .cfg_b_de_low(cfg_b_de_low),
     .snap_req_toggle_rx(snap_req_toggle_rx),
     .snap_ack_toggle_rx(snap_ack_toggle_rx),
     .snap_data_rx(snap_data_rx),
@@ -607,6 +619,9 @@ module rosarno_drx (
     .cfg_v_total(cfg_a_v_total),
     .cfg_v_sync_start(cfg_a_v_sync_start),
     .cfg_v_sync_end(cfg_a_v_sync_end),
+    .cfg_hsync_low(cfg_a_hsync_low),
+    .cfg_vsync_low(cfg_a_vsync_low),
+    .cfg_de_low(cfg_a_de_low),
     .start_toggle(start_toggle_a),
     .start_slot(start_slot_a),
     .received(received_a),
@@ -642,6 +657,9 @@ module rosarno_drx (
     .cfg_v_total(cfg_b_v_total),
     .cfg_v_sync_start(cfg_b_v_sync_start),
     .cfg_v_sync_end(cfg_b_v_sync_end),
+    .cfg_hsync_low(cfg_b_hsync_low),
+    .cfg_vsync_low(cfg_b_vsync_low),
+    .cfg_de_low(cfg_b_de_low),
     .start_toggle(start_toggle_b),
     .start_slot(start_slot_b),
     .received(received_b),
