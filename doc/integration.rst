@@ -156,15 +156,14 @@ ports              clock         counted from min (ns) max (ns) meaning
 APB inputs         ``pclk``      mean arrival 0.0      9.0      the master drives each input within 45% of the
                                                                 period and holds it until the edge
 APB outputs        ``pclk``      mean arrival 0.0      9.0      outputs change after the edge and settle within
-                                                                45% of the period
+                                                                55% of the period
 ================== ============= ============ ======== ======== ==============================================
 
 The display budgets assume that the transmitter samples each output on the
 next rising edge of its pixel clock, with that clock balanced to the block's
 mean arrival as described under Insertion delay. The APB budgets assume the
 same of the master and of the register that captures ``apb_rdata``, so the
-chip's own paths to and from the block get the remaining 55% of the PCLK
-period.
+chip's own paths to and from the block get 45% of the PCLK period.
 
 The asynchronous and test ports carry only a bound from or to the pin, without
 the clock trees' latency and without a hold check:
@@ -207,8 +206,8 @@ From release 1.5 the data enable of each panel can be set active low too;
 its levels in reset and while the stream is disabled are in section
 Data-enable polarity of the interface specification. A
 PCLK stop does not reset the APB domain, so the configuration survives
-power-manager gating, and an APB read of live status or a counter of a domain
-in reset completes with ``apb_slverr``.
+power-manager gating. An APB read of a counter of a domain in reset completes
+with ``apb_slverr``. Reads of ``STATUS`` and ``IRQ_STATUS`` never fail.
 ``clk_ref`` must never stop while ``rst_n`` is high, because it runs the
 monitor.
 

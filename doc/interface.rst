@@ -163,8 +163,10 @@ first access cycle (``apb_sel`` and ``apb_enable`` high) with ``apb_ready`` high
 The response is registered in the setup phase, so ``apb_ready`` is high only in
 access cycles. While the ``apb`` domain is in reset, ``apb_ready`` is low, so no
 transfer completes. A transfer whose setup phase fell while the domain was
-still in reset gets one wait state, in which its response is registered. Reads of unused addresses return zero without error, and writes to
-them are ignored.
+still in reset gets one wait state, in which its response is registered.
+Reads of unused addresses return zero without error, and writes to them are
+ignored. Writes to read-only registers are ignored and complete without
+error.
 
 Registers
 ---------
@@ -197,16 +199,25 @@ offset  name              access function
 0x034   ``B_HSYNC``       RW     as ``A_HSYNC``, bit 31 for ``pb_hsync``
 0x038   ``B_VTIMING``     RW     as ``A_VTIMING``
 0x03C   ``B_VSYNC``       RW     as ``A_VSYNC``, bit 31 for ``pb_vsync``
-0x040   ``RX_CORRECTED``  RO     15:0 corrected symbols (rx snapshot)
+0x040   ``RX_CORRECTED``  RO     15:0 corrected symbols, parity symbols
+                                 included (rx snapshot)
 0x044   ``RX_UNCORR``     RO     15:0 uncorrectable codewords (rx snapshot)
 0x048   ``RX_CRC_ERR``    RO     15:0 containers with a bad CRC-32 (rx snapshot)
 0x04C   ``RX_RETRY_A``    RO     15:0 stream A request words sent (rx snapshot)
 0x050   ``RX_RETRY_B``    RO     15:0 stream B request words sent (rx snapshot)
 0x054   ``RX_MARKER``     RO     15:0 markers missed while locked (rx snapshot)
-0x058   ``PA_BLACK``      RO     15:0 stream A containers shown black (pixa snapshot)
-0x05C   ``PA_FRAMES``     RO     15:0 stream A frame starts (pixa snapshot)
-0x060   ``PB_BLACK``      RO     15:0 stream B containers shown black (pixb snapshot)
-0x064   ``PB_FRAMES``     RO     15:0 stream B frame starts (pixb snapshot)
+0x058   ``PA_BLACK``      RO     15:0 stream A containers whose first read the
+                                 engine issues without the received flag, once
+                                 it has loaded a start, also one that a disable
+                                 then cuts short or keeps from the port (pixa
+                                 snapshot)
+0x05C   ``PA_FRAMES``     RO     15:0 every frame start of the running stream A
+                                 engine, whether or not it has loaded a start
+                                 (pixa snapshot)
+0x060   ``PB_BLACK``      RO     15:0 as ``PA_BLACK``, for stream B (pixb
+                                 snapshot)
+0x064   ``PB_FRAMES``     RO     15:0 as ``PA_FRAMES``, for stream B (pixb
+                                 snapshot)
 ======= ================= ====== ==================================================
 
 The timing registers reset to the default timing of the specification, with
@@ -223,6 +234,8 @@ running, 4 CLK_PIXA running, 5 CLK_PIXB running, 6 PCLK running, 7
 ``IRQ_STATUS`` bits, each set by an event in the ``ref`` domain: 0 rx entered
 reset, 1 pixa entered reset, 2 pixb entered reset, 3 PCLK stopped. ``irq`` is
 high while any bit of ``IRQ_STATUS`` and ``IRQ_MASK`` is set in both.
+``IRQ_STATUS`` lives in the ``ref`` domain, so ``rst_n`` clears it and
+``presetn`` does not.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -234,9 +247,12 @@ APB read of a counter whose domain is in    completes in one cycle with ``apb_sl
 reset                                       and ``apb_rdata`` zero
 APB read of a counter before any snapshot   returns zero without error
 snapshot request while one is in flight     the domains answer each request in order; the
-                                            ready bits clear on the new request
+                                            ready bits clear on the new request and are
+                                            set only by the answer to the latest request
 ``IRQ_STATUS`` write-one-to-clear and a     the new event wins: the bit stays set
 new event of the same bit in one cycle
+read of ``IRQ_STATUS`` right after a        the bit may still read set for up to four
+write-one-to-clear                          CLK_REF and three PCLK cycles
 APB write to ``CTRL`` and the engine's      the engine acts on the enable it sees after
 copy of the enable                          synchronization; the order is free
 tracker slot hit by an arrival, a request   each slot has its own logic; on one slot the base

@@ -29,7 +29,8 @@ Superframe
 
 The link runs in superframes of 2,048 CLK_RX cycles (17.07 us). We number the
 cycles of a superframe by the word on ``phy_rx_data`` at the port: cycle 0
-carries the first word of the sync marker.
+carries the first word of the sync marker (with a byte rotation, the port
+word that holds the marker's first byte).
 
 =========== ===================== =========================================
 cycles      content               direction
@@ -51,7 +52,8 @@ The sync marker is ``64'h1ACF_FC1D_E4A7_C58B`` (first word ``32'h1ACFFC1D``).
 While unlocked, the first marker found (at the lowest rotation, if several
 match) becomes the candidate and restarts the superframe timing. The aligner
 locks when the next superframe has the marker at the same cycle and rotation,
-and otherwise drops the candidate. While locked, other markers are ignored, and
+and otherwise drops the candidate. A marker found elsewhere while a candidate
+waits replaces it. While locked, other markers are ignored, and
 the timing free-runs from the last marker seen. Each miss at the expected place
 is counted, and the fourth miss in a row unlocks the aligner. Codewords are
 passed to the decoder only while locked, from the burst whose marker completes
@@ -68,6 +70,7 @@ g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^7). The code is systematic. A
 codeword is 60 words: data words 0 to 57 (232 symbols) and parity words 58 and
 59 (8 symbols). Symbol order follows byte order, so bits 31:24 of data word 0
 are the coefficient of x^239 and bits 7:0 of word 59 the coefficient of x^0.
+An uncorrectable codeword leaves the decoder as it was received.
 
 Scrambler
 ~~~~~~~~~
@@ -91,7 +94,9 @@ and may cross codeword boundaries.
 
 The pointer word of a codeword gives the position of the first container
 header that starts in its words 1 to 57. In codeword 0 the superframe header
-always takes words 1 and 2, so its pointer is normally 2. After an uncorrectable codeword the
+always takes words 1 and 2, so its pointer is normally 2. The parser always
+goes on at this pointer after the header, so idle words may lie between the
+header and the first container. After an uncorrectable codeword the
 parser cannot tell where the next header starts, because a header says its own
 length, so it resumes at the pointer of the next good codeword. One bad
 codeword then costs only the containers that touch it.
@@ -248,14 +253,15 @@ S2    {2'b00, pixel_a[11:0]}
 S3    {state_b[1:0], base_b[11:0]}
 S4    {2'b00, line_b[11:0]}
 S5    {2'b00, pixel_b[11:0]}
-S6    corrected symbols in the last burst, saturating at 16,383
+S6    corrected symbols in the last burst, parity symbols included,
+      saturating at 16,383
 S7    uncorrectable codewords in the last burst
 ===== ==================================================================
 
 The stream state is 0 (down), 1 (waiting for a frame-start container) or 2
 (running). The base is the low 12 bits of r. The line and pixel are the
-display's position counters (y and x, below) sampled at superframe cycle
-1,900. While a stream is reported as waiting, the transmitter sends again from
+display's position counters (y and x, below), taken in the pixel domain two
+to three pixel cycles after superframe cycle 1,901, through a synchronizer. While a stream is reported as waiting, the transmitter sends again from
 the same frame-start container in every burst, until the stream is reported as
 running, so that losing the first frame-start container only delays the start
 by one superframe.
@@ -322,10 +328,14 @@ received flag and a two-bit request count.
 
 The stream is down while its pixel domain is in reset or its pixel engine is
 disabled, as the engine reports. Down clears the tracker and the parser files
-nothing for it. When the engine reports active, the tracker goes to waiting.
-In waiting the parser accepts only a container with the frame-start flag. The
+nothing for it. The engine reports active from the edge that loads its enable
+register, and the tracker goes to waiting three CLK_RX cycles after that
+report reaches it. In waiting the parser accepts only a container with the frame-start flag. The
 first one accepted, S, starts the stream: r = S, h = S + 1, the state becomes
-running, and the tracker passes S mod W to the pixel engine.
+running, and the tracker passes S mod W to the pixel engine. A frame-start
+container whose header lies in a codeword that turns out uncorrectable still
+starts the stream. Its mark is dropped and S is requested like any lost
+container.
 
 The parser accepts a container of a running stream only when its header check
 passes, s lies in [r + L, r + W) and its slot is not already received. L is 0
@@ -400,6 +410,8 @@ four pixels. As it begins a container it samples that slot's received flag,
 synchronized from the rx domain. A container that never arrived is shown black
 (its words read as zero). The engine shows black while its stream is not
 running or before it has loaded S, and keeps its sync timing in every case.
+When the stream stops running, black starts within a few pixel cycles, also
+inside a container.
 
 Stream start aligns the picture after any one-sided reset. A stream A frame is
 32,400 containers, which is 16 mod 64, so without the load the display could
@@ -734,8 +746,8 @@ Configuration and counters
 Configuration lives in the ``apb`` domain and is always writable. Error, retry
 and loss counters count in their source domains and are read through a
 snapshot handshake, so bursts of events are not lost and counting goes on
-while PCLK is stopped. An APB read of live status or a counter of a domain in
-reset completes with ``apb_slverr``.
+while PCLK is stopped. An APB read of a counter of a domain in reset completes
+with ``apb_slverr``. Reads of ``STATUS`` and ``IRQ_STATUS`` never fail.
 
 When a pixel domain is in reset, the rx side stops writing that stream, drops
 its containers, reports it as down and clears its tracker. When ``rx`` is in
