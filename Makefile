@@ -13,16 +13,15 @@ test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# every level from the sources: the base flow and its timing ECO stage, the
-# sync polarity ECO on its database, then sign-off and the own checks of both
-# configurations
+# every level from the sources: the flow and its timing ECO stage, then
+# sign-off and the own checks
 signoff:
 	bash scripts/signoff_levels.sh
 
-# a release run: every level as above, with a recorded sign-off of each
-# configuration, then sign-off with the release bars (nothing may be open),
-# the own checks and the hand-off views with their manifest side by side, all
-# from the work tree as committed; RUN names the run
+# a release run: every level as above, with a recorded sign-off, then
+# sign-off with the release bars (nothing may be open), the own checks and
+# the hand-off views with their manifest side by side, all from the work
+# tree as committed; RUN names the run
 release:
 	test -n "$(RUN)" || { echo "make release: name the run, RUN=rNN"; exit 1; }
 	SIGNOFF_RELEASE=1 HANDOFF_RUN=$(RUN) bash scripts/signoff_levels.sh
@@ -35,10 +34,6 @@ include model/murphi/Makefile.inc
 -include flow/flow.mk
 -include flow/handoff.mk
 -include integration.mk
--include eco/eco.mk
--include eco/layout.mk
--include eco/trial.mk
--include eco/de.mk
 
 clean:
 	rm -rf build/*

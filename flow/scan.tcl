@@ -87,23 +87,29 @@ foreach inst [$block getInsts] {
 }
 
 # A synchronizer's first stage travels with its second stage, so that it
-# feeds nothing but that flop and never ends a chain.
+# feeds nothing but that flop and never ends a chain. The second stage is
+# found by its connection, since synthesis names it after the output net.
 proc scan_units {flops} {
-  set second {}
+  set scan {}
   foreach inst $flops {
-    if {[regexp {^(.*)stage2_q\M} [$inst getName] -> prefix]} {
-      dict set second $prefix $inst
-    }
+    dict set scan [$inst getName] $inst
   }
   set units {}
   set paired {}
   foreach inst $flops {
-    if {[regexp {^(.*)stage1_q\M} [$inst getName] -> prefix] && [dict exists $second $prefix]} {
-      set partner [dict get $second $prefix]
-      lappend units [list $inst $partner]
-      dict set paired [$inst getName] 1
-      dict set paired [$partner getName] 1
-    }
+    if {![regexp {stage1_q\M} [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+    set partner [[lindex $loads 0] getInst]
+    if {![dict exists $scan [$partner getName]] || [dict exists $paired [$partner getName]]} continue
+    lappend units [list $inst $partner]
+    dict set paired [$inst getName] 1
+    dict set paired [$partner getName] 1
   }
   foreach inst $flops {
     if {![dict exists $paired [$inst getName]]} {

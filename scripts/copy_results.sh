@@ -3,9 +3,7 @@
 # committed copies that the documents quote: the netlist simulations' records
 # and tables (tests/NAME/results.json and .rst) and the sign-off figures
 # (runs/signoff.csv). Runs write only under build/, so this is the one step
-# that changes committed results; run it after a run, then commit. An ECO's
-# run keeps its own build folder and tables (BUILD_ROOT=build/sync
-# RESULTS_DEST=eco/results SIGNOFF_NAME=rosarno_drx_sync).
+# that changes committed results; run it after a run, then commit.
 set -u
 cd "$(dirname "$0")/.."
 results=${BUILD_ROOT:-build}/results
@@ -24,8 +22,7 @@ for name in stop_restart four_state scan_shift; do
     fi
   done
 done
-# Only the configuration's own rows are taken, since the other
-# configuration's run writes the same table.
+# only the configuration's own rows
 config=${SIGNOFF_NAME:-rosarno_drx}
 if [ -s "$results/signoff.csv" ] && grep -q "^$config," "$results/signoff.csv"; then
   python3 - "$results/signoff.csv" runs/signoff.csv "$config" << 'END'

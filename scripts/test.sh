@@ -50,17 +50,11 @@ flow_lane() {
   step flow make ci-flow NUM_CORES="$flow_threads"
 }
 
-# lane: sign-off groups that need only the sources, then the benches of the
-# patched copies for the sync polarity and data-enable ECOs
+# lane: sign-off groups that need only the sources, then the mutants of the
+# data-enable polarity logic
 function_lane() {
   step function signoff run signoff/rosarno_drx.toml -j "$function_threads" \
     --only lock,design,bench,coverage,mutants --out build/ci/function
-  step sync_src make sync-src
-  step function_sync signoff run signoff/rosarno_drx_sync.toml -j "$function_threads" \
-    --only lock,design,bench --out build/ci/function_sync
-  step de_src make de-src
-  step function_de signoff run signoff/rosarno_drx_de.toml -j "$function_threads" \
-    --only lock,design,bench --out build/ci/function_de
   step de_mutants env JOBS="$function_threads" bash tests/de_mutants/run.sh
 }
 
@@ -101,7 +95,7 @@ done
 trap - INT TERM
 
 # every step in order, with the end of its log
-names=(function sync_src function_sync de_src function_de de_mutants model)
+names=(function de_mutants model)
 for unit in "${units[@]}"; do
   names+=("unit_$(basename "$(dirname "$unit")")")
 done

@@ -33,8 +33,8 @@ reason = "lockup latches where a scan chain passes into the next clock domain, t
 
 [[allow]]
 what = "constant_output"
-names = ["apb_rdata[29]", "apb_rdata[31]"]
-reason = "bits 31 and 29 are zero in every register, ID (32'h5244_5801) included, so the read data ties them low"
+names = ["apb_rdata[29]"]
+reason = "bit 29 is zero in every register, ID (32'h5244_5803) included, so the read data ties it low"
 
 [[allow]]
 what = "unread_input"
@@ -43,8 +43,8 @@ reason = "registers are whole 32-bit words, so the byte address bits 1:0 are ign
 
 [[allow]]
 what = "unread_input"
-names = ["apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
-reason = "no register has a writable field in bits 15:12 or 31:28. The timing registers take 11:0 and 27:16, CTRL, IRQ_STATUS and IRQ_MASK use bits 3:0 at most, and a SNAPSHOT write ignores its value"
+names = ["apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]"]
+reason = "no register has a writable field in bits 15:12 or 30:28. The timing registers take 11:0 and 27:16, the sync registers bit 31 as well, CTRL, IRQ_STATUS and IRQ_MASK use bits 3:0 at most, and a SNAPSHOT write ignores its value"
 
 # resets
 [[crossing]]
@@ -118,9 +118,9 @@ reason = "stream enables, one bit on a two-flop synchronizer in each pixel engin
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.*_htiming_q", "u_apb.*_hsync_q", "u_apb.*_vtiming_q", "u_apb.*_vsync_q"]
+from = ["u_apb.*_htiming_q", "u_apb.*_hsync_q", "u_apb.*_vtiming_q", "u_apb.*_vsync_q", "u_apb.cfg_*_hsync_low", "u_apb.cfg_*_vsync_low", "u_apb.cfg_*_de_low"]
 gated_by = ["u_pix_*.u_enable_sync"]
-reason = "stream timing, which software changes only while the stream is disabled, copied by the engine on the rise of its synchronized enable"
+reason = "stream timing, sync and data-enable polarity, copied by the engine only on the rise of its synchronized enable. Software writes them while the stream is disabled, and a polarity written while it runs waits for the next rise"
 
 # trackers and pixel engines
 [[crossing]]
@@ -155,9 +155,9 @@ from = ["u_pix_*.u_timing.pos_line", "u_pix_*.u_timing.pos_pixel"]
 gated_by = ["u_track_*.u_ack_sync"]
 reason = "display position, captured a cycle ahead of the acknowledge toggle and held until the next request, taken on a change of the synchronized toggle"
 
-# Release 1.4: spare cells in the base for metal-only changes, without
-# giving away a margin. Power at most 44.0 mW at the workload (release 1.3
-# read 43.398), and setup and hold at least release 1.1's figures.
+# Margins kept from release 1.4 on: power at most 44.0 mW at the workload
+# (release 1.3 read 43.398), and setup and hold at least release 1.1's
+# figures.
 [[goal]]
 figure = "power_mw"
 max = 44.0

@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
-# Mutants of the release 1.5 data-enable polarity against the bench of the
-# patched copy. Usage: bash tests/de_mutants/run.sh after 'make de-src'.
+# Mutants of the data-enable polarity logic against the bench
 set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/tests/de_mutants
-SRC=$ROOT/build/de/src
-WORK=$ROOT/build/de/mutants
+SRC=$ROOT
+WORK=$ROOT/build/de_mutants
 SRAM=${PDK_ROOT:-/missing}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 JOBS=${JOBS:-4}
 TESTS=(config resets)

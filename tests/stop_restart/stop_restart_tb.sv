@@ -8,7 +8,7 @@
 `endif
 
 `ifndef DRX_ID
-  `define DRX_ID 32'h5244_5801
+  `define DRX_ID 32'h5244_5803
 `endif
 
 module stop_restart_tb;

@@ -367,7 +367,7 @@ module system_tb;
     if (rst_pixa_n !== 1'b1 || rst_pixb_n !== 1'b1) fail("pixel domains still in reset");
 
     // reset values
-    check_read("ID", ID, 32'h5244_5801);
+    check_read("ID", ID, 32'h5244_5803);
     check_read("CTRL", CTRL, 32'h0);
     check_read("STATUS", STATUS, 32'h0000_00F8);
     check_read("IRQ_STATUS", IRQ_STATUS, 32'h0);
@@ -388,7 +388,7 @@ module system_tb;
 
     // read and write
     apb_write_word(CTRL, 32'hFFFF_FFFF);
-    check_read("CTRL", CTRL, 32'h3);
+    check_read("CTRL", CTRL, 32'hF);
     if (cfg_enable_a !== 1'b1 || cfg_enable_b !== 1'b1) fail("enables not driven");
     apb_write_word(CTRL, 32'h2);
     check_read("CTRL", CTRL, 32'h2);
@@ -402,7 +402,7 @@ module system_tb;
     check_read("IRQ_MASK", IRQ_MASK, 32'h5);
     apb_write_word(IRQ_MASK, 32'h0);
     apb_write_word(ID, 32'h0);
-    check_read("ID after write", ID, 32'h5244_5801);
+    check_read("ID after write", ID, 32'h5244_5803);
     apb_write_word(12'h200, 32'h1234_5678);
     check_read("unused after write", 12'h200, 32'h0);
 

@@ -178,7 +178,7 @@ module top_reset_tb;
     if (dut.rst_rx_region_n !== 8'hFF) fail("rx regions not released");
     if (dut.rst_pixa_n !== 1'b1 || dut.rst_pixb_n !== 1'b1) fail("pixel domains not released");
     apb_read_word(12'h000, data, error);
-    if (data !== 32'h5244_5801 || error !== 1'b0) fail($sformatf("ID read 0x%08h", data));
+    if (data !== 32'h5244_5803 || error !== 1'b0) fail($sformatf("ID read 0x%08h", data));
     apb_read_word(12'h008, data, error);
     if (data !== 32'h0000_00F8) fail($sformatf("STATUS read 0x%08h", data));
     apb_read_word(12'h020, data, error);
