@@ -70,7 +70,12 @@ g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^7). The code is systematic. A
 codeword is 60 words: data words 0 to 57 (232 symbols) and parity words 58 and
 59 (8 symbols). Symbol order follows byte order, so bits 31:24 of data word 0
 are the coefficient of x^239 and bits 7:0 of word 59 the coefficient of x^0.
-An uncorrectable codeword leaves the decoder as it was received.
+
+A word is uncorrectable when the Berlekamp-Massey register length L is above 4,
+when the degree of the error locator differs from L, or when the number of
+locator roots among the 240 symbol positions differs from that degree. An
+uncorrectable codeword leaves the decoder as it was received. It counts in S7
+and RX_UNCORR, never in S6 or RX_CORRECTED.
 
 Scrambler
 ~~~~~~~~~
@@ -892,7 +897,8 @@ config   register values, non-default timing, counts over a PCLK stop,
          interrupts and error responses
 requests a full request window, containers lost two and three times, losses
          at peak
-parser   uncorrectable codewords over container headers, a lost frame start
+parser   uncorrectable codewords over container headers, five in one burst
+         with codeword 0 among them, a lost frame start
 rotation byte rotations after retraining, one and four missed markers, a
          rotation change while locked
 replay   the reference model's golden downlink and uplink
@@ -915,6 +921,9 @@ The checks that rest on a rule of their own are these:
   checked for CLK_RX.
 - S6 and S7 count the bursts since the last marker found at its place, so
   after missed markers they add up.
+- A burst whose codeword 0 is uncorrectable raises no h, so no new container
+  of that burst may be requested in its window. Those that were lost must be
+  requested in the next window.
 - No slot is requested more than twice in one lap, and a container lost two
   or three times while the base stands still is requested exactly twice. The
   ``requests`` run loses one stream B container three times in each slot bank

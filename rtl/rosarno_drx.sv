@@ -685,8 +685,6 @@ module rosarno_drx (
   // event counters
   assign dec_done = dec_valid & dec_last;
 
-  // Corrected symbols count only on codewords that were corrected, because
-  // the decoder reports its error estimate on bad codewords too.
   assign rx_inc_valid[0] = dec_done & ~dec_bad & (|dec_fixed);
   assign rx_inc_valid[1] = dec_done & dec_bad;
   assign rx_inc_valid[2] = ev_crc_error;

@@ -52,6 +52,7 @@ module rs_decoder (
 
   logic [4:0][7:0] locator;
   logic [3:0][7:0] evaluator;
+  logic [3:0]  length;
   logic        uncorrectable;
   logic [2:0]  error_count;
   logic        correction_valid;
@@ -143,7 +144,8 @@ module rs_decoder (
     .load(syndrome_done),
     .syndrome(syndrome),
     .locator(locator),
-    .evaluator(evaluator)
+    .evaluator(evaluator),
+    .length(length)
   );
 
   // correctability
@@ -154,6 +156,7 @@ module rs_decoder (
     .prepare(root_prepare_q),
     .start(root_start_q),
     .locator(locator),
+    .length(length),
     .uncorrectable(uncorrectable),
     .error_count(error_count)
   );

@@ -2,8 +2,9 @@
 // Thirteen processing elements hold the discrepancy array delta and the
 // auxiliary array theta, and one iteration runs per cycle, so the error
 // locator (delta 4..8) and the evaluator (delta 0..3) are ready eight cycles
-// after the syndromes are loaded. They are held until the next load, with the
-// clock of the array stopped.
+// after the syndromes are loaded, together with the register length
+// L = (8 - k) / 2. They are held until the next load, with the clock of the
+// array stopped.
 module rs_key_equation (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,7 +13,8 @@ module rs_key_equation (
   input  logic             load,
   input  logic [7:0][7:0]  syndrome,
   output logic [4:0][7:0]  locator,
-  output logic [3:0][7:0]  evaluator
+  output logic [3:0][7:0]  evaluator,
+  output logic [3:0]       length
 );
 
   logic             busy_q;
@@ -106,5 +108,8 @@ module rs_key_equation (
 
   assign locator = delta_q[8:4];
   assign evaluator = delta_q[3:0];
+
+  // k is even after the eight iterations and lies in -8 .. 8
+  assign length = 4'd4 - k_q[4:1];
 
 endmodule

@@ -1,8 +1,10 @@
 // Root count of the error locator over the 240 positions of the codeword.
 // A Chien search tests twenty positions per cycle, so the whole codeword is
 // covered in twelve cycles, well before its first data word leaves the delay
-// buffer. The codeword is uncorrectable when the number of roots found differs
-// from the degree of the locator, and the result is held until the next search.
+// buffer. The codeword is uncorrectable when the key-equation register length
+// differs from the degree of the locator, or the number of roots found differs
+// from that degree. The degree is at most 4, so a length above 4 always fails.
+// The result is held until the next search.
 module rs_root_count (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,6 +12,7 @@ module rs_root_count (
   input  logic             prepare,
   input  logic             start,
   input  logic [4:0][7:0]  locator,
+  input  logic [3:0]       length,
   output logic             uncorrectable,
   output logic [2:0]       error_count
 );
@@ -39,6 +42,8 @@ module rs_root_count (
   logic [2:0]       count_next;
   logic [2:0]       degree_q;
   logic [2:0]       degree_next;
+  logic             length_match_q;
+  logic             rejected;
   logic [4:0]       flag_total;
   logic [5:0]       sum;
 
@@ -123,6 +128,7 @@ module rs_root_count (
       flags_q <= '0;
       count_q <= '0;
       degree_q <= '0;
+      length_match_q <= 1'b0;
     end else begin
       if (active) begin
         chien_q <= chien_next;
@@ -133,19 +139,22 @@ module rs_root_count (
       end
       if (start) begin
         degree_q <= degree_next;
+        length_match_q <= (length == {1'b0, degree_next});
       end
     end
   end
 
   // held result
+  assign rejected = ~length_match_q | (count_q != degree_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       uncorrectable <= 1'b0;
       error_count <= '0;
     end else begin
       if (count_valid_q) begin
-        uncorrectable <= (count_q != degree_q);
-        error_count <= (count_q != degree_q) ? 3'd0 : count_q;
+        uncorrectable <= rejected;
+        error_count <= rejected ? 3'd0 : count_q;
       end
     end
   end
