@@ -141,7 +141,11 @@ word   bits    field
 
 New containers of a stream are f to f + n - 1 (modulo 2^16). Retransmitted
 containers are not counted in the header. When codeword 0 is uncorrectable,
-the header is lost and the burst updates no expected range.
+the header is lost and the burst updates no expected range. The same holds
+for a burst whose marker was missed: its codewords are decoded and its
+containers filed as usual, but its header is not taken. Noise in place of a
+burst decodes as a good codeword 0 about once in 32 superframes, and its
+header would point h at containers that were never sent.
 
 Containers
 ~~~~~~~~~~
@@ -361,16 +365,19 @@ container whose CRC fails stays missing, and its retransmission overwrites the
 slot.
 
 h is raised to f + n of the burst's superframe header when the parser reports
-the burst done, and it is raised to r whenever r passes it. A burst's f + n
-that lies behind r is ignored. Without the second
+the burst done, if the stream is running then, and it is raised to r whenever r
+passes it. A burst's f + n that lies behind r is ignored. Without the second
 rule, two lost superframe headers in a row let r pass h, h - r wraps, and every
 slot of the window counts as missing, so the receiver would request containers
-that were never sent. A slot s in the window is missing when s < h (modulo
-2^16, as s - r < h - r) and it is not received. A missing slot with s - r of at
-least L and a request count under 2 is pending, and the scheduler requests
-pending slots. Each request raises the count. The bound is L, the same as for
-acceptance, because a frame-start container that starts the stream and then
-fails its CRC-32 must still be requested before the engine has loaded it.
+that were never sent. The header is kept through the burst whatever the
+stream's state, so a stream that goes down and is started again by a
+frame-start container later in the same burst still takes h from it. A slot s
+in the window is missing when s < h (modulo 2^16, as s - r < h - r) and it is
+not received. A missing slot with s - r of at least L and a request count under
+2 is pending, and the scheduler requests pending slots. Each request raises the
+count. The bound is L, the same as for acceptance, because a frame-start
+container that starts the stream and then fails its CRC-32 must still be
+requested before the engine has loaded it.
 
 r follows the display. The pixel engine returns a Gray-coded 8-bit count of the
 containers that it has finished since it loaded S, and it never loads or resets
@@ -898,8 +905,10 @@ config   register values, non-default timing, counts over a PCLK stop,
 requests a full request window, containers lost two and three times, losses
          at peak
 parser   uncorrectable codewords over container headers, five in one burst
-         with codeword 0 among them, a lost frame start
+         with codeword 0 among them, a lost frame start, a stream restarted
+         inside a burst by CTRL and by a pixel clock stop
 rotation byte rotations after retraining, one and four missed markers, a
+         noise superframe at a missed marker with a good codeword 0, a
          rotation change while locked
 replay   the reference model's golden downlink and uplink
 ======== ==================================================================

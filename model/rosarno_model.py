@@ -698,14 +698,16 @@ class Receiver:
     def enable(self, stream):
         self.trackers[stream].enable()
 
-    def burst(self, line_words):
+    def burst(self, line_words, marker_found=True):
+        """One burst. A burst whose marker was missed delivers its containers,
+        but its superframe header updates no expected range."""
         parsed = parse_burst(line_words)
         for item in parsed["containers"]:
             tracker = self.trackers[item["stream"]]
             if tracker.arrive(item["seq"], item["frame_start"], item["crc_ok"]):
                 self.accepted.append((item["stream"], item["seq"]))
         header = parsed["header"]
-        if header is not None:
+        if header is not None and marker_found:
             self.trackers[0].burst_done(header["f_a"], header["n_a"])
             self.trackers[1].burst_done(header["f_b"], header["n_b"])
         requests = schedule(self.trackers)
@@ -735,7 +737,8 @@ class Receiver:
             marker_cycle, rotation = locked
             if marker_cycle + BURST_WORDS + 1 > len(port_words):
                 break
-            if find_marker(port_words, marker_cycle, marker_cycle + 1) == (marker_cycle, rotation):
+            marker_found = find_marker(port_words, marker_cycle, marker_cycle + 1) == (marker_cycle, rotation)
+            if marker_found:
                 misses = 0
             else:
                 misses += 1
@@ -748,6 +751,6 @@ class Receiver:
             # The timing free-runs while locked, so a burst whose marker was
             # hit by an error is still parsed.
             line = realign(port_words, rotation, marker_cycle)[:BURST_WORDS]
-            self.burst(line)
+            self.burst(line, marker_found)
             locked = (marker_cycle + SUPERFRAME_CYCLES, rotation)
             cycle = locked[0]

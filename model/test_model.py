@@ -256,6 +256,23 @@ def test_lost_header_codeword():
     assert parsed["containers"][0]["start"] >= 57
 
 
+def test_header_of_missed_marker_ignored():
+    start, _ = m.build_burst(m.superframe_header(0, 1, 1, 0x0100, 0x2000),
+                             [m.container(0, 1, 0x0100), m.container(1, 1, 0x2000)])
+    ahead, _ = m.build_burst(m.superframe_header(1, 20, 20, 0x3000, 0x5000), [])
+    gap = [0] * (m.SUPERFRAME_CYCLES - m.BURST_WORDS)
+    for lost, expected in ((False, (0x3014, 0x5014)), (True, (0x0101, 0x2001))):
+        line = list(ahead)
+        if lost:
+            line[0] ^= 0x00100000
+        receiver = m.Receiver()
+        receiver.enable(0)
+        receiver.enable(1)
+        receiver.run(start + gap + start + gap + line + gap)
+        assert len(receiver.bursts) == 2 and receiver.bursts[1]["header"]["f_b"] == 0x5000
+        assert (receiver.trackers[0].h, receiver.trackers[1].h) == expected
+
+
 # uplink and trackers
 
 def test_window_round_trip():

@@ -19,6 +19,7 @@ module container_parser
   input  logic [4:0]                         dec_number,
   input  logic                               dec_bad,
   input  logic [2:0]                         dec_fixed,
+  input  logic                               marker_found,
   output logic                               hdr_valid,
   output logic [15:0]                        hdr_first_a,
   output logic [7:0]                         hdr_count_a,
@@ -265,7 +266,10 @@ module container_parser
     end
   end
 
-  // superframe header
+  // Superframe header, taken only from a burst whose marker was found at its
+  // place. The link front changes marker_found only when the next burst
+  // starts, about 1,900 cycles after codeword 0 of this one has left the
+  // decoder, so the flag read here is always that of the burst being parsed.
   logic        hdr_valid_q;
   logic [15:0] hdr_first_a_q;
   logic [7:0]  hdr_count_a_q;
@@ -280,7 +284,7 @@ module container_parser
       hdr_first_b_q <= '0;
       hdr_count_b_q <= '0;
     end else begin
-      hdr_valid_q <= codeword_end & ~word_bad_q & (word_number_q == '0);
+      hdr_valid_q <= codeword_end & ~word_bad_q & (word_number_q == '0) & marker_found;
       if (data_word && current == PARSE_SF_HEADER0) begin
         hdr_count_a_q <= word_data_q[15:8];
         hdr_count_b_q <= word_data_q[7:0];

@@ -3,7 +3,9 @@
 // rotation. Two markers at the same rotation 2,048 cycles apart lock the
 // superframe timing, which then free-runs until the marker has been missed at
 // its place four times in a row. While locked, every burst is realigned, its
-// data words are descrambled, and its 31 codewords go to the decoder.
+// data words are descrambled, and its 31 codewords go to the decoder. A flag
+// that says whether the burst's marker was found at its place is held until
+// the next burst starts.
 module link_front
   import drx_pkg::*;
 (
@@ -19,6 +21,7 @@ module link_front
   output logic [10:0] sf_cycle,
   output logic        sf_locked,
   output logic        sf_burst_start,
+  output logic        sf_marker_found,
   output logic        ev_marker_missed
 );
 
@@ -82,6 +85,7 @@ module link_front
   logic [1:0]  rotation_q;
   logic [1:0]  missed_q;
   logic        burst_start_q;
+  logic        marker_found_q;
   logic        marker_missed_q;
 
   logic        at_place;
@@ -115,11 +119,15 @@ module link_front
       rotation_q <= '0;
       missed_q <= '0;
       burst_start_q <= 1'b0;
+      marker_found_q <= 1'b0;
       marker_missed_q <= 1'b0;
     end else begin
       cycle_q <= cycle_q + 11'd1;
       burst_start_q <= 1'b0;
       marker_missed_q <= 1'b0;
+      if (start) begin
+        marker_found_q <= expected_hit;
+      end
       if (locked_q) begin
         if (at_place) begin
           if (expected_hit) begin
@@ -239,6 +247,7 @@ module link_front
   assign sf_cycle = cycle_q;
   assign sf_locked = locked_q;
   assign sf_burst_start = burst_start_q;
+  assign sf_marker_found = marker_found_q;
   assign ev_marker_missed = marker_missed_q;
 
 endmodule

@@ -142,6 +142,7 @@ module rosarno_drx (
   logic [10:0] sf_cycle;
   logic        sf_locked;
   logic        sf_burst_start;
+  logic        sf_marker_found;
   logic        ev_marker_missed;
 
   // decoder to parser and scheduler
@@ -414,6 +415,7 @@ module rosarno_drx (
     .sf_cycle(sf_cycle),
     .sf_locked(sf_locked),
     .sf_burst_start(sf_burst_start),
+    .sf_marker_found(sf_marker_found),
     .ev_marker_missed(ev_marker_missed)
   );
 
@@ -447,6 +449,7 @@ module rosarno_drx (
     .dec_number(dec_number),
     .dec_bad(dec_bad),
     .dec_fixed(dec_fixed),
+    .marker_found(sf_marker_found),
     .hdr_valid(hdr_valid),
     .hdr_first_a(hdr_first_a),
     .hdr_count_a(hdr_count_a),

@@ -297,13 +297,13 @@ module seq_tracker
     end
   end
 
-  // superframe header of the current burst
+  // Superframe header of the current burst. It is kept whatever the stream
+  // does, because a stream that goes down and starts again inside the burst
+  // still takes h from it at burst done.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_seen_q <= 1'b0;
       hdr_end_q <= 16'd0;
-    end else if (!active_sync) begin
-      hdr_seen_q <= 1'b0;
     end else if (hdr_valid) begin
       hdr_seen_q <= 1'b1;
       hdr_end_q <= hdr_first + {8'd0, hdr_count};

@@ -56,6 +56,7 @@ module link_parser_tb;
   logic [10:0] sf_cycle;
   logic        sf_locked;
   logic        sf_burst_start;
+  logic        sf_marker_found;
   logic        ev_marker_missed;
 
   link_front u_link (
@@ -71,6 +72,7 @@ module link_parser_tb;
     .sf_cycle(sf_cycle),
     .sf_locked(sf_locked),
     .sf_burst_start(sf_burst_start),
+    .sf_marker_found(sf_marker_found),
     .ev_marker_missed(ev_marker_missed)
   );
 
@@ -168,6 +170,7 @@ module link_parser_tb;
     .dec_number(dec_number),
     .dec_bad(dec_bad),
     .dec_fixed(3'd0),
+    .marker_found(sf_marker_found),
     .hdr_valid(hdr_valid),
     .hdr_first_a(hdr_first_a),
     .hdr_count_a(hdr_count_a),

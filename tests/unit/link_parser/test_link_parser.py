@@ -194,7 +194,7 @@ def marker_hits(port, valid):
 
 
 def lock_model(port, valid):
-    """Bursts (marker cycle, rotation) and aligner events, cycle by cycle."""
+    """Bursts (marker cycle, rotation, marker found) and aligner events, cycle by cycle."""
     hits = marker_hits(port, valid)
     bursts = []
     events = {"S": [], "M": [], "L": [], "Z": []}
@@ -208,7 +208,8 @@ def lock_model(port, valid):
         if locked:
             if c == place + m.SUPERFRAME_CYCLES:
                 events["Z"].append(c)
-                if rotation in hits.get(c, ()):
+                found = rotation in hits.get(c, ())
+                if found:
                     misses = 0
                     events["S"].append(c + MARKER_EVENT)
                 else:
@@ -221,7 +222,7 @@ def lock_model(port, valid):
                         continue
                 place = c
                 if c < last:
-                    bursts.append((c, rotation))
+                    bursts.append((c, rotation, found))
             continue
         if c in hits:
             if candidate and c == candidate[0] + m.SUPERFRAME_CYCLES and candidate[1] in hits[c]:
@@ -232,7 +233,7 @@ def lock_model(port, valid):
                 events["S"].append(c + MARKER_EVENT)
                 events["L"].append((c + MARKER_EVENT, 1))
                 if c < last:
-                    bursts.append((c, rotation))
+                    bursts.append((c, rotation, True))
             else:
                 candidate = (c, min(hits[c]))
         elif candidate and c == candidate[0] + m.SUPERFRAME_CYCLES:
@@ -247,9 +248,11 @@ class LineRecorder(m.Receiver):
     def __init__(self):
         super().__init__()
         self.lines = []
+        self.found = []
 
-    def burst(self, line_words):
+    def burst(self, line_words, marker_found=True):
         self.lines.append(list(line_words))
+        self.found.append(marker_found)
 
 
 def expected_codewords(line):
@@ -317,15 +320,17 @@ def main():
 
     recorder = LineRecorder()
     recorder.run(port)
-    lines = [m.realign(port, r, c)[:m.BURST_WORDS] for c, r in bursts]
+    lines = [m.realign(port, r, c)[:m.BURST_WORDS] for c, r, _ in bursts]
     check = Checker()
     check.expect(lines == recorder.lines[:len(lines)] and len(recorder.lines) >= len(lines),
                  "lock model and reference receiver disagree on the bursts")
+    check.expect([found for _, _, found in bursts] == recorder.found[:len(bursts)],
+                 "lock model and reference receiver disagree on the missed markers")
 
     by_cycle = {(r["cycle"], r["rotation"]): r for r in records}
     expected = []
     bad_masks = []
-    for (cycle, rotation), line in zip(bursts, lines):
+    for (cycle, rotation, found), line in zip(bursts, lines):
         words, bad = expected_codewords(line)
         record = by_cycle.get((cycle, rotation))
         if record:
@@ -333,6 +338,8 @@ def main():
             check.expect(bad == [n in record["bad"] for n in range(m.CODEWORDS)],
                          "stimulus of the burst at %d has unexpected decoder flags" % cycle)
             parse = m.parse_burst(line)
+            if not found:
+                parse["header"] = None
         else:
             # A misaligned burst is taken as uncorrectable throughout.
             bad = [True] * m.CODEWORDS
@@ -409,7 +416,7 @@ def main():
         # superframe header
         headers = [e for e in mine if e[0] == "H"]
         if parse["header"] is None:
-            check.expect(not headers, "burst %d: hdr_valid without a good codeword 0" % b)
+            check.expect(not headers, "burst %d: hdr_valid without a good codeword 0 at a found marker" % b)
         else:
             h = parse["header"]
             ok = len(headers) == 1 and [int(x, 16) for x in headers[0][2]] == [h["f_a"], h["n_a"], h["f_b"], h["n_b"]]

@@ -583,6 +583,52 @@ module tb_tracker;
                         | (64'd1 << slot(base_b + 16'd4)) | (64'd1 << slot(base_b + 16'd5))),
           "h raised from behind r");
 
+    // restart inside a burst: header while down, then header before the down
+    active_a = 0;
+    step(5);
+    hdr_first_a = 16'd3000;
+    hdr_count_a = 8'd12;
+    hdr_valid = 1;
+    step();
+    hdr_valid = 0;
+    active_a = 1;
+    step(5);
+    check(state_a == STREAM_WAITING, "A waiting after the down");
+    query_a(16'd3003, 1'b1, accept);
+    check(accept && state_a == STREAM_RUNNING, "A started from a frame start after the header");
+    step(3);
+    burst_done = 1;
+    step();
+    burst_done = 0;
+    step();
+    check(u_track_a.expected_q == 16'd3012,
+          $sformatf("h %0d after a header taken while down, expected 3012", u_track_a.expected_q));
+
+    hdr_first_a = 16'd3010;
+    hdr_count_a = 8'd20;
+    hdr_valid = 1;
+    step();
+    hdr_valid = 0;
+    active_a = 0;
+    step(5);
+    check(state_a == STREAM_DOWN, "A down inside the burst");
+    active_a = 1;
+    step(5);
+    query_a(16'd3016, 1'b1, accept);
+    check(accept && state_a == STREAM_RUNNING, "A started again inside the burst");
+    step(3);
+    burst_done = 1;
+    step();
+    burst_done = 0;
+    step();
+    check(u_track_a.expected_q == 16'd3030,
+          $sformatf("h %0d after a header seen before the down, expected 3030", u_track_a.expected_q));
+    burst_done = 1;
+    step();
+    burst_done = 0;
+    step();
+    check(u_track_a.hdr_seen_q == 1'b0, "header dropped at burst done");
+
     if (errors == 0) begin
       $display("PASS tb_tracker (%0d checks)", checks);
     end else begin
