@@ -158,67 +158,91 @@ syncs behave as in section Sync polarity under either data-enable polarity.
 APB
 ~~~
 
-The APB port follows AMBA APB with ``apb_ready``. A transfer completes in its
-first access cycle (``apb_sel`` and ``apb_enable`` high) with ``apb_ready`` high.
-The response is registered in the setup phase, so ``apb_ready`` is high only in
-access cycles. While the ``apb`` domain is in reset, ``apb_ready`` is low, so no
-transfer completes. A transfer whose setup phase fell while the domain was
-still in reset gets one wait state, in which its response is registered.
-Reads of unused addresses return zero without error, and writes to them are
-ignored. Writes to read-only registers are ignored and complete without
-error.
+The APB port follows AMBA APB with ``apb_ready``. The response of every
+transfer is registered, so ``apb_ready`` is high only in access cycles
+(``apb_sel`` and ``apb_enable`` high). Writes and reads of the registers that
+the ``apb`` domain holds itself complete in their first access cycle. A read of
+``STATUS``, ``IRQ_STATUS``, ``SNAPSHOT`` or a counter takes the wait states
+given in column ``waits`` of the register table, because its value reaches the
+``apb`` domain through synchronizers. While the ``apb`` domain is in reset,
+``apb_ready`` is low, so no transfer completes. A transfer whose setup phase
+fell while the domain was still in reset gets one wait state more than its
+register's number. Reads of unused addresses return zero without error, and
+writes to them are ignored. Writes to read-only registers are ignored and
+complete without error.
+
+Reads after a PCLK stop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+PCLK may stop at any time, and the APB master stops with it. The
+synchronizers in the ``apb`` domain are clocked by PCLK alone, so after a
+restart they hold what they saw before the stop until PCLK has clocked them
+twice. The wait states cover these edges. A read of ``STATUS`` or
+``IRQ_STATUS`` returns the bits as sampled at the edge that ends its setup
+phase. A read of ``SNAPSHOT`` or a counter returns the snapshots that had
+arrived by that edge, and a counter read completes with ``apb_slverr`` if its
+domain was in reset at that edge.
+
+A read whose setup phase ends on the first PCLK edge after a restart, or
+later, therefore returns the state after the restart. For example, with
+``IRQ_MASK`` at ``32'h8`` a PCLK stop sets bit 3 of ``IRQ_STATUS`` and
+raises ``irq``, and a read of ``IRQ_STATUS`` whose setup phase ends on the
+first edge after the restart returns ``32'h8``. If PCLK stops after the edge
+that ends the setup phase, between setup and access or in a wait state, the
+read completes after the restart with the state from before the stop.
+Software that needs the state after a stop reads the register again.
 
 Registers
 ---------
 
 All registers are 32 bits. Unlisted bits read as zero.
 
-======= ================= ====== ==================================================
-offset  name              access function
-======= ================= ====== ==================================================
-0x000   ``ID``            RO     ``32'h5244_5803`` (``32'h5244_5802`` in
-                                 releases 1.2 to 1.4, ``32'h5244_5801`` in
-                                 release 1.1)
-0x004   ``CTRL``          RW     bit 0: stream A enable; bit 1: stream B
-                                 enable; bit 2: ``pa_de`` active low and
-                                 bit 3: ``pb_de`` active low (from release
-                                 1.5). Reset value 0
-0x008   ``STATUS``        RO     live status from the ``ref`` domain, below
-0x00C   ``IRQ_STATUS``    RW1C   pending interrupt events, below
-0x010   ``IRQ_MASK``      RW     enables for ``IRQ_STATUS`` bits. Reset value 0
-0x014   ``SNAPSHOT``      RW     write: any value requests a counter snapshot from
-                                 every domain; read: bits 0 to 2, the snapshot of
-                                 rx, pixa and pixb has arrived since the request
-0x020   ``A_HTIMING``     RW     11:0 h_active, 27:16 h_total
-0x024   ``A_HSYNC``       RW     11:0 h_sync_start, 27:16 h_sync_end, 31
-                                 ``pa_hsync`` active low (from release 1.2)
-0x028   ``A_VTIMING``     RW     11:0 v_active, 27:16 v_total
-0x02C   ``A_VSYNC``       RW     11:0 v_sync_start, 27:16 v_sync_end, 31
-                                 ``pa_vsync`` active low (from release 1.2)
-0x030   ``B_HTIMING``     RW     as ``A_HTIMING``, for stream B
-0x034   ``B_HSYNC``       RW     as ``A_HSYNC``, bit 31 for ``pb_hsync``
-0x038   ``B_VTIMING``     RW     as ``A_VTIMING``
-0x03C   ``B_VSYNC``       RW     as ``A_VSYNC``, bit 31 for ``pb_vsync``
-0x040   ``RX_CORRECTED``  RO     15:0 corrected symbols, parity symbols
-                                 included (rx snapshot)
-0x044   ``RX_UNCORR``     RO     15:0 uncorrectable codewords (rx snapshot)
-0x048   ``RX_CRC_ERR``    RO     15:0 containers with a bad CRC-32 (rx snapshot)
-0x04C   ``RX_RETRY_A``    RO     15:0 stream A request words sent (rx snapshot)
-0x050   ``RX_RETRY_B``    RO     15:0 stream B request words sent (rx snapshot)
-0x054   ``RX_MARKER``     RO     15:0 markers missed while locked (rx snapshot)
-0x058   ``PA_BLACK``      RO     15:0 stream A containers whose first read the
-                                 engine issues without the received flag, once
-                                 it has loaded a start, also one that a disable
-                                 then cuts short or keeps from the port (pixa
-                                 snapshot)
-0x05C   ``PA_FRAMES``     RO     15:0 every frame start of the running stream A
-                                 engine, whether or not it has loaded a start
-                                 (pixa snapshot)
-0x060   ``PB_BLACK``      RO     15:0 as ``PA_BLACK``, for stream B (pixb
-                                 snapshot)
-0x064   ``PB_FRAMES``     RO     15:0 as ``PA_FRAMES``, for stream B (pixb
-                                 snapshot)
-======= ================= ====== ==================================================
+======= ================= ====== ===== ==================================================
+offset  name              access waits function
+======= ================= ====== ===== ==================================================
+0x000   ``ID``            RO     0     ``32'h5244_5803`` (``32'h5244_5802`` in
+                                       releases 1.2 to 1.4, ``32'h5244_5801`` in
+                                       release 1.1)
+0x004   ``CTRL``          RW     0     bit 0: stream A enable; bit 1: stream B
+                                       enable; bit 2: ``pa_de`` active low and
+                                       bit 3: ``pb_de`` active low (from release
+                                       1.5). Reset value 0
+0x008   ``STATUS``        RO     2     live status from the ``ref`` domain, below
+0x00C   ``IRQ_STATUS``    RW1C   2     pending interrupt events, below
+0x010   ``IRQ_MASK``      RW     0     enables for ``IRQ_STATUS`` bits. Reset value 0
+0x014   ``SNAPSHOT``      RW     3     write: any value requests a counter snapshot from
+                                       every domain; read: bits 0 to 2, the snapshot of
+                                       rx, pixa and pixb has arrived since the request
+0x020   ``A_HTIMING``     RW     0     11:0 h_active, 27:16 h_total
+0x024   ``A_HSYNC``       RW     0     11:0 h_sync_start, 27:16 h_sync_end, 31
+                                       ``pa_hsync`` active low (from release 1.2)
+0x028   ``A_VTIMING``     RW     0     11:0 v_active, 27:16 v_total
+0x02C   ``A_VSYNC``       RW     0     11:0 v_sync_start, 27:16 v_sync_end, 31
+                                       ``pa_vsync`` active low (from release 1.2)
+0x030   ``B_HTIMING``     RW     0     as ``A_HTIMING``, for stream B
+0x034   ``B_HSYNC``       RW     0     as ``A_HSYNC``, bit 31 for ``pb_hsync``
+0x038   ``B_VTIMING``     RW     0     as ``A_VTIMING``
+0x03C   ``B_VSYNC``       RW     0     as ``A_VSYNC``, bit 31 for ``pb_vsync``
+0x040   ``RX_CORRECTED``  RO     3     15:0 corrected symbols, parity symbols
+                                       included (rx snapshot)
+0x044   ``RX_UNCORR``     RO     3     15:0 uncorrectable codewords (rx snapshot)
+0x048   ``RX_CRC_ERR``    RO     3     15:0 containers with a bad CRC-32 (rx snapshot)
+0x04C   ``RX_RETRY_A``    RO     3     15:0 stream A request words sent (rx snapshot)
+0x050   ``RX_RETRY_B``    RO     3     15:0 stream B request words sent (rx snapshot)
+0x054   ``RX_MARKER``     RO     3     15:0 markers missed while locked (rx snapshot)
+0x058   ``PA_BLACK``      RO     3     15:0 stream A containers whose first read the
+                                       engine issues without the received flag, once
+                                       it has loaded a start, also one that a disable
+                                       then cuts short or keeps from the port (pixa
+                                       snapshot)
+0x05C   ``PA_FRAMES``     RO     3     15:0 every frame start of the running stream A
+                                       engine, whether or not it has loaded a start
+                                       (pixa snapshot)
+0x060   ``PB_BLACK``      RO     3     15:0 as ``PA_BLACK``, for stream B (pixb
+                                       snapshot)
+0x064   ``PB_FRAMES``     RO     3     15:0 as ``PA_FRAMES``, for stream B (pixb
+                                       snapshot)
+======= ================= ====== ===== ==================================================
 
 The timing registers reset to the default timing of the specification, with
 active-high syncs. A pixel engine takes its copy when its enable rises, so
@@ -243,9 +267,11 @@ Where requests meet
 =========================================== ==================================================
 case                                        outcome
 =========================================== ==================================================
-APB read of a counter whose domain is in    completes in one cycle with ``apb_slverr`` high
-reset                                       and ``apb_rdata`` zero
+APB read of a counter whose domain is in    completes after its three wait states with
+reset                                       ``apb_slverr`` high and ``apb_rdata`` zero
 APB read of a counter before any snapshot   returns zero without error
+APB read of ``STATUS``, ``IRQ_STATUS``,     shows the state at the edge that ends its setup
+``SNAPSHOT`` or a counter and a PCLK stop   phase (section Reads after a PCLK stop)
 snapshot request while one is in flight     the domains answer each request in order; the
                                             ready bits clear on the new request and are
                                             set only by the answer to the latest request

@@ -901,7 +901,8 @@ retry    retry leads at peak, a dropped window, aimed retries, a container
 align    one-sided resets at each frame-start residue, clock restarts next
          to a CLK_REF edge
 config   register values, non-default timing, counts over a PCLK stop,
-         interrupts and error responses
+         reads on the first edge after a PCLK stop, interrupts and error
+         responses
 requests a full request window, containers lost two and three times, losses
          at peak
 parser   uncorrectable codewords over container headers, five in one burst
@@ -921,8 +922,11 @@ The checks that rest on a rule of their own are these:
   every cycle that ``rx`` spends in reset. In test mode ``rst_n`` is released
   between the edge that drives a marker's first word and the one that takes
   it, and that marker must start the lock.
-- An APB transfer whose setup phase ends on the release edge of ``apb`` gets
-  exactly one wait state, and one whose setup phase follows it none.
+- An APB transfer away from a reset of ``apb`` takes exactly the wait states
+  of its register (the interface specification, Registers), and one whose
+  setup phase ends on the release edge of ``apb`` exactly one more. A read
+  whose setup phase ends on the first PCLK edge after a stop must return what
+  changed during the stop.
 - After a pixel clock restarts, the first data enable is at the port exactly
   8 cycles after the first edge out of reset (two enable synchronizer stages,
   the enable register, the first cycle of run and four pipeline stages), and
@@ -942,7 +946,7 @@ The checks that rest on a rule of their own are these:
   recovers from lost bursts (after a reset, a clock stop or an unlock), whose
   retries go out ahead of new containers, and for six superframes after an
   aimed retry of the ``retry`` run, whose fillers hold new containers back. In
-  the workload run the shortest new-container lead is 2,839 cycles.
+  the workload run the shortest new-container lead is 2,670 cycles.
 
 Mutants
 ~~~~~~~

@@ -1,9 +1,11 @@
 // APB register bank with configuration, status, interrupts and counter copies.
-// Transfers take no wait state: read data and the error response are
-// registered in the setup phase from the address, so every APB output comes
-// from a flop, and writes land at the end of the access phase. Status and
-// interrupt bits arrive from CLK_REF through two flops each, and the counters
-// are the copies that each domain's snapshot handshake leaves here.
+// Plain registers answer without a wait state, with the response registered
+// in the setup phase, and writes land at the end of the access phase. Status
+// and interrupt bits arrive from CLK_REF through two flops each and the
+// counters are copies left by each domain's snapshot handshake, so a read of
+// either waits until those flops have been clocked twice within the transfer.
+// PCLK may have stopped right before the setup phase, and this way no read
+// returns a sample taken before it.
 module apb_regs (
   input  logic        pclk,
   input  logic        rst_n,
@@ -100,10 +102,16 @@ module apb_regs (
   logic        ready_q;
   logic        response_q;
   logic        late_setup;
+  logic        start;
+  logic        capture;
+  logic [1:0]  read_waits;
+  logic [1:0]  hold_q;
   logic [31:0] rdata_q;
   logic        slverr_q;
   logic [31:0] read_data;
   logic        read_error;
+  logic        error_q;
+  logic        response_error;
   logic        io_clk;
   logic        config_clk;
   logic        config_enable;
@@ -148,17 +156,52 @@ module apb_regs (
   assign write_access = access_phase & apb_write & response_q;
 
   // An access phase whose setup phase fell in reset gets one wait state, in
-  // which the response is registered as a setup phase would have done.
-  assign late_setup = access_phase & ~response_q;
+  // which the transfer starts as a setup phase would have started it.
+  assign late_setup = access_phase & ~response_q & (hold_q == 2'd0);
+  assign start = setup_phase | late_setup;
 
-  // out of reset, and the response of the current transfer
+  // wait states of reads behind synchronizers
+  // A status bit is fresh once its synchronizer has been clocked twice, and
+  // a snapshot copy or ready bit one edge after that. We count from the edge
+  // that starts the transfer, because PCLK may have stopped just before it.
+  always_comb begin
+    read_waits = 2'd0;
+    if (!apb_write) begin
+      case (word_addr)
+        ADDR_STATUS,
+        ADDR_IRQ_STATUS: read_waits = 2'd2;
+        ADDR_SNAPSHOT,
+        ADDR_RX_CORRECTED,
+        ADDR_RX_UNCORR,
+        ADDR_RX_CRC_ERR,
+        ADDR_RX_RETRY_A,
+        ADDR_RX_RETRY_B,
+        ADDR_RX_MARKER,
+        ADDR_PA_BLACK,
+        ADDR_PA_FRAMES,
+        ADDR_PB_BLACK,
+        ADDR_PB_FRAMES: read_waits = 2'd3;
+        default: read_waits = 2'd0;
+      endcase
+    end
+  end
+
+  assign capture = start ? (read_waits == 2'd0) : (access_phase & (hold_q == 2'd1));
+
+  // out of reset, wait states, and the response of the current transfer
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      hold_q <= 2'd0;
       response_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
-      response_q <= setup_phase | late_setup;
+      if (start) begin
+        hold_q <= read_waits;
+      end else if (hold_q != 2'd0) begin
+        hold_q <= access_phase ? hold_q - 2'd1 : 2'd0;
+      end
+      response_q <= capture;
     end
   end
 
@@ -367,7 +410,11 @@ module apb_regs (
     endcase
   end
 
-  // read response, registered in the setup phase
+  // read response
+  // A counter read takes its error one edge before its response, so that
+  // the error and the counter copy both rest on what the synchronizers
+  // sampled at the setup edge.
+  assign response_error = start ? read_error : error_q;
   assign io_enable = apb_sel | ~ready_q;
 
   clock_gate u_io_gate (
@@ -379,13 +426,19 @@ module apb_regs (
 
   always_ff @(posedge io_clk or negedge rst_n) begin
     if (!rst_n) begin
+      error_q <= 1'b0;
       rdata_q <= 32'd0;
       slverr_q <= 1'b0;
-    end else if (setup_phase || late_setup) begin
-      rdata_q <= (apb_write || read_error) ? 32'd0 : read_data;
-      slverr_q <= ~apb_write & read_error;
-    end else if (access_phase) begin
-      slverr_q <= 1'b0;
+    end else begin
+      if (access_phase && hold_q == 2'd2) begin
+        error_q <= read_error;
+      end
+      if (capture) begin
+        rdata_q <= (apb_write || response_error) ? 32'd0 : read_data;
+        slverr_q <= ~apb_write & response_error;
+      end else if (access_phase) begin
+        slverr_q <= 1'b0;
+      end
     end
   end
 

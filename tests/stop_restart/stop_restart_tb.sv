@@ -168,11 +168,12 @@ module stop_restart_tb;
     endcase
   endfunction
 
-  // APB master
+  // APB master. A transfer asked for while PCLK rests low drives its setup
+  // phase at once, so the first edge after the restart takes it.
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr);
+                            output logic [31:0] rdata, output bit slverr, input bit now = 1'b0);
     int waits = 0;
-    @(posedge pclk);
+    if (!now) @(posedge pclk);
     apb_addr <= addr;
     apb_write <= write;
     apb_wdata <= wdata;
@@ -372,9 +373,13 @@ module stop_restart_tb;
     apb_write_reg(REG_IRQ_MASK, 32'h0);
   endtask
 
-  // configuration after a PCLK stop
+  // state and configuration after a PCLK stop, called while PCLK rests low
   task automatic check_after_pclk_stop();
     logic [31:0] data;
+    bit slverr;
+    apb_access(1'b0, REG_IRQ_STATUS, 32'h0, data, slverr, 1'b1);
+    if (data[3] !== 1'b1 || slverr)
+      fail($sformatf("IRQ_STATUS %01h (slverr %0d) read on the first edge after the PCLK stop", data[3:0], slverr));
     apb_expect(REG_CTRL, 32'h3);
     for (int i = 0; i < 8; i++) apb_expect(12'h020 + 12'(4 * i), timing_value[i]);
     apb_read_reg(REG_IRQ_STATUS, data);
@@ -473,7 +478,7 @@ module stop_restart_tb;
 
     // stop and restart
     if (stop_index == PCLK) begin
-      wait_until(t_restart + 200.0);
+      wait_until(t_restart - 5.0);
       check_after_pclk_stop();
     end else begin
       wait_until(t_stop + 800.0);

@@ -210,7 +210,15 @@ module system_tb;
     apb_write = 1'b0;
   endtask
 
+  // wait states of each register's reads
+  function automatic int read_waits(input logic [11:0] addr);
+    if (addr == 12'h008 || addr == 12'h00C) return 2;
+    if (addr == 12'h014 || (addr >= 12'h040 && addr <= 12'h064)) return 3;
+    return 0;
+  endfunction
+
   task automatic apb_read_word(input logic [11:0] addr, output logic [31:0] data, output logic error);
+    int waits;
     @(posedge pclk);
     #1;
     apb_sel = 1'b1;
@@ -220,8 +228,15 @@ module system_tb;
     @(posedge pclk);
     #1;
     apb_enable = 1'b1;
+    waits = 0;
     @(negedge pclk);
+    while (apb_ready !== 1'b1 && waits < 8) begin
+      waits++;
+      @(negedge pclk);
+    end
     if (apb_ready !== 1'b1) fail("read not ready");
+    else if (waits != read_waits(addr))
+      fail($sformatf("read of %03h took %0d wait states, expected %0d", addr, waits, read_waits(addr)));
     data = apb_rdata;
     error = apb_slverr;
     @(posedge pclk);
