@@ -944,9 +944,11 @@ The checks that rest on a rule of their own are these:
 - Every new container must arrive at least 2,180 cycles before the display
   has finished the container ahead of it. The check is off while the link
   recovers from lost bursts (after a reset, a clock stop or an unlock), whose
-  retries go out ahead of new containers, and for six superframes after an
-  aimed retry of the ``retry`` run, whose fillers hold new containers back. In
-  the workload run the shortest new-container lead is 2,670 cycles.
+  retries go out ahead of new containers, for two superframes after a stream
+  starts, since the start is chosen against the display's frame, and for six
+  superframes after an aimed retry of the ``retry`` run, whose fillers hold
+  new containers back. In the workload run the shortest new-container lead
+  is 2,670 cycles.
 
 Mutants
 ~~~~~~~
@@ -1042,7 +1044,8 @@ keep.
   boundary is judged whenever a marker happens to fall next to it, and no
   case forces that.
 - No lead is judged while the lead check is off, that is while the link
-  recovers and after the aimed retries of the ``retry`` run, where new
+  recovers, after a stream starts and after the aimed retries of the
+  ``retry`` run, where new
   containers wait behind retries or fillers by design. The ``rotation`` run's
   case of four missed markers does not turn the check off after its unlock,
   and it passes the check only because the link and the display happen to
@@ -1149,23 +1152,26 @@ for skew between the clock ports in either direction. The functional
 crossings into the flops' D pins are not sampled in shift and have no hold
 check in this mode.
 
-RTL freeze
-----------
+RTL changes
+-----------
 
-The RTL is frozen at commit 6a504c6, the last change to ``rtl/`` and
-``design.json``. The two full passes to GDS (runs r08 and r09) asked for no
-RTL change: what they found lay in the flow, the clock-tree hooks and the
-sign-off configuration. A later RTL change needs a reason from a report, a
-review or a failing test, and is listed here with that reason.
+The RTL was frozen at commit 6a504c6 for releases 1.1 to 1.5. The two full
+passes to GDS (runs r08 and r09) asked for no RTL change, and releases 1.2
+to 1.5 changed the function only through ECO patches on a routed layout
+(sections below). Release 1.6 takes those patches into ``rtl/`` and ``tb/``
+and mends four receiver defects (section Release 1.6), so its layout is a
+new run of the base flow. A later RTL change needs a reason from a report,
+a review or a failing test, and is listed here with that reason.
 
 Sync polarity ECO (release 1.2)
 -------------------------------
 
 Release 1.2 adds an active-low option for each sync of each panel (the
 interface specification, Sync polarity) as a functional ECO on the routed
-layout of release 1.1. The RTL above stays frozen, so the base flow still
-builds release 1.1's database, and ``make signoff`` applies the ECO to it and
-signs off both. The change lives in eco/ as patches on the frozen RTL and
+layout of release 1.1. Releases 1.2 to 1.5 are built this way at commit
+e099b56, where the RTL stays frozen, the base flow builds release 1.1's
+function, and ``make signoff`` applies the ECO to it and signs off both. From
+release 1.6 the function is part of ``rtl/``. The change lives in eco/ as patches on the frozen RTL and
 testbench, which ``make sync-src`` applies to a copy under build/, and the
 copy's synthesis with the base's script is the reference for the equivalence
 check of the ECO's netlist.
@@ -1417,8 +1423,8 @@ Data-enable polarity (release 1.5)
 
 Release 1.5 adds an active-low option for the data enable of each panel
 (the interface specification, Data-enable polarity) and raises the ID to
-``32'h5244_5803``. It is made in metal alone on release 1.4's final
-database, the sync polarity ECO's result: the same cells in the same
+``32'h5244_5803``. It is built at commit e099b56 in metal alone on release
+1.4's final database, the sync polarity ECO's result: the same cells in the same
 places, fill included, with only metal and via layers changed. As for
 release 1.2, the change lives in eco/ as patches (eco/de/rtl.patch and
 eco/de/tb.patch, applied after release 1.2's patches by ``make de-src``),
