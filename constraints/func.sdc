@@ -79,12 +79,16 @@ set_input_delay  {*}$apb_clock -max 9.0 $apb_inputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 set_output_delay {*}$apb_clock -max 9.0 $apb_outputs
 
-# test: the scan ports carry no budget in this mode. One CLK_RX cycle
-# bounds them, and they have no hold check.
+# test
+# The scan ports are timed against the shift clock in shift mode. Here scan_en
+# is 0, so no flop takes scan_in and scan_out is not strobed, and one CLK_RX
+# cycle bounds their wires.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# SCD is not sampled in this mode, no hold check
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan outputs, bounded as the inputs
 set_max_delay 8.333 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan_out is not strobed in this mode, no hold check
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # asynchronous inputs

@@ -35,12 +35,23 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.010 [all_inputs]
 
-# ports
-# No port has a budget in this mode. The tester drives and strobes every port
-# once a shift cycle, so each data port is bounded by 16 ns from its pin.
-set data_inputs [get_ports {scan_in[*] phy_rx_data[*] phy_rx_valid apb_addr[*] apb_sel apb_enable
+# scan ports at the tester's timing
+# The tester changes scan_in 15 to 25 ns after the rising edge of the shift
+# clock at the clock ports and strobes scan_out 33 to 37 ns after it. All
+# five clock ports see that edge together, so clk_rx stands for it.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock clk_rx -min 15.0 $scan_inputs
+set_input_delay -clock clk_rx -max 25.0 $scan_inputs
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay -clock clk_rx -min 3.0 $scan_outputs
+set_output_delay -clock clk_rx -max 7.0 $scan_outputs
+
+# other data ports
+# These have no budget in this mode. The tester drives and strobes them once
+# a shift cycle, so each is bounded by 16 ns from its pin.
+set data_inputs [get_ports {phy_rx_data[*] phy_rx_valid apb_addr[*] apb_sel apb_enable
   apb_write apb_wdata[*]}]
-set data_outputs [get_ports {scan_out[*] phy_tx_data[*] phy_tx_valid pa_* pb_* apb_rdata[*]
+set data_outputs [get_ports {phy_tx_data[*] phy_tx_valid pa_* pb_* apb_rdata[*]
   apb_ready apb_slverr}]
 set_max_delay 16.0 -ignore_clock_latency -from $data_inputs
 # tester inputs, no hold check

@@ -178,10 +178,45 @@ ports                           bound (ns)  reason
 ``scan_in``, ``scan_out``       8.333       one CLK_RX cycle, static in functional use
 =============================== =========== ==========================================
 
-In shift mode no port has a budget. The tester drives and strobes every data
-port once a 40 ns shift cycle, and each is bounded by 16 ns from or to its pin.
-``rst_n``, ``presetn`` and ``irq`` are then bounded by 20 ns, and ``phy_lock``
-by 40 ns as before.
+Scan shift
+~~~~~~~~~~
+
+In shift mode the tester drives the five clock ports in phase from one 25 MHz
+shift clock, which rises at 0 ns and falls at 20 ns of each 40 ns cycle. The
+scan ports are timed against that clock at the tester timing below, counted
+from the rising edge at the block's clock ports. The windows apply at the
+block's pins, so the chip's paths from the tester, the clock's included, must
+fit in them.
+
+============ ======== ================= ====================================
+port         tester   after the rising  constraint against ``clk_rx`` (ns)
+                      edge (ns)
+============ ======== ================= ====================================
+``scan_in``  changes  15 to 25          input delay, min 15.0, max 25.0
+``scan_out`` strobed  33 to 37          output delay, min 3.0, max 7.0
+============ ======== ================= ====================================
+
+The tester changes ``scan_in`` on the falling edge and strobes ``scan_out``
+5 ns before the next rising edge, and the windows leave 5 ns and 2 ns either
+side for its edge placement and the chip's wires. The output delays are the
+strobe window's distance before the next edge (40 - 37 and 40 - 33 ns).
+
+We keep ``scan_in`` half a cycle away from the rising edge because the clock
+reaches the first flop of each chain about 1 ns (fast corner) to 2.6 ns (slow
+corner) after the port. A ``scan_in`` that changed with the rising edge would
+race that flop, and its hold would fail by up to 1.9 ns at the slow corner.
+With the window above, hold has the earliest change (15 ns) less the latest
+clock arrival and the flop's hold time, and setup has the next edge (40 ns)
+plus the clock arrival less the latest change (25 ns), the port's path and
+1.2 ns of uncertainty. Both keep at least 13 ns at either corner, so the scan
+inputs need no hold cells. The last flop of a chain drives ``scan_out``
+within 4 ns of the edge, well ahead of the strobe, and the next edge changes
+it only after the strobe has ended.
+
+Every other data port has no budget in this mode. The tester drives and
+strobes it once a shift cycle, and it is bounded by 16 ns from or to its pin,
+without a hold check. ``rst_n``, ``presetn`` and ``irq`` are then bounded by
+20 ns, and ``phy_lock`` by 40 ns as before.
 
 Resets and clock stops
 ----------------------

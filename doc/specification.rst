@@ -544,22 +544,26 @@ On that layout this took 50 buffers out of 39 chains and the skews to 0.417,
 0.447 and 0.265 ns in CLK_RX, CLK_PIXA and CLK_PIXB.
 
 The specification allows 2.7 ns of insertion to every CLK_RX sink, macros
-included, and 0.6 ns of skew in each domain. On the final layout of run r19,
-with the extracted wires and without the OCV derates, the arrivals are
-(``scripts/check_clock_tree.tcl``, macros included):
+included, and 0.6 ns of skew in each domain. The clock tree check
+(``scripts/check_clock_tree.tcl``) judges both at each corner on the wires
+that sign-off gives that corner, which are the flow's extraction with the
+capacitance times 1.12 at the slow corner and 0.88 at the fast one, and
+without the OCV derates. On the final layout of the base configuration (the
+same database in runs r30, r33 and r34) the arrivals are:
 
 ========== ================ ================ ================ ================
 clock      slow, min to max slow, skew       fast, min to max fast, skew
 ========== ================ ================ ================ ================
-CLK_RX     1.973 to 2.399   0.427            0.904 to 1.091   0.187
-CLK_PIXA   2.164 to 2.539   0.374            0.987 to 1.125   0.138
-CLK_PIXB   2.380 to 2.653   0.273            1.035 to 1.173   0.138
-PCLK       1.034 to 1.239   0.205            0.457 to 0.547   0.089
-CLK_REF    0.493 to 0.503   0.010            0.214 to 0.222   0.008
+CLK_RX     2.018 to 2.587   0.569            0.892 to 1.062   0.170
+CLK_PIXA   2.074 to 2.392   0.318            0.871 to 1.016   0.145
+CLK_PIXB   2.246 to 2.523   0.277            0.952 to 1.063   0.111
+PCLK       0.960 to 1.111   0.151            0.393 to 0.459   0.066
+CLK_REF    0.488 to 0.500   0.012            0.199 to 0.207   0.008
 ========== ================ ================ ================ ================
 
 Every domain meets the skew target, and CLK_RX stays within its 2.7 ns
-insertion cap. In run r13, with a 0.5 ns SRAM lead and zones below the pixel
+insertion cap. CLK_RX's skew at the slow corner is the figure closest to its
+limit. In run r13, with a 0.5 ns SRAM lead and zones below the pixel
 clock gates that were not balanced against each other, the skews were
 0.790, 2.648 and 2.460 ns in CLK_RX, CLK_PIXA and CLK_PIXB at slow.
 
@@ -1150,7 +1154,9 @@ for setup and hold with the insertion of both trees. A latch passes its bit
 half a cycle after the launching edge, which leaves about half a shift cycle
 for skew between the clock ports in either direction. The functional
 crossings into the flops' D pins are not sampled in shift and have no hold
-check in this mode.
+check in this mode. The scan ports have setup and hold checks against the
+shift clock at the tester timing of the integration notes (Port budgets,
+Scan shift).
 
 RTL changes
 -----------
@@ -1475,3 +1481,36 @@ them. A layer-by-layer comparison of the final GDS with release 1.4's
 (``tests/mask_layers``) fails unless only metal and via layers differ. In
 run r33 the change rerouted 74 nets, and Metal1 to Metal5 and Via1 to
 Via4 changed (run record r33).
+
+Release 1.6
+-----------
+
+Release 1.6 mends four receiver defects and two checks, and it is laid out
+by a new run of the base flow with spare cells, so its function, including
+the sync and data-enable polarity of releases 1.2 and 1.5, comes from
+``rtl/`` and ``tb/``. The ID stays ``32'h5244_5803``. The changes are these:
+
+================================ ==============================================
+change                           where it is specified
+================================ ==============================================
+a codeword is uncorrectable      Codewords
+when the register length differs
+from the locator's degree
+the superframe header only from  Superframe header, Sequence trackers
+a burst whose marker was found,
+and kept through a stream
+restart inside the burst
+reads of ``STATUS``,             the interface specification, Reads after a
+``IRQ_STATUS``, ``SNAPSHOT`` and PCLK stop
+the counters wait until their
+synchronizers are fresh
+the clock tree check reads each  Clock trees
+corner's own extraction
+the scan ports are timed against the integration notes, Scan shift
+the shift clock with a hold
+check
+================================ ==============================================
+
+The ECO scripts and patches of releases 1.2 and 1.5 (``eco/``) and the
+metal-only trial are no longer part of the build or of CI. They run at
+commit e099b56, which builds releases 1.1 to 1.5.

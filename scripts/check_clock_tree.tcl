@@ -47,18 +47,25 @@ set clocks {clk_rx clk_pix_a clk_pix_b pclk clk_ref}
 set insertion_limit 2.7
 set insertion_clocks {clk_rx}
 set skew_limit 0.6
+# A doctored case may tighten the insertion limit, never loosen it.
+set insertion_limit [expr {min($insertion_limit, [setting CHECK_INSERTION_LIMIT $insertion_limit])}]
 
 # libraries
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+# The kit's extraction rules are nominal. Sign-off takes the wires of the slow
+# corner with their capacitance times 1.12 and those of the fast corner times
+# 0.88, the spread of the kit's max and min rule sets, and so does this check.
 switch $corner {
   slow {
     set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
     set sram_suffix slow_1p08V_125C
+    set cap_scale 1.12
   }
   fast {
     set libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
     set sram_suffix fast_1p32V_m55C
+    set cap_scale 0.88
   }
   default { fail "unknown corner '$corner'" }
 }
@@ -66,6 +73,33 @@ foreach size {512x32 256x32} {
   lappend libs $sram_lib/RM_IHPSG13_2P_${size}_c2_bm_bist_$sram_suffix.lib
 }
 
+# a copy of a SPEF with the corner's capacitance, read and then removed
+proc read_scaled_spef {source scale copy} {
+  set in [open $source]
+  set out [open $copy w]
+  set unit ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  if {$unit eq ""} {
+    file delete $copy
+    error "$source has no *C_UNIT line"
+  }
+  try {
+    read_spef $copy
+  } finally {
+    file delete $copy
+  }
+}
+
+file mkdir $out_dir
 if {[catch {
   foreach lib $libs {
     if {![file readable $lib]} { error "missing library $lib" }
@@ -91,7 +125,7 @@ if {[catch {
   switch $mode {
     spef {
       if {![file readable $spef_file]} { error "missing SPEF $spef_file" }
-      read_spef $spef_file
+      read_scaled_spef $spef_file $cap_scale $out_dir/parasitics_$corner.spef
       set parasitics "SPEF $spef_file"
     }
     extract {
@@ -99,10 +133,22 @@ if {[catch {
       set rules $platform/rcx_patterns.rules
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $rules
+      set raw $out_dir/extracted_$corner.spef
+      write_spef $raw
+      file delete rosarno_drx.totCap
+      read_scaled_spef $raw $cap_scale $out_dir/parasitics_$corner.spef
+      file delete $raw
       set parasitics "extracted with [file tail $rules]"
     }
     estimate {
-      source $platform/setRC.tcl
+      set rc_file [open $platform/setRC.tcl]
+      foreach line [split [read $rc_file] "\n"] {
+        if {[regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head value tail]} {
+          set line "$head[expr {$value * $cap_scale}]$tail"
+        }
+        eval $line
+      }
+      close $rc_file
       estimate_parasitics -placement
       set parasitics "estimated from placement (no routing)"
     }
@@ -178,14 +224,13 @@ dict for {clock pins} $arrival { foreach name [dict keys $pins] { dict set reach
 set unclocked [expr {[dict size $sinks] - [dict size $reached]}]
 
 # figures by domain
-file mkdir $out_dir
 set summary [open $out_dir/clock_tree_$corner.tsv w]
 puts $summary "corner\tclock\tsinks\tmin_ns\tmax_ns\tmean_ns\tskew_ns\tverdict"
 set detail [open $out_dir/clock_sinks_$corner.tsv w]
 puts $detail "corner\tclock\tsink\tinsertion_ns"
 
 puts ""
-puts "Clock tree at the $corner corner: [file tail $odb_file], parasitics $parasitics"
+puts "Clock tree at the $corner corner: [file tail $odb_file], parasitics $parasitics, capacitance times $cap_scale"
 puts "[dict size $sinks] sinks ($unclocked reached by none of the clocks), $macro_count macros, $spares spare flops left out;\
   rise arrival from the clock port, no derate"
 puts [format "%-10s %6s %8s %8s %8s %8s  %s" clock sinks min max mean skew verdict]
@@ -217,11 +262,11 @@ foreach clock $clocks {
   set verdict PASS
   if {$skew > $skew_limit} {
     set verdict FAIL
-    lappend failures [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit]
+    lappend failures [format "%s skew %.3f ns over %g ns" $clock $skew $skew_limit]
   }
   if {$clock in $insertion_clocks && $high > $insertion_limit} {
     set verdict FAIL
-    lappend failures [format "%s insertion %.3f ns over %.1f ns" $clock $high $insertion_limit]
+    lappend failures [format "%s insertion %.3f ns over %g ns" $clock $high $insertion_limit]
   }
   puts [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f  %s" $clock [llength $times] $low $high $mean $skew $verdict]
   puts $summary [format "%s\t%s\t%d\t%.4f\t%.4f\t%.4f\t%.4f\t%s" $corner $clock [llength $times] $low $high $mean $skew $verdict]

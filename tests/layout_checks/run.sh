@@ -126,6 +126,23 @@ if [ $final = 1 ]; then
   expect final_clock_tree pass "CLOCK TREE PASS$" \
     env CHECK_OUT="$work/final" CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
     openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
+
+  # clock tree: the final SPEF with its capacitance divided by 1.12, which the
+  # slow corner reads as nominal wires, and a CLK_RX limit midway between the
+  # nominal and the slow reading, which only the slow corner's wires break
+  sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.892857142857 PF/' "$results/6_final.spef" > "$work/nominal.spef"
+  expect clock_nominal_wires pass "CLOCK TREE PASS \(slow\)" \
+    env CHECK_CORNER=slow CHECK_OUT="$work/nominal" CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$work/nominal.spef" \
+    openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
+  rm -f "$work/nominal.spef"
+  limit=$(awk -F'\t' '$2 == "clk_rx" { print $5 }' "$work/nominal/clock_tree_slow.tsv" "$work/final/clock_tree_slow.tsv" |
+    awk 'NR == 1 { low = $1 } NR == 2 { high = $1 } END { if (high - low >= 0.02) printf "%g\n", (low + high) / 2 }')
+  expect clock_wires_apart pass "" test -n "$limit"
+  expect clock_slow_wires fail "CLOCK TREE FAIL \(slow\): clk_rx insertion .* over ${limit:-none} ns" \
+    env CHECK_CORNER=slow CHECK_INSERTION_LIMIT="${limit:-0}" CHECK_OUT="$work/slow_wires" \
+    CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef" \
+    openroad -threads $threads -exit -no_init scripts/check_clock_tree.tcl
+
   expect final_clock_span pass "CLOCK SPAN PASS" \
     openroad -python -exit scripts/check_clock_span.py "$results/6_final.odb"
   expect final_tm2 pass "TM2 PASS" \

@@ -6,6 +6,7 @@ module scan_shift_tb;
   localparam int Chains = 8;
   localparam int MaxCycles = 4096;
   localparam realtime Half = 20ns;
+  localparam realtime Strobe = 35ns;
 
   logic tick = 0;
   logic [4:0] running = '1;
@@ -90,8 +91,8 @@ module scan_shift_tb;
   end
 
   // shift
-  // scan_out is sampled and scan_in driven on the falling edge, half a period
-  // away from the capturing edge.
+  // As the tester does, scan_in changes on the falling edge, 20 ns after the
+  // rising one, and scan_out is strobed 35 ns after the rising edge.
   initial begin
     repeat (4) @(negedge tick);
     rst_n = 1;
@@ -99,10 +100,9 @@ module scan_shift_tb;
     repeat (2) @(negedge tick);
     for (int t = 0; t < cycles; t++) begin
       @(negedge tick);
-      for (int chain = 0; chain < Chains; chain++) begin
-        seen[chain][t] = scan_out[chain];
-        scan_in[chain] = pattern[chain][t];
-      end
+      for (int chain = 0; chain < Chains; chain++) scan_in[chain] = pattern[chain][t];
+      #(Strobe - Half);
+      for (int chain = 0; chain < Chains; chain++) seen[chain][t] = scan_out[chain];
     end
     check();
     $finish;
