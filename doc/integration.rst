@@ -184,9 +184,10 @@ Scan shift
 In shift mode the tester drives the five clock ports in phase from one 25 MHz
 shift clock, which rises at 0 ns and falls at 20 ns of each 40 ns cycle. The
 scan ports are timed against that clock at the tester timing below, counted
-from the rising edge at the block's clock ports. The windows apply at the
-block's pins, so the chip's paths from the tester, the clock's included, must
-fit in them.
+like the other port budgets from the clock's mean arrival at the block's
+registers (the CLK_RX registers, about 2.3 ns after the port at the slow
+corner and 1.0 ns at the fast one). The windows apply at the block's pins, so
+the chip's paths from the tester, the clock's included, must fit in them.
 
 ============ ======== ================= ====================================
 port         tester   after the rising  constraint against ``clk_rx`` (ns)

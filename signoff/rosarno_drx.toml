@@ -26,6 +26,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL has the scan ports with outputs tied low"
 
+# scan ports in shift, at the tester timing of the integration notes: scan_in
+# changes 15 to 25 ns and scan_out is strobed 33 to 37 ns after the rising
+# edge of the 40 ns shift clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [15.0, 25.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [3.0, 7.0]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
