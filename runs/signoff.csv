@@ -1,23 +1,4 @@
 name,figure,value
-rosarno_drx,bench_burst_words_peak,1675
-rosarno_drx,bench_cycles,84063
-rosarno_drx,bench_delivered_pct,100
-rosarno_drx,bench_new_lead_cycles,2839
-rosarno_drx,bench_retry_lead_cycles,866
-rosarno_drx,bench_turnaround_cycles,130
-rosarno_drx,cell_area_um2,735879
-rosarno_drx,core_area_um2,2.91742e+06
-rosarno_drx,die_area_um2,2.99412e+06
-rosarno_drx,excepted_endpoints,12486
-rosarno_drx,exceptions,31
-rosarno_drx,hold_slack_ns,0.131446
-rosarno_drx,max_delays_ns,126.656
-rosarno_drx,period_ns,8.333
-rosarno_drx,power_mw,43.3387
-rosarno_drx,setup_slack_ns,0.138114
-rosarno_drx,synth_cells,44098
-rosarno_drx,timed_endpoints,30004
-rosarno_drx,wire_length_um,4.0522e+06
 rosarno_drx_de,bench_burst_words_peak,1675
 rosarno_drx_de,bench_cycles,84063
 rosarno_drx_de,bench_delivered_pct,100
