@@ -277,8 +277,8 @@ snapshot request while one is in flight     the domains answer each request in o
                                             set only by the answer to the latest request
 ``IRQ_STATUS`` write-one-to-clear and a     the new event wins: the bit stays set
 new event of the same bit in one cycle
-read of ``IRQ_STATUS`` right after a        the bit may still read set for up to four
-write-one-to-clear                          CLK_REF and three PCLK cycles
+read of ``IRQ_STATUS`` right after a        the bit may still read set for up to six
+write-one-to-clear                          CLK_REF and two PCLK cycles
 APB write to ``CTRL`` and the engine's      the engine acts on the enable it sees after
 copy of the enable                          synchronization; the order is free
 tracker slot hit by an arrival, a request   each slot has its own logic; on one slot the base
