@@ -141,11 +141,18 @@ word   bits    field
 
 New containers of a stream are f to f + n - 1 (modulo 2^16). Retransmitted
 containers are not counted in the header. When codeword 0 is uncorrectable,
-the header is lost and the burst updates no expected range. The same holds
-for a burst whose marker was missed: its codewords are decoded and its
-containers filed as usual, but its header is not taken. Noise in place of a
-burst decodes as a good codeword 0 about once in 32 superframes, and its
-header would point h at containers that were never sent.
+the header is lost and the burst updates no expected range. Otherwise the
+header is taken when the burst is known to be real: its marker was found at
+its place, or at least one of its containers has passed its CRC-32 in a good
+codeword by the time the parser reports the burst done. A burst whose marker
+was missed is decoded and its containers are filed as usual either way.
+Noise in place of a burst decodes as a good codeword 0 about once in 32
+superframes, and its header would point h at containers that were never
+sent; noise practically never passes a container's CRC-8 and CRC-32, so its
+header is not taken. A real burst whose marker alone was hit keeps its header,
+and its losses are requested in its own window. The parser gives the header to
+the trackers at the end of the burst's last codeword, at least two cycles
+before it reports the burst done.
 
 Containers
 ~~~~~~~~~~
@@ -365,7 +372,8 @@ container whose CRC fails stays missing, and its retransmission overwrites the
 slot.
 
 h is raised to f + n of the burst's superframe header when the parser reports
-the burst done, if the stream is running then, and it is raised to r whenever r
+the burst done, if the stream is running then and the header is taken (see
+Superframe header), and it is raised to r whenever r
 passes it. A burst's f + n that lies behind r is ignored. Without the second
 rule, two lost superframe headers in a row let r pass h, h - r wraps, and every
 slot of the window counts as missing, so the receiver would request containers
@@ -912,9 +920,10 @@ requests a full request window, containers lost two and three times, losses
 parser   uncorrectable codewords over container headers, five in one burst
          with codeword 0 among them, a lost frame start, a stream restarted
          inside a burst by CTRL and by a pixel clock stop
-rotation byte rotations after retraining, one and four missed markers, a
-         noise superframe at a missed marker with a good codeword 0, a
-         rotation change while locked
+rotation byte rotations after retraining, one and four missed markers,
+         missed markers over bursts with losses, a noise superframe at a
+         missed marker with a good codeword 0, a rotation change while
+         locked
 replay   the reference model's golden downlink and uplink
 ======== ==================================================================
 
@@ -1035,6 +1044,12 @@ keep.
   is first enabled, since the engine's copy of the polarity resets to 0
   and is taken only when the enable rises. Taking the bit while disabled
   would need a synchronizer for it in each engine.
+- A read of ``STATUS``, ``IRQ_STATUS``, ``SNAPSHOT`` or a counter returns
+  the state from before a PCLK stop when PCLK stops after the edge that
+  ends its setup phase (the interface specification, Reads after a PCLK
+  stop). Only a stop before the setup phase is covered by the wait states.
+- Release 1.6 reads the same ``ID`` as release 1.5, so software cannot tell
+  from the ID whether the receiver mends of release 1.6 are present.
 - The FIFO read bank-select register has no reset. It is loaded on every
   read, so no output depends on its start value.
 - The interrupt mask, the status levels and the received flags cross into
@@ -1330,8 +1345,9 @@ Number and share
 The clusters are chosen from the global placement by a greedy cover
 (``flow/spare_plan.py``). Candidate centres lie on a 20 um grid, off the
 macros, their halos and the placement blockages. Each step takes the
-candidate that brings most of a domain's uncovered cells within 225 um,
-which leaves 25 um for the cluster's own spread and its legalization, and
+candidate that brings most of a domain's uncovered cells within 210 um,
+which leaves 40 um for the cluster's own spread, its legalization and the
+moves of cells after global placement, and
 among equal candidates the one where global placement left most free space.
 The spare report judges the reach again on the logic cells of the final
 database, so a gate that the later stages place outside the reach fails it.
@@ -1497,9 +1513,11 @@ a codeword is uncorrectable      Codewords
 when the register length differs
 from the locator's degree
 the superframe header only from  Superframe header, Sequence trackers
-a burst whose marker was found,
-and kept through a stream
-restart inside the burst
+a burst whose marker was found
+or one of whose containers
+passed its CRC-32, and kept
+through a stream restart inside
+the burst
 reads of ``STATUS``,             the interface specification, Reads after a
 ``IRQ_STATUS``, ``SNAPSHOT`` and PCLK stop
 the counters wait until their

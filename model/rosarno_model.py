@@ -699,15 +699,18 @@ class Receiver:
         self.trackers[stream].enable()
 
     def burst(self, line_words, marker_found=True):
-        """One burst. A burst whose marker was missed delivers its containers,
-        but its superframe header updates no expected range."""
+        """One burst. Its superframe header updates the expected ranges if
+        codeword 0 is good and the burst is known to be real: its marker was
+        found, or one of its containers passed its CRC-32 in good codewords.
+        A burst whose marker was missed delivers its containers either way."""
         parsed = parse_burst(line_words)
         for item in parsed["containers"]:
             tracker = self.trackers[item["stream"]]
             if tracker.arrive(item["seq"], item["frame_start"], item["crc_ok"]):
                 self.accepted.append((item["stream"], item["seq"]))
         header = parsed["header"]
-        if header is not None and marker_found:
+        real = marker_found or any(item["crc_ok"] for item in parsed["containers"])
+        if header is not None and real:
             self.trackers[0].burst_done(header["f_a"], header["n_a"])
             self.trackers[1].burst_done(header["f_b"], header["n_b"])
         requests = schedule(self.trackers)

@@ -266,25 +266,56 @@ module container_parser
     end
   end
 
-  // Superframe header, taken only from a burst whose marker was found at its
-  // place. The link front changes marker_found only when the next burst
-  // starts, about 1,900 cycles after codeword 0 of this one has left the
-  // decoder, so the flag read here is always that of the burst being parsed.
-  logic        hdr_valid_q;
+  // Superframe header. Its fields are held from codeword 0, and the trackers
+  // take it at the end of the last codeword if codeword 0 was good and the
+  // burst is known to be real: its marker was found at its place, or one of
+  // its containers has passed its CRC-32 in a good codeword. Noise decoded at
+  // a missed marker practically never passes a container's CRC-8 and CRC-32,
+  // while a burst whose marker alone was hit keeps its header. The link front
+  // changes marker_found only when the next burst starts, about 1,900 cycles
+  // after codeword 0 of this one has left the decoder, so the flag is taken
+  // at codeword 0's end, where it is always that of the burst being parsed.
+  logic        hdr_good_q;
+  logic        hdr_marker_q;
+  logic        pass_pending_q;
+  logic        burst_pass_q;
+  logic        crc_pass;
   logic [15:0] hdr_first_a_q;
   logic [7:0]  hdr_count_a_q;
   logic [15:0] hdr_first_b_q;
   logic [7:0]  hdr_count_b_q;
 
+  assign crc_pass = at_check & crc_good;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hdr_valid_q <= 1'b0;
+      hdr_good_q <= 1'b0;
+      hdr_marker_q <= 1'b0;
+      pass_pending_q <= 1'b0;
+      burst_pass_q <= 1'b0;
       hdr_first_a_q <= '0;
       hdr_count_a_q <= '0;
       hdr_first_b_q <= '0;
       hdr_count_b_q <= '0;
     end else begin
-      hdr_valid_q <= codeword_end & ~word_bad_q & (word_number_q == '0) & marker_found;
+      if (word_valid_q && word_first_q && word_number_q == '0) begin
+        // first word of a burst
+        hdr_good_q <= 1'b0;
+        pass_pending_q <= 1'b0;
+        burst_pass_q <= 1'b0;
+      end else if (codeword_end) begin
+        // A pass counts once the codeword that holds the CRC word is good.
+        pass_pending_q <= 1'b0;
+        if (!word_bad_q && (pass_pending_q || crc_pass)) begin
+          burst_pass_q <= 1'b1;
+        end
+        if (word_number_q == '0) begin
+          hdr_good_q <= ~word_bad_q;
+          hdr_marker_q <= marker_found;
+        end
+      end else if (crc_pass) begin
+        pass_pending_q <= 1'b1;
+      end
       if (data_word && current == PARSE_SF_HEADER0) begin
         hdr_count_a_q <= word_data_q[15:8];
         hdr_count_b_q <= word_data_q[7:0];
@@ -454,7 +485,11 @@ module container_parser
     end
   end
 
-  assign hdr_valid = hdr_valid_q;
+  // at the last codeword's end, with a pass in that codeword counted, two
+  // cycles or more before burst_done_q, so the trackers have compared the
+  // header's end with their windows when the burst is reported done
+  assign hdr_valid = codeword_end & (word_number_q == 5'(LAST_CODEWORD)) & hdr_good_q
+                   & (hdr_marker_q | burst_pass_q | (~word_bad_q & (pass_pending_q | crc_pass)));
   assign hdr_first_a = hdr_first_a_q;
   assign hdr_count_a = hdr_count_a_q;
   assign hdr_first_b = hdr_first_b_q;

@@ -297,7 +297,9 @@ module seq_tracker
     end
   end
 
-  // Superframe header of the current burst. It is kept whatever the stream
+  // Superframe header of the current burst, which the parser gives at the
+  // end of the burst's last codeword, two cycles or more before it reports
+  // the burst done. It is kept whatever the stream
   // does, because a stream that goes down and starts again inside the burst
   // still takes h from it at burst done.
   always_ff @(posedge clk or negedge rst_n) begin

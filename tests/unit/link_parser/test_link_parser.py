@@ -18,7 +18,6 @@ LINK_LATENCY = 4
 MARKER_EVENT = 5
 MARK_BUDGET = 8
 DONE_BUDGET = 8
-HEADER_BUDGET = 4
 RTL_FILES = ["drx_pkg.sv", "marker_search.sv", "descrambler.sv", "link_front.sv",
              "crc8_header.sv", "crc32_word.sv", "container_parser.sv"]
 
@@ -338,7 +337,7 @@ def main():
             check.expect(bad == [n in record["bad"] for n in range(m.CODEWORDS)],
                          "stimulus of the burst at %d has unexpected decoder flags" % cycle)
             parse = m.parse_burst(line)
-            if not found:
+            if not found and not any(c["crc_ok"] for c in parse["containers"]):
                 parse["header"] = None
         else:
             # A misaligned burst is taken as uncorrectable throughout.
@@ -416,13 +415,15 @@ def main():
         # superframe header
         headers = [e for e in mine if e[0] == "H"]
         if parse["header"] is None:
-            check.expect(not headers, "burst %d: hdr_valid without a good codeword 0 at a found marker" % b)
+            check.expect(not headers, "burst %d: hdr_valid without a good codeword 0 in a burst known to be real" % b)
         else:
             h = parse["header"]
             ok = len(headers) == 1 and [int(x, 16) for x in headers[0][2]] == [h["f_a"], h["n_a"], h["f_b"], h["n_b"]]
             check.expect(ok, "burst %d: header %s vs %s" % (b, headers, h))
             if headers:
-                check.expect(cw_end[0] < headers[0][1] <= cw_end[0] + HEADER_BUDGET, "burst %d: hdr_valid late" % b)
+                check.expect(cw_end[-1] < headers[0][1] <= done - 2,
+                             "burst %d: hdr_valid at %d, last codeword out of the decoder at %d, burst_done at %d"
+                             % (b, headers[0][1], cw_end[-1], done))
 
         # queries
         queries = [(int(e[2][0]), int(e[2][1], 16), int(e[2][2]), int(e[2][3])) for e in mine if e[0] == "Q"]
