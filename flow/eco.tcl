@@ -161,10 +161,25 @@ foreach bterm [$block getBTerms] {
     $bterm connect $inner
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $inner
+    # A net that bears the port's name and no longer reaches the port would
+    # be written as the port in the netlist: in run r35 the net scan_out[6]
+    # fed port_buffer_15 and a synchronizer, and the netlist closed a loop
+    # through the port. The inner net takes the port's name.
+    if {[$net getName] eq [$bterm getName]} {
+      $net rename "${name}_in"
+      $inner rename [$bterm getName]
+    }
   }
   incr buffered
 }
 puts "eco: $buffered ports buffered"
+# No net other than a port's own may bear a port's name.
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    error "eco: net [$bterm getName] does not reach the port of that name"
+  }
+}
 
 # The nets between the ports and their buffers stay as they are through the
 # repairs below, so that each port keeps its buffer beside its pin and any
@@ -359,10 +374,16 @@ set rounds 0
 # the global routes before detailed routing had 12 overflows on Metal2, the
 # detailed router ended with no violation, the antenna repair put 207 diodes
 # on 169 nets, and detailed_route stopped on DRT-0352.
-while {[check_antennas] && $rounds < 3} {
+# Each round leaves fewer nets: 164, 7, 2, 0 in run r34 and 139, 10, 2, 1 in
+# run r35, whose last net stayed. Up to six rounds are run, and a net left
+# after them stops the stage.
+while {[check_antennas] && $rounds < 6} {
   repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
+}
+if {[check_antennas]} {
+  error "eco: antenna violations left after $rounds repair rounds"
 }
 
 # fill and supplies

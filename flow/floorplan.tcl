@@ -29,11 +29,21 @@ puts [format "floorplan: standard cells %.0f um2 (and %.0f um2 of ABC buffers), 
   $cell_area $buffer_area $macro_area]
 
 # core at the target utilization, on the site and row grid
+# The first synthesis fixed the outline: a core of 2,161.92 x 1,349.46 um
+# (die 2,182.08 x 1,372.14 um, 2,994,108 um2, under the 3 mm2 goal). Later
+# netlists keep it, and their utilization is printed. Sized from release
+# 1.6's netlist instead, the die grew to 2,183.04 x 1,375.92 um (run r35)
+# and missed the area goal. DRX_CORE_FROM_NETLIST=1 sizes it afresh.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+if {[info exists ::env(DRX_CORE_FROM_NETLIST)] && $::env(DRX_CORE_FROM_NETLIST)} {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+  set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+} else {
+  set core_width  [expr {$site_width * 4504}]
+  set core_height [expr {$row_height * 357}]
+}
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

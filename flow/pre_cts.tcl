@@ -83,6 +83,56 @@ foreach iterm $loads {
 set ::drx_trunk_net [$upstream getName]
 puts "pre_cts: CLK_RX trunk of $index buffers to ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um, [llength $loads] loads"
 
+# CLK_RX clock gates at the centre of their registers
+# Global placement puts a gate by its enable logic. A gate whose registers
+# spread wide then roots its tree off centre: in a trial placement of release
+# 1.6's netlist the 240 registers of u_rsdec.u_chien_forney spread over
+# 750 um, and the gate stood 211 um west of their centre with its farthest
+# register 796 um away. That subtree was the latest of CLK_RX (2.613 ns at
+# the clock tree step, against 2.474 ns in run r34), and the balancing raises
+# the whole clock to its latest group. A gate moves to the centre of its loads where that
+# brings its farthest load more than 100 um closer; the legalization at the
+# end of this step finds it a site.
+proc load_centre {net} {
+  set sx 0
+  set sy 0
+  set n 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sx $x
+    incr sy $y
+    incr n
+  }
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+proc farthest_load {net x0 y0} {
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+  }
+  return $far
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [$clock_net getName] ne $::drx_trunk_net} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  lassign [$inst getLocation] gx gy
+  lassign [load_centre $gclk] cx cy
+  set before [farthest_load $gclk $gx $gy]
+  set after [farthest_load $gclk $cx $cy]
+  if {$before - $after > 100 * $dbu} {
+    $inst setLocation $cx $cy
+    puts [format "pre_cts: %s from (%.0f, %.0f) to (%.0f, %.0f) um, farthest load %.0f um instead of %.0f um" \
+      [$inst getName] [expr {$gx / $dbu}] [expr {$gy / $dbu}] [expr {$cx / $dbu}] [expr {$cy / $dbu}] \
+      [expr {$after / $dbu}] [expr {$before / $dbu}]]
+  }
+}
+
 # Clock zones
 # FIFO A1 and A3 stand as pillars across the core. A tree built over sinks on
 # both sides of a pillar strings nets across it, so each clock root whose
@@ -171,6 +221,39 @@ proc split_by_zone {net} {
     set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  # A zone whose loads all lie in the channels at the ends of the pillars
+  # between it and the driver, within 100 um of an end, is not behind them:
+  # it joins the driver's zone, and its tree passes round the end. In run
+  # r35, 35 registers of u_rsdec.u_chien_forney.gated_clk sat up to 76 um
+  # south of FIFO A1's end; fed round that end through four buffers, their
+  # group was the latest of CLK_RX (3.112 ns), and the balancing raised the
+  # whole clock to it. Zones farther out keep their feed.
+  set home [zone_of $x0 $y0]
+  foreach zone [dict keys $zones] {
+    if {$zone == $home} continue
+    set beyond 1
+    foreach load [dict get $zones $zone] {
+      set y [lindex $load 1]
+      for {set p [expr {min($zone, $home)}]} {$p < max($zone, $home)} {incr p} {
+        lassign [lindex $::drx_pillars $p] px0 py0 px1 py1
+        set channel [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        if {!(($y < $py0 && $y >= $py0 - $channel) || ($y > $py1 && $y <= $py1 + $channel))} {
+          set beyond 0
+        }
+      }
+    }
+    if {$beyond} {
+      foreach load [dict get $zones $zone] {
+        dict lappend zones $home $load
+      }
+      dict unset zones $zone
+      puts [format "pre_cts: %s zone %d joins zone %d, its loads lie at the pillars' ends" \
+        [$net getName] $zone $home]
+    }
+  }
+  if {[dict size $zones] < 2} {
+    return [list $net]
   }
   set roots {}
   foreach zone [lsort -integer [dict keys $zones]] {

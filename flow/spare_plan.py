@@ -15,8 +15,8 @@ lie on a 20 um grid in the free part of the core (off the macros and their
 halos, and where global placement left the local density lowest among the
 candidates that cover the same cells), and each step takes the candidate
 that brings the most uncovered 10 um bins of the domain's cells within
-DISTANCE less a 25 um allowance for the cluster's own spread and its
-legalization. A last pass covers every standard cell, whatever its domain,
+DISTANCE less a 40 um allowance for the cluster's own spread, its
+legalization and the cells' moves after global placement. A last pass covers every standard cell, whatever its domain,
 with a cluster of the domain that has most cells near it (or, with none,
 that of the nearest cell with a domain).
 """
@@ -24,7 +24,10 @@ import sys
 
 import numpy as np
 
-ALLOWANCE = 25.0  # um: cluster spread (about 15 um) and legalization
+# um: cluster spread (about 15 um), legalization, and the moves of cells
+# after global placement (run r35: a flop 259 um from the nearest buf_4 of a
+# cover at 225 um)
+ALLOWANCE = 40.0
 GRID = 20.0  # um: candidate centres
 BIN = 10.0  # um: cells are binned for the cover
 DENSITY_WINDOW = 40.0  # um: square over which the free space is judged
