@@ -45,7 +45,12 @@ extract
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source [file join [file dirname [info script]] grt_layers.tcl]
 remove_fillers
-global_route -start_incremental
+# -allow_congestion: the routes that the repairs update incrementally may
+# overflow as the closing global route may (GLOBAL_ROUTE_ARGS); without it the
+# router stops the repair with GRT-0232 (run r36: a total overflow of 9 on
+# Metal2 and Metal4 after the hold repair on the global routes), and the
+# detailed router clears such overflow (r34: 1, r35: 7, both routed clean).
+global_route -start_incremental -allow_congestion
 if {![grt::have_routes]} {
   error "eco: the database holds no global routes"
 }
@@ -244,7 +249,7 @@ puts "eco: wires of $removed nets removed"
 # below 0.3 ns of setup. A second pass repairs what the first one leaves.
 # (With 30% on capacitance, a buffer that this repair placed, fanout17020,
 # read 306.9 fF against 300 at sign-off after routing, in a trial.)
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 puts "eco: on the global routes"
 report_worst_slack -max -digits 3
