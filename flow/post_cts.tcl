@@ -169,7 +169,11 @@ sta::worst_slack_cmd max
 # early group is brought to the window's middle, so that a chain's rounding
 # cannot raise the next round's target (run t27: 2.681 to 2.774 ns).
 set delay_master [[ord::get_db] findMaster sg13g2_buf_1]
-set step_ns 0.09
+# A chain stage is an sg13g2_buf_1 that drives the next one beside it. At the
+# clock tree step of run r36, chains of six and eight stages read 0.099 to
+# 0.112 ns a stage on the placement estimate (0.09 had been assumed, and
+# an eight-stage chain came 0.1 ns late and raised the clock's target).
+set step_ns 0.105
 set window_ns $::env(DRX_BALANCE_WINDOW)
 set ::drx_chain_index 0
 
@@ -229,18 +233,23 @@ proc point_scan {net} {
 }
 
 # latest group median in the subtree below a net, in seconds
+# (::drx_late_net names the net whose group it is, for the log)
 proc subtree_late {net} {
   lassign [point_scan $net] pins points
   set late ""
+  set where ""
   if {[llength $pins]} {
     set late [median_arrival $pins]
+    set where [$net getName]
   }
   foreach point $points {
     set below [subtree_late [point_output $point]]
     if {$below ne "" && ($late eq "" || $below > $late)} {
       set late $below
+      set where $::drx_late_net
     }
   }
+  set ::drx_late_net $where
   return $late
 }
 
@@ -333,7 +342,7 @@ foreach round {1 2} {
     if {$target eq ""} {
       continue
     }
-    puts [format "post_cts: round %d, %s brought to %.3f ns" $round $root_name [expr {$target * 1e9}]]
+    puts [format "post_cts: round %d, %s brought to %.3f ns, the group below %s" $round $root_name [expr {$target * 1e9}] $::drx_late_net]
     # level by level: the points of one level are delayed together, then
     # the arrivals are estimated again before the next level is judged
     set level [lindex [point_scan $root] 1]
@@ -445,6 +454,7 @@ foreach entry $::drx_sram_clocks {
     if {$depth < 2 || $driver eq "NULL" || ![llength $loads] || [llength $loads] >= 8
         || [llength $loads] != [llength [$net getITerms]] - 1
         || [string match clkbuf_sram_* [[$driver getInst] getName]]
+        || [lsearch -exact $::drx_gate_feeds [[$driver getInst] getName]] >= 0
         || [string match clkdly_* [[$driver getInst] getName]]} {
       continue
     }
@@ -527,6 +537,19 @@ drx_macro_input_slew 0.8 -placement
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# The balancing chains, zone feeds and trunk are kept where they now stand.
+# Later legalizations moved the cells of a chain apart: in run r36 an
+# eight-stage chain spread from 20 x 4 um to 25 x 11 um between this step and
+# routing, and read 0.134 ns a stage at the slow corner, against 0.106 here.
+set firm 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkdly_|clkzone_|clk_rx_trunk_)[0-9]+$} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr firm
+  }
+}
+puts "post_cts: $firm chain, zone feed and trunk buffers held in place"
 
 # The resizer's buffers join no supply on their own, and the flow connects
 # supplies only at the end: the placed database must pass the grid check.

@@ -200,12 +200,66 @@ proc zone_path {x0 y0 x1 y1} {
 
 set ::drx_zone_index 0
 set ::drx_feed_nets {}
+set ::drx_gate_feeds {}
+
+# Feeds of the large CLK_RX clock gates
+# A clock gate on the trunk is a leaf of its zone's tree, and its registers
+# hang on a second tree below it. At the clock tree step of run r36 the
+# groups below the gates of u_rsdec.u_chien_forney (240 registers) and
+# u_rsdec.u_key_equation (214) were the latest of CLK_RX, at 2.643 and
+# 2.544 ns against 2.308 ns for the zone's own registers, and the balancing
+# raises the whole clock to its latest group (2.987 ns at the slow corner
+# after routing, over the 2.7 ns limit). A gate with at least
+# drx_gate_feed_loads registers is therefore kept off the zone's tree: the
+# trunk's end feeds it through repeaters of its own (zone feeds of one load,
+# round any pillar, every 400 um at most), its group comes early, and the
+# balancing delays it to the others.
+set drx_gate_feed_loads 90
+if {$::env(DRX_CLOCK_ZONES) && [info exists ::drx_trunk_net]} {
+  set trunk [$block findNet $::drx_trunk_net]
+  set trunk_driver [$trunk getFirstOutput]
+  lassign [$trunk_driver getAvgXY] found tx ty
+  set buffer [$db findMaster sg13g2_buf_16]
+  foreach iterm [$trunk getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set loads [expr {[llength [$gclk getITerms]] - 1}]
+    if {$loads < $drx_gate_feed_loads} continue
+    lassign [$iterm getAvgXY] found gx gy
+    set upstream $trunk
+    set first ""
+    set stops [zone_path $tx $ty $gx $gy]
+    foreach stop $stops {
+      set name "clkzone_$::drx_zone_index"
+      incr ::drx_zone_index
+      set feed [odb::dbInst_create $block $buffer $name]
+      $feed setLocation [lindex $stop 0] [lindex $stop 1]
+      $feed setPlacementStatus PLACED
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      [$feed findITerm A] connect $upstream
+      [$feed findITerm X] connect $out
+      lappend ::drx_gate_feeds $name
+      if {$first eq ""} {
+        set first $name
+      }
+      set upstream $out
+    }
+    $iterm disconnect
+    $iterm connect $upstream
+    puts [format "pre_cts: %s with %d registers fed from the trunk's end through %d repeaters" \
+      [$inst getName] $loads [llength $stops]]
+  }
+}
+
 proc split_by_zone {net} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   set zones {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [lsearch -exact $::drx_gate_feeds [[$iterm getInst] getName]] >= 0} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
