@@ -380,12 +380,28 @@ set rounds 0
 # detailed router ended with no violation, the antenna repair put 207 diodes
 # on 169 nets, and detailed_route stopped on DRT-0352.
 # Each round leaves fewer nets: 164, 7, 2, 0 in run r34 and 139, 10, 2, 1 in
-# run r35, whose last net stayed. Up to six rounds are run, and a net left
-# after them stops the stage.
+# run r35, whose last net stayed. Up to six rounds are run. A pin still in
+# violation then gets an antenna buffer (flow/antenna_buffers.tcl), and up to
+# two more rounds follow; a net left after them stops the stage.
 while {[check_antennas] && $rounds < 6} {
   repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
+}
+if {[check_antennas]} {
+  source [file join [file dirname [info script]] antenna_buffers.tcl]
+  set report $::env(REPORTS_DIR)/6_eco_antenna_left.rpt
+  check_antennas -report_violating_nets -report_file $report
+  global_route -start_incremental -allow_congestion
+  set buffers [antenna_buffers $report]
+  global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+  detailed_route {*}$route_args
+  puts "eco: $buffers antenna buffers after $rounds repair rounds"
+  while {[check_antennas] && $rounds < 8} {
+    repair_antennas -allow_congestion
+    detailed_route {*}$route_args
+    incr rounds
+  }
 }
 if {[check_antennas]} {
   error "eco: antenna violations left after $rounds repair rounds"

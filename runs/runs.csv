@@ -43,3 +43,6 @@ r30,2026-12-27,eco,0.344,0.000,0.130,0,0,737615,release run of release 1.4: make
 r31,2026-12-27,de,0.344,0.000,0.130,,0,737615,release 1.5 built in the work tree at 6cf2d0f on run r30's release 1.4 database (fa97bc634dd0; make de-layout at 6 threads): 16 spares used and none added or moved; routing with every other wire held in two rounds (8 markers then 0; 72 nets routed); sign-off of rosarno_drx_de 30 groups PASS (frozen equiv crossings drc lvs goals among them; 43.380 mW) with record not run; cells_removed 1 (the freed tie-low with no pin left; fixed in 89231c9); spare report; scan shift 8 of 8; stop-restart 64 of 64; four-state and mask-layer check pass (runs/r33.rst)
 r32,2026-12-27,eco,-,-,-,-,-,-,release run of release 1.5 at 6cf2d0f from a clean clone; stopped in the base flow's detailed routing after 34 minutes for the fix of 89231c9 (runs/r33.rst)
 r33,2026-12-27,de,0.344,0.000,0.130,,0,737615,release run of release 1.5: make release RUN=r33 from a clean clone at 89231c9 (12 threads; de layout 6 threads; 2 h 57 min): base 4430129f4a24 and ECO stage 3720a552d8d5 and sync ECO fa97bc634dd0 as r30; base and release 1.4 SIGNOFF PASS in recorded and release runs (record against r30's rows); release 1.5 cf8f95f92858 SIGNOFF PASS in its recorded run and with the release bars (goals 9 of 9: 43.380 mW, cells added/moved/removed 0, nets_rerouted 74); own checks 7 of 9: floorplan and clock tree failed the four spare flops in use (fixed in b493500 and 262d9f1, then passing on this database outside the run); de hand-off manifest work tree modified (own record rows); not a signed-off release (runs/r33.rst)
+r34,2026-12-28,de,0.344,0.000,0.130,,0,737615,release run of release 1.5: make release RUN=r34 from a clean clone at e099b56 (12 threads; de ECO 6 threads; 5 h 18 min): every database r33's to the byte; base release 1.4 and release 1.5 SIGNOFF PASS in the recorded runs and with the release bars; own checks 8 of 8 8 of 8 and 9 of 9; three hand-off manifests clean (runs/r34.rst)
+r35,2026-12-28,eco,0.200,0.000,0.123,,0,761883,first layout of release 1.6: make release RUN=r35 from a clean clone at b9e77d5 (12 threads): flow and ECO stage 1 h 57 min; SIGNOFF FAIL in the recorded run (gatesim equiv rtl structure: a net named after port scan_out[6]; antenna 1 net; die area 3.0037e6; power and ir not run); own clock tree check FAIL (CLK_RX 3.250 ns at the slow corner); spare reach 259 um; fixes in feca336 (runs/r35.rst)
+r36,2026-12-29,eco,-,-,-,-,-,-,second layout of release 1.6: make release RUN=r36 from a clean clone at feca336 (12 threads): base flow 44 min; ECO stage stopped on GRT-0232 in the hold repair on the global routes (fixed in b5e4da0); the base's clock tree read CLK_RX 2.987 ns and skew 0.719/0.657/0.658 ns at the slow corner outside the run (fixed in b9917d3) (runs/r36.rst)
