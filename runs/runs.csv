@@ -46,3 +46,4 @@ r33,2026-12-27,de,0.344,0.000,0.130,,0,737615,release run of release 1.5: make r
 r34,2026-12-28,de,0.344,0.000,0.130,,0,737615,release run of release 1.5: make release RUN=r34 from a clean clone at e099b56 (12 threads; de ECO 6 threads; 5 h 18 min): every database r33's to the byte; base release 1.4 and release 1.5 SIGNOFF PASS in the recorded runs and with the release bars; own checks 8 of 8 8 of 8 and 9 of 9; three hand-off manifests clean (runs/r34.rst)
 r35,2026-12-28,eco,0.200,0.000,0.123,,0,761883,first layout of release 1.6: make release RUN=r35 from a clean clone at b9e77d5 (12 threads): flow and ECO stage 1 h 57 min; SIGNOFF FAIL in the recorded run (gatesim equiv rtl structure: a net named after port scan_out[6]; antenna 1 net; die area 3.0037e6; power and ir not run); own clock tree check FAIL (CLK_RX 3.250 ns at the slow corner); spare reach 259 um; fixes in feca336 (runs/r35.rst)
 r36,2026-12-29,eco,-,-,-,-,-,-,second layout of release 1.6: make release RUN=r36 from a clean clone at feca336 (12 threads): base flow 44 min; ECO stage stopped on GRT-0232 in the hold repair on the global routes (fixed in b5e4da0); the base's clock tree read CLK_RX 2.987 ns and skew 0.719/0.657/0.658 ns at the slow corner outside the run (fixed in b9917d3) (runs/r36.rst)
+r37,2026-12-29,eco,-,-,-,-,-,-,the ECO stage again on r36's base: make release RUN=r37 at b5e4da0 in r36's clone (base up to date; 12 threads; 51 min): repairs passed (+0.494/+0.150 ns on the global routes); stopped after six antenna rounds on one scan input (Metal2 ratio 684; diodes joined on Metal3); antenna buffer in 6b806e4; sign-off not run (runs/r37.rst)
