@@ -109,9 +109,9 @@ shift.
 
 For balancing, the registers that face each interface matter more than the
 whole tree. The budgets count from the mean arrival of each clock, so these
-registers should lie near it. In run r33 (release 1.5) they do: the panel
-registers arrive within 0.02 ns of their clock's mean at the slow corner,
-and the sign-off's port-skew check passes with 0.110 ns at most (in run r13 the panel
+registers should lie near it. In run r38 (release 1.6) they do: the panel
+registers arrive within 0.07 ns of their clock's mean at the slow corner,
+and the sign-off's port-skew check passes with 0.097 ns at most (in run r13 the panel
 registers were 0.59 and 0.70 ns late, over the limits of 0.5 and 0.667 ns).
 
 .. include:: integration_figures.rst
@@ -359,18 +359,37 @@ unclocked spare clock pins (118 of 122), and the scan chains 5, 6 and 7
 grow by one, one and two flops against release 1.4. The hand-off lists the
 spares in use in ``views/spares``.
 
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the block from its sources, with the
+function of release 1.5 and four mends of the receiver (the specification,
+Release 1.6). Its cells, their places and every mask layer change, so the
+chip takes all of the block's masks anew. The pins, their order and the
+outline are those of the earlier releases, which the same floorplan and pin
+scripts place. ``ID`` still reads ``32'h5244_5803``. Reads of ``STATUS`` and
+``IRQ_STATUS`` now take two wait states, and reads of ``SNAPSHOT`` and the
+counters three (the interface specification, APB). The spare cells are
+placed anew, by the rule of release 1.4 with a reach of 210 um: 66 clusters
+(30 in the CLK_RX domain, 16 in CLK_PIXA's, 12 in CLK_PIXB's, 7 in PCLK's,
+one in CLK_REF's and four for cells of no domain), 1,386 cells in all with
+132 spare flops, none of them in use, so the chip's static timing sees 132
+unclocked spare clock pins (run r38). One cluster, ``spare_clk_pix_b_04``,
+has five cells 45 to 67 um from its median, beyond the 40 um of the spare
+rule, so a change that uses it may need longer wires. The scan ports have the tester timing
+of section Scan shift. The clock trees of the block are built anew as well:
+its insertion and skew figures under Clocks are release 1.6's.
+
 Known limitations
 -----------------
 
-- The tables in these notes come from run r33, release 1.5's layout, whose
-  sign-off passed with the release bars but which is not yet a signed-off
-  release (two of the block's own checks failed on its spare flops in use,
-  a fault of those checks). Release 1.5's hand-off views of that run are
-  listed in ``runs/r33_de_handoff_manifest.tsv``, release 1.4's in
+- The tables in these notes come from run r38, release 1.6's layout, whose
+  recorded sign-off passed but which is not a signed-off release: the
+  block's own spare report fails on one cluster whose cells lie up to 67 um
+  apart (Release 1.6). Release 1.5's hand-off views are listed in
+  ``runs/r34_de_handoff_manifest.tsv``, release 1.4's in
   ``runs/r30_sync_handoff_manifest.tsv`` and release 1.2's in
-  ``runs/r21_sync_handoff_manifest.tsv``. Releases 1.2 to 1.4 differ from
-  release 1.5 only where their changes touched the layout, and read the IDs
-  given in the interface specification, Registers.
+  ``runs/r21_sync_handoff_manifest.tsv``.
 - The SPEF of a corner belongs to the physical netlist,
   ``rosarno_drx_physical.v``, since it holds the antenna diodes' pins. Read
   against the netlist without physical cells it leaves some drivers partly

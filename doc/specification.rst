@@ -507,7 +507,19 @@ unbuffered. The clock-tree hooks therefore build each tree in five steps.
    because of the kit's fanout limit. From release 1.3 it is given its
    buffers: ``sg13g2_buf_8`` at each listed net's root and at each cluster,
    ``sg13g2_buf_4`` or ``sg13g2_buf_8`` between, and no dummy loads (Clock
-   power below).
+   power below). Before the zones are drawn, a CLK_RX clock gate moves to
+   the centre of its registers where that brings its farthest register more
+   than 100 um closer, and from release 1.6 a CLK_RX gate with 90 or more
+   registers (those of the Chien-Forney and key-equation units and the two
+   of the CLK_RX counters) is fed from the trunk's last buffer through
+   repeaters of its own, every 400 um at most, instead of hanging on its
+   zone's tree as a leaf. A gate on the zone's tree reaches its registers
+   through two trees in turn, and in run r36 the groups of the two largest
+   gates were CLK_RX's latest at the tree step (2.643 and 2.544 ns on
+   estimates, against 2.308 ns for the zone's own registers), so the
+   balancing below raised the whole clock to them. With their own feeds
+   they come early and are delayed to the rest (run r38: CLK_RX brought to
+   2.391 ns).
 3. Since every listed net is balanced on its own, a zone with fewer
    registers, a branch below a clock gate and a zone fed round a pillar
    arrive at different times. The balance points are the zone buffers and
@@ -523,7 +535,14 @@ unbuffered. The clock-tree hooks therefore build each tree in five steps.
    Two rounds are run. Delay is only added, so each clock's latest group
    keeps its insertion. From release 1.3 a group that lies within 0.15 ns of
    its clock's latest group gets no delay, and an earlier group is brought
-   to 0.075 ns before the latest, the middle of that window.
+   to 0.075 ns before the latest, the middle of that window. A chain stage
+   counts 0.105 ns, what chains of six and eight stages read on the
+   estimates of run r36 (0.099 to 0.112 ns; 0.09 ns had been counted, and an
+   eight-stage chain that came late by that error raised the second round's
+   target by 0.08 ns). From release 1.6 the chains, zone feeds and trunk
+   are fixed in place (FIRM) after the step's legalization, since the later
+   legalizations had moved a chain's cells apart and made it 0.134 ns a
+   stage after routing.
 4. The SRAM clock pins are taken off before the tree is built, because the
    builder would give the macros a tree of their own. After balancing each
    pin is fed by a buffer of its own (with repeaters every 400 um, round any
@@ -556,22 +575,27 @@ included, and 0.6 ns of skew in each domain. The clock tree check
 (``scripts/check_clock_tree.tcl``) judges both at each corner on the wires
 that sign-off gives that corner, which are the flow's extraction with the
 capacitance times 1.12 at the slow corner and 0.88 at the fast one, and
-without the OCV derates. On the final layout of the base configuration (the
-same database in runs r30, r33 and r34) the arrivals are:
+without the OCV derates. On release 1.6's final layout (run r38, after the
+timing ECO stage) the arrivals are:
 
 ========== ================ ================ ================ ================
 clock      slow, min to max slow, skew       fast, min to max fast, skew
 ========== ================ ================ ================ ================
-CLK_RX     2.018 to 2.587   0.569            0.892 to 1.062   0.170
-CLK_PIXA   2.074 to 2.392   0.318            0.871 to 1.016   0.145
-CLK_PIXB   2.246 to 2.523   0.277            0.952 to 1.063   0.111
-PCLK       0.960 to 1.111   0.151            0.393 to 0.459   0.066
-CLK_REF    0.488 to 0.500   0.012            0.199 to 0.207   0.008
+CLK_RX     1.914 to 2.419   0.505            0.867 to 1.038   0.171
+CLK_PIXA   2.137 to 2.398   0.261            0.902 to 1.017   0.115
+CLK_PIXB   2.131 to 2.474   0.343            0.897 to 1.016   0.119
+PCLK       1.012 to 1.194   0.182            0.421 to 0.480   0.059
+CLK_REF    0.474 to 0.484   0.011            0.195 to 0.200   0.005
 ========== ================ ================ ================ ================
 
 Every domain meets the skew target, and CLK_RX stays within its 2.7 ns
-insertion cap. CLK_RX's skew at the slow corner is the figure closest to its
-limit. In run r13, with a 0.5 ns SRAM lead and zones below the pixel
+insertion cap. CLK_RX's insertion at the slow corner is the figure closest
+to its limit (0.281 ns short of it), then CLK_RX's skew there (0.095 ns).
+Run r36's base layout, before the gate feeds and the chain changes above,
+read 2.987 ns and skews of 0.719, 0.657 and 0.658 ns in CLK_RX, CLK_PIXA and
+CLK_PIXB at slow (run record r36).
+
+In run r13, with a 0.5 ns SRAM lead and zones below the pixel
 clock gates that were not balanced against each other, the skews were
 0.790, 2.648 and 2.460 ns in CLK_RX, CLK_PIXA and CLK_PIXB at slow.
 
@@ -632,7 +656,7 @@ lead, and changes three things.
    the balancing below does that job.
 3. The balance window of 0.15 ns. With delay added to every group that
    misses the latest by more than 0.08 ns, a chain's rounding (0.09 ns a
-   stage) could make its group the new latest, so the second round raised
+   stage as counted then) could make its group the new latest, so the second round raised
    CLK_RX's target from 2.681 to 2.774 ns in run t27. Aimed at the window's
    middle, a chain overshoots the latest group only when it misses by more
    than 0.075 ns, and run t28 kept the target at 2.683 ns. The window also
@@ -966,9 +990,15 @@ The checks that rest on a rule of their own are these:
 Mutants
 ~~~~~~~
 
-Ten mutants of the sign-off draw survived the bench without the cases above.
-Five of them are caught now. The other five change no output for any input
-that the ports allow, for the reasons below.
+Ten mutants of release 1.5's sign-off draw survived the bench without the
+cases above. Five of them are caught now. The other five change no output
+for any input that the ports allow, for the reasons below.
+
+Release 1.6's RTL gives a draw of its own. In its sign-off (run r38) five
+mutants survive: 11 (number 12 below), 93, 94 and 100, equivalent for the
+reasons below, and 112, which is not equivalent and which no bench case
+catches yet (below). Mutant 106 was set aside there by the tool's rule for a
+RAM's unused reads.
 
 ====== ================================================ ==========================================
 number mutant                                           outcome
@@ -1024,6 +1054,19 @@ picked twice in one window, and the next window comes more than 1,900 cycles
 later, when the flags show the new count. A pick that arrives after the base
 has passed its slot counts for the new lap, whose count was just cleared.
 
+Mutant 112 of release 1.6's draw holds ``u_parser.pointer_usable_q`` at 1,
+so every pointer word arms the parser's resume, usable or not. A pointer of
+63 (no header) then resumes at index 0, which no data word has, so the
+transmitter's own pointers give the same outputs. It differs on a good
+codeword whose pointer word is malformed (wrong tag, reserved bits set, a
+failing CRC-8 or an offset that is not allowed) while the parser is lost:
+the design ignores that pointer and drops the containers that start in the
+codeword, while the mutant resumes at the offset and parses the word there
+as a header. A transmitter that follows this specification never sends such
+a word, and a decoder miscorrection can make one, but the bench sends none:
+a case with a valid offset under a broken CRC-8 after an uncorrectable
+codeword would catch the mutant, and it is not written yet.
+
 Mutant 106 reads bank 2 of FIFO A in cycles without a read request. The
 unpack stage takes ``rd_data`` only in the cycle after a request, and the bank
 select register loads only with a request, so in that cycle the selected bank
@@ -1037,8 +1080,10 @@ Known limitations
 These are the limits of the design and of its checks that we know of and
 keep.
 
-- Five mutants of the sign-off draw survive the bench. Each is equivalent for
-  the reason given under Mutants.
+- Five mutants of release 1.6's sign-off draw survive the bench. Four are
+  equivalent for the reasons given under Mutants. The fifth, 112 (the
+  parser's pointer check held true), is not: the bench has no case with a
+  malformed pointer word in a good codeword, which would catch it.
 - From release 1.5 a panel with an active-low data enable sees DE asserted
   (low) while its pixel domain is in reset and from reset until its stream
   is first enabled, since the engine's copy of the polarity resets to 0
@@ -1527,6 +1572,9 @@ corner's own extraction
 the scan ports are timed against the integration notes, Scan shift
 the shift clock with a hold
 check
+large CLK_RX clock gates fed     Clock trees
+from the trunk, chain stages of
+0.105 ns, chains held in place
 ================================ ==============================================
 
 The ECO scripts and patches of releases 1.2 and 1.5 (``eco/``) and the
