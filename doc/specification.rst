@@ -1409,8 +1409,15 @@ Placement and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spares are created in the hook after global placement and the scan
-stitch (``flow/spares.tcl``), on five rows round each centre, and the
-detailed placement that follows legalizes them with the rest. Spare gates,
+stitch (``flow/spares.tcl``). Each cluster takes five neighbouring rows;
+its cells go onto the rows' own sites and orientation, two sites apart,
+where the block clears the row ends, the macros, the placement blockages
+and the clusters placed before it, at the place nearest the plan's centre
+(at most 30 um away, or the step fails; two clusters of different domains may share a centre). The cells are then FIRM, so every
+later legalization (detailed placement, the clock tree step, the repairs
+and the timing ECO stage) treats them as fixed and places the logic round
+them. The flow's checks through placement run the spare report on the
+placed database with the plan (``scripts/ci_flow.sh``). Spare gates,
 spare and holding ties and the holding nets are marked dont_touch, which
 keeps them out of the resizer's repairs and resizing in every later stage,
 the timing ECO stage and the sync polarity ECO included. The spare flops

@@ -7,9 +7,9 @@
 # the cluster centres from the global placement: each clock domain's logic
 # gets clusters of its own, so that each of its cells lies within
 # DRX_SPARE_DISTANCE (Manhattan) of one, and every other standard cell is
-# within that distance of some cluster. The cells go down on a small grid
-# round each centre, in the free space that global placement left, and the
-# detailed placement of the next step legalizes them with the rest.
+# within that distance of some cluster. Each cluster's cells go onto free
+# legal sites round its centre and are held there (FIRM), so that the
+# legalizations of later steps place the logic round them.
 #
 # Spare gates, spare and holding tie cells and the holding nets are marked
 # dont_touch, which keeps them out of every later repair and resizing. Spare
@@ -132,10 +132,85 @@ set core_text [format "%.2f %.2f %.2f %.2f" [expr {[$core xMin] / double($dbu)}]
 exec python3 [file join [file dirname [info script]] spare_plan.py] $cells_table $macros_table \
   $core_text $spare_distance $plan_table >@ stdout
 
-# cells of each cluster, on rows round its centre
+# cells of each cluster, on legal sites round its centre, held there
+#
+# A cluster takes five neighbouring rows. Its cells go onto the rows' own
+# sites and orientation, two sites apart, and the block is put where it
+# clears the row ends, the macros, the placement blockages and the clusters
+# placed before it, at the candidate nearest the plan's centre (at most
+# spare_search um away, Manhattan, or the step fails). Each cell is then
+# FIRM: every later legalization (detailed placement, the clock tree step,
+# the repairs and the timing ECO) treats it as fixed and places the logic
+# round it, so no step moves a spare.
+set spare_search 30.0
+set lo_master [$db findMaster sg13g2_tielo]
 set site_height [expr {round(3.78 * $dbu)}]
 set site_width [expr {round(0.48 * $dbu)}]
-set lo_master [$db findMaster sg13g2_tielo]
+# row segments by their y: x0 x1 orient
+array set spare_rows {}
+foreach row [$block getRows] {
+  set site [$row getSite]
+  if {[$site getHeight] != $site_height || [$row getSpacing] != $site_width} {
+    error "spares: row [$row getName] is not of 0.48 x 3.78 um sites"
+  }
+  lassign [$row getOrigin] x0 y0
+  lappend spare_rows($y0) [list $x0 [expr {$x0 + [$row getSiteCount] * $site_width}] [$row getOrient]]
+}
+set spare_row_ys [lsort -integer [array names spare_rows]]
+if {![llength $spare_row_ys]} {
+  error "spares: the block has no rows"
+}
+# obstacles: fixed instances (the macros), placement blockages; clusters
+# are added as they are placed
+set spare_obstacles {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# candidate offsets (sites, rows), nearest first
+set spare_offsets {}
+set reach_x [expr {int($spare_search * $dbu / $site_width)}]
+set reach_y [expr {int($spare_search * $dbu / $site_height)}]
+for {set dy [expr {-$reach_y}]} {$dy <= $reach_y} {incr dy} {
+  for {set dx [expr {-$reach_x}]} {$dx <= $reach_x} {incr dx} {
+    set away [expr {abs($dx) * $site_width + abs($dy) * $site_height}]
+    if {$away <= $spare_search * $dbu} {
+      lappend spare_offsets [list $away $dx $dy]
+    }
+  }
+}
+set spare_offsets [lsort -integer -index 0 $spare_offsets]
+
+proc spare_overlaps {box obstacles} {
+  lassign $box ax0 ay0 ax1 ay1
+  foreach obstacle $obstacles {
+    lassign $obstacle bx0 by0 bx1 by1
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The segment of a row (SEGMENTS: x0 x1 orient each) that holds
+# [x, x + width) once x is on its sites: {x orient}, or {} when none does.
+proc spare_row_span {segments x width site_width} {
+  foreach segment $segments {
+    lassign $segment x0 x1 orient
+    set snapped [expr {$x0 + round(double($x - $x0) / $site_width) * $site_width}]
+    if {$snapped >= $x0 && $snapped + $width <= $x1} {
+      return [list $snapped $orient]
+    }
+  }
+  return {}
+}
+
 set count 0
 set spare_cells {}
 set handle [open $plan_table]
@@ -173,7 +248,8 @@ while {[gets $handle line] >= 0} {
     $net setDoNotTouch 1
     lappend holders $tie
   }
-  # five rows, the widest cells first, each row filled round the centre
+  # five rows, the widest cells first, each row filled round the centre;
+  # a row's width counts two free sites after each cell
   set all [lsort -command {apply {{a b} {
     expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
   }}} [concat $cells $holders]]
@@ -189,16 +265,61 @@ while {[gets $handle line] >= 0} {
     lset rows $row [concat [lindex $rows $row] [list $inst]]
     lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth] + 2 * $site_width}]
   }
+  # the row whose middle is nearest the centre carries the middle row
+  set middle 0
+  set best {}
+  set want_y [expr {round($cy * $dbu) - $site_height / 2}]
+  for {set k 0} {$k < [llength $spare_row_ys]} {incr k} {
+    set gap [expr {abs([lindex $spare_row_ys $k] - $want_y)}]
+    if {$best eq {} || $gap < $best} {
+      set best $gap
+      set middle $k
+    }
+  }
+  set centre_y [lindex $spare_row_ys $middle]
+  set found {}
+  foreach offset $spare_offsets {
+    lassign $offset away dx dy
+    set spans {}
+    set boxes {}
+    for {set r 0} {$r < 5} {incr r} {
+      set y [expr {$centre_y + ($dy + $r - 2) * $site_height}]
+      set width [expr {[lindex $widths $r] - 2 * $site_width}]
+      set x [expr {round($cx * $dbu) + $dx * $site_width - $width / 2}]
+      if {![info exists spare_rows($y)]} {
+        break
+      }
+      set span [spare_row_span $spare_rows($y) $x $width $site_width]
+      if {$span eq {}} {
+        break
+      }
+      set x [lindex $span 0]
+      # a free site kept at each end of the row
+      set box [list [expr {$x - $site_width}] $y [expr {$x + $width + $site_width}] [expr {$y + $site_height}]]
+      if {[spare_overlaps $box $spare_obstacles]} {
+        break
+      }
+      lappend spans [concat $span $y]
+      lappend boxes $box
+    }
+    if {[llength $spans] == 5} {
+      set found $spans
+      break
+    }
+  }
+  if {$found eq {}} {
+    error "spares: no legal sites for $prefix within $spare_search um of ($cx, $cy)"
+  }
   for {set r 0} {$r < 5} {incr r} {
-    set x [expr {round($cx * $dbu) - [lindex $widths $r] / 2}]
-    set y [expr {round($cy * $dbu) + ($r - 2) * $site_height}]
+    lassign [lindex $found $r] x orient y
     foreach inst [lindex $rows $r] {
-      $inst setOrient R0
+      $inst setOrient $orient
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
     }
   }
+  lappend spare_obstacles {*}$boxes
   lappend spare_cells {*}[concat $cells $holders]
   incr count [llength $all]
 }
@@ -220,4 +341,4 @@ foreach inst $spare_cells {
 if {$open} {
   error "spares: $open supply pins of spare cells are on no net"
 }
-puts "spares: $count spare and holding cells placed"
+puts "spares: $count spare and holding cells placed on legal sites and held (FIRM)"

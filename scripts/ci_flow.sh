@@ -62,6 +62,11 @@ step sdc sdc_clean
 step floorplan env DESIGN="$results/3_place.odb" SYNTH="$results/1_synth.odb" \
   openroad -no_splash -threads 8 -exit scripts/check_floorplan.tcl
 step moved_pin moved_pin
+# The spare clusters on the placed database: complete, tied, within reach,
+# every cell within 40 um of its cluster and every cluster within 40 um of
+# its place in the plan, and the report's doctored copies fail.
+step spares env SPARES_WORK="$out/spares" bash tests/spares/run.sh "$results/3_place.odb" \
+  "$results/3_3_spare_plan.tsv"
 step early early
 step timing env ODB="$results/3_place.odb" REPORT="$out/timing.txt" \
   openroad -no_splash -threads 8 -exit scripts/place_timing.tcl
