@@ -145,8 +145,8 @@ release 1.3's in runs/r25.rst and release 1.2's in runs/r21.rst.
 that need only the sources (bench, coverage and mutants among them), the
 mutants of the data-enable polarity logic (tests/de_mutants), the model
 self-test, the unit tests, the stop-restart and four-state simulations, and
-the flow through placement with its checks, `signoff run --early` and the
-scan shift, and it ends with a line of passed and failed steps (13).
+the flow through placement with its checks (the spare report on the placed
+database among them), `signoff run --early` and the scan shift, and it ends with a line of passed and failed steps (13).
 
 `make signoff` (scripts/signoff_levels.sh) builds every level from the
 sources: the flow (`make finish`) and its timing ECO stage (`make eco`).
