@@ -109,9 +109,9 @@ shift.
 
 For balancing, the registers that face each interface matter more than the
 whole tree. The budgets count from the mean arrival of each clock, so these
-registers should lie near it. In run r38 (release 1.6) they do: the panel
+registers should lie near it. In run r39 (release 1.6) they do: the panel
 registers arrive within 0.07 ns of their clock's mean at the slow corner,
-and the sign-off's port-skew check passes with 0.097 ns at most (in run r13 the panel
+and the sign-off's port-skew check passes with 0.089 ns at most (in run r13 the panel
 registers were 0.59 and 0.70 ns late, over the limits of 0.5 and 0.667 ns).
 
 .. include:: integration_figures.rst
@@ -374,19 +374,18 @@ placed anew, by the rule of release 1.4 with a reach of 210 um: 66 clusters
 (30 in the CLK_RX domain, 16 in CLK_PIXA's, 12 in CLK_PIXB's, 7 in PCLK's,
 one in CLK_REF's and four for cells of no domain), 1,386 cells in all with
 132 spare flops, none of them in use, so the chip's static timing sees 132
-unclocked spare clock pins (run r38). One cluster, ``spare_clk_pix_b_04``,
-has five cells 45 to 67 um from its median, beyond the 40 um of the spare
-rule, so a change that uses it may need longer wires. The scan ports have the tester timing
-of section Scan shift. The clock trees of the block are built anew as well:
+unclocked spare clock pins (run r39). Each cluster sits on legal sites of
+five neighbouring rows and is held in place from global placement on; in
+run r39 no cell lies more than 18.1 um from its cluster's median. The scan
+ports have the tester timing of section Scan shift. The clock trees of the block are built anew as well:
 its insertion and skew figures under Clocks are release 1.6's.
 
 Known limitations
 -----------------
 
-- The tables in these notes come from run r38, release 1.6's layout, whose
-  recorded sign-off passed but which is not a signed-off release: the
-  block's own spare report fails on one cluster whose cells lie up to 67 um
-  apart (Release 1.6). Release 1.5's hand-off views are listed in
+- The tables in these notes come from run r39, release 1.6's signed-off
+  layout, whose hand-off views are listed in
+  ``runs/r39_handoff_manifest.tsv``. Release 1.5's hand-off views are listed in
   ``runs/r34_de_handoff_manifest.tsv``, release 1.4's in
   ``runs/r30_sync_handoff_manifest.tsv`` and release 1.2's in
   ``runs/r21_sync_handoff_manifest.tsv``.

@@ -518,8 +518,8 @@ unbuffered. The clock-tree hooks therefore build each tree in five steps.
    gates were CLK_RX's latest at the tree step (2.643 and 2.544 ns on
    estimates, against 2.308 ns for the zone's own registers), so the
    balancing below raised the whole clock to them. With their own feeds
-   they come early and are delayed to the rest (run r38: CLK_RX brought to
-   2.391 ns).
+   they come early and are delayed to the rest (run r39: CLK_RX brought to
+   2.394 ns).
 3. Since every listed net is balanced on its own, a zone with fewer
    registers, a branch below a clock gate and a zone fed round a pillar
    arrive at different times. The balance points are the zone buffers and
@@ -575,22 +575,23 @@ included, and 0.6 ns of skew in each domain. The clock tree check
 (``scripts/check_clock_tree.tcl``) judges both at each corner on the wires
 that sign-off gives that corner, which are the flow's extraction with the
 capacitance times 1.12 at the slow corner and 0.88 at the fast one, and
-without the OCV derates. On release 1.6's final layout (run r38, after the
+without the OCV derates. On release 1.6's final layout (run r39, after the
 timing ECO stage) the arrivals are:
 
 ========== ================ ================ ================ ================
 clock      slow, min to max slow, skew       fast, min to max fast, skew
 ========== ================ ================ ================ ================
-CLK_RX     1.914 to 2.419   0.505            0.867 to 1.038   0.171
-CLK_PIXA   2.137 to 2.398   0.261            0.902 to 1.017   0.115
-CLK_PIXB   2.131 to 2.474   0.343            0.897 to 1.016   0.119
-PCLK       1.012 to 1.194   0.182            0.421 to 0.480   0.059
-CLK_REF    0.474 to 0.484   0.011            0.195 to 0.200   0.005
+CLK_RX     1.861 to 2.448   0.587            0.832 to 1.050   0.219
+CLK_PIXA   2.124 to 2.399   0.275            0.896 to 1.019   0.123
+CLK_PIXB   2.111 to 2.375   0.264            0.899 to 1.014   0.115
+PCLK       1.018 to 1.181   0.163            0.420 to 0.477   0.057
+CLK_REF    0.472 to 0.485   0.013            0.194 to 0.203   0.009
 ========== ================ ================ ================ ================
 
 Every domain meets the skew target, and CLK_RX stays within its 2.7 ns
-insertion cap. CLK_RX's insertion at the slow corner is the figure closest
-to its limit (0.281 ns short of it), then CLK_RX's skew there (0.095 ns).
+insertion cap. CLK_RX's skew at the slow corner is the figure closest to
+its limit (0.013 ns short of it; its earliest sink is an SRAM clock pin),
+then CLK_RX's insertion there (0.252 ns).
 Run r36's base layout, before the gate feeds and the chain changes above,
 read 2.987 ns and skews of 0.719, 0.657 and 0.658 ns in CLK_RX, CLK_PIXA and
 CLK_PIXB at slow (run record r36).
@@ -994,7 +995,7 @@ Ten mutants of release 1.5's sign-off draw survived the bench without the
 cases above. Five of them are caught now. The other five change no output
 for any input that the ports allow, for the reasons below.
 
-Release 1.6's RTL gives a draw of its own. In its sign-off (run r38) five
+Release 1.6's RTL gives a draw of its own. In its sign-off (run r39) five
 mutants survive: 11 (number 12 below), 93, 94 and 100, equivalent for the
 reasons below, and 112, which is not equivalent and which no bench case
 catches yet (below). Mutant 106 was set aside there by the tool's rule for a
@@ -1413,11 +1414,12 @@ stitch (``flow/spares.tcl``). Each cluster takes five neighbouring rows;
 its cells go onto the rows' own sites and orientation, two sites apart,
 where the block clears the row ends, the macros, the placement blockages
 and the clusters placed before it, at the place nearest the plan's centre
-(at most 30 um away, or the step fails; two clusters of different domains may share a centre). The cells are then FIRM, so every
-later legalization (detailed placement, the clock tree step, the repairs
-and the timing ECO stage) treats them as fixed and places the logic round
-them. The flow's checks through placement run the spare report on the
-placed database with the plan (``scripts/ci_flow.sh``). Spare gates,
+(at most 30 um away, or the step fails; two clusters of different domains
+may share a centre). The cells are then FIRM, so every later legalization
+(detailed placement, the clock tree step, the repairs and the timing ECO
+stage) treats them as fixed and places the logic round them. The flow's
+checks through placement run the spare report on the placed database with
+the plan (``scripts/ci_flow.sh``). Spare gates,
 spare and holding ties and the holding nets are marked dont_touch, which
 keeps them out of the resizer's repairs and resizing in every later stage,
 the timing ECO stage and the sync polarity ECO included. The spare flops
@@ -1582,6 +1584,9 @@ check
 large CLK_RX clock gates fed     Clock trees
 from the trunk, chain stages of
 0.105 ns, chains held in place
+spare clusters on legal sites,   Spare cells (Placement and protection)
+held in place from global
+placement on
 ================================ ==============================================
 
 The ECO scripts and patches of releases 1.2 and 1.5 (``eco/``) and the

@@ -48,3 +48,4 @@ r35,2026-12-28,eco,0.200,0.000,0.123,,0,761883,first layout of release 1.6: make
 r36,2026-12-29,eco,-,-,-,-,-,-,second layout of release 1.6: make release RUN=r36 from a clean clone at feca336 (12 threads): base flow 44 min; ECO stage stopped on GRT-0232 in the hold repair on the global routes (fixed in b5e4da0); the base's clock tree read CLK_RX 2.987 ns and skew 0.719/0.657/0.658 ns at the slow corner outside the run (fixed in b9917d3) (runs/r36.rst)
 r37,2026-12-29,eco,-,-,-,-,-,-,the ECO stage again on r36's base: make release RUN=r37 at b5e4da0 in r36's clone (base up to date; 12 threads; 51 min): repairs passed (+0.494/+0.150 ns on the global routes); stopped after six antenna rounds on one scan input (Metal2 ratio 684; diodes joined on Metal3); antenna buffer in 6b806e4; sign-off not run (runs/r37.rst)
 r38,2026-12-29,eco,0.283,0.000,0.125,0,0,738780,layout of release 1.6: make release RUN=r38 from a clean clone at b9917d3 (12 threads; flow and ECO stage 2 h 5 min): CLK_RX 2.419 ns and skew 0.505 ns at the slow corner; antenna rounds 176 5 1 0; SIGNOFF PASS in the recorded run (43.416 mW) and with the release bars (record against its own rows); own checks 6 of 8: spare report FAIL (five cells of spare_clk_pix_b_04 45 to 67 um from their cluster; already 45.5 um at placement) and the hand-off read-back of it, so no manifest; not a signed-off release (runs/r38.rst)
+r39,2026-12-30,eco,0.256,0.000,0.114,0,0,740908,layout of release 1.6: make release RUN=r39 from a clean clone at 99596b8 (12 threads; flow and ECO stage 1 h 46 min): spares on legal sites and FIRM from global placement on (none moved to the end; farthest cell 18.1 um from its cluster); CLK_RX 2.448 ns and skew 0.587 ns at the slow corner; antenna rounds 173 8 1 1 1 1 then one antenna buffer; SIGNOFF PASS in the recorded run (43.473 mW) and with the release bars (record against its own rows); own checks 8 of 8; hand-off manifest clean; release 1.6 signed off (runs/r39.rst)

@@ -9,7 +9,7 @@ requests lost containers in a TDD uplink window, and drives two RGB panels
 APB registers and seven two-port SRAMs, and it is one flat level,
 `rosarno_drx`.
 
-![final layout of release 1.6, run r38, spare clusters marked in black](runs/r38_final.png)
+![final layout of release 1.6, run r39, spare clusters marked in black](runs/r39_final.png)
 
 ## Releases
 
@@ -27,27 +27,16 @@ APB registers and seven two-port SRAMs, and it is one flat level,
 | 1.5 (not signed off) | 89231c9 | r33 | SIGNOFF PASS with the release bars in all three configurations; `make release` FAIL on release 1.5's own floorplan and clock tree checks alone, which failed its four spare flops in use (fixed in b493500 and 262d9f1); its hand-off manifest not clean (own record rows in the work tree) | data-enable polarity (`CTRL` bits 2 and 3) and ID `32'h5244_5803` in metal alone on release 1.4's final database, from 16 spares, 74 nets rerouted (the specification, Data-enable polarity; runs/r33.rst) |
 | 1.5 | e099b56 | r34 | SIGNOFF PASS, release bars, all three configurations; every own check passed | the sources of 89231c9 with the check fixes of 262d9f1 and r33's record rows, built and signed off by one `make release` from a clean clone; every database r33's to the byte; release 1.5's hand-off views (runs/r34.rst) |
 | 1.6 (not signed off) | b9917d3 | r38 | SIGNOFF PASS in the recorded run and with the release bars (record against its own recorded run); own checks 6 of 8: the spare report and the hand-off's read-back of it fail on one spread cluster, so no hand-off manifest | four receiver mends, two restored checks, a new layout from the sources with a new clock plan for the large CLK_RX gates (runs r35 to r38, the specification, Release 1.6) |
+| 1.6 | 99596b8 | r39 | SIGNOFF PASS, release bars; every own check passed | the sources of r38 with the spare cells on legal sites and held in place from global placement on (bee651c), built and signed off by one `make release` from a clean clone; release 1.6's hand-off views (runs/r39.rst) |
 
 Release 1.6 (four mends of the receiver and two restored checks, laid out
-anew) is not signed off. Its layout is run r38 (runs/r38.rst), one `make
-release` in a clean clone of commit b9917d3 with an empty build folder. Its
-recorded sign-off read SIGNOFF PASS (43.416 mW, setup +0.28344 ns, hold
-+0.12455 ns, DRC and LVS clean), and the clock tree check, now on each
-corner's own wires, passes (CLK_RX 2.419 ns at the slow corner). Sign-off
-with the release bars passed too (29 groups; the record bar against r38's
-own recorded rows, as the rows of earlier layouts were dropped), and so did
-the floorplan, layout, clock power and netlist checks, stop-restart on the
-final netlist among them (64 of 64).
-One own check fails: the spare report finds five cells of one cluster,
-`spare_clk_pix_b_04`, 45 to 67 um from it where 40 is allowed; the
-detailed placement already spread that cluster (45.5 um in the placed
-database), and the clock tree step spread it further (Open items). The
-layouts before it did not reach sign-off: r35 (runs/r35.rst) failed it on a
-net named after a port, an antenna, the die area and CLK_RX insertion, r36
-(runs/r36.rst) stopped in the ECO stage on the router's congestion check
-with a clock tree over its limits, and r37 (runs/r37.rst) stopped after six
-antenna rounds on r36's base. Their fixes are in feca336, b5e4da0, b9917d3
-and 6b806e4.
+anew) is built at commit 99596b8 with run r39 (runs/r39.rst): one `make
+release` in a clean clone with an empty build folder built the layout and
+signed it off with the release bars, and every own check passed on the
+final netlist, the spare report, the clock tree check at each corner's own
+wires and stop-restart (64 of 64) among them. Its hand-off manifest
+(runs/r39_handoff_manifest.tsv) names a clean work tree. Figures: 43.473 mW,
+setup +0.25569 ns, hold +0.11433 ns, DRC and LVS clean.
 
 Release 1.5 (data-enable polarity, in metal alone on release 1.4) is built
 at commit e099b56 with run r34 (runs/r34.rst), where the ECO makefiles and
@@ -90,42 +79,43 @@ record was then run r23's, from before the edge buffers (runs/r24.rst).
 
 ## Targets and results
 
-Every figure is release 1.6's from release run r38 (runs/r38.rst): its
-recorded sign-off, which passed, and its own checks. Release 1.5's figures
-are in runs/r34.rst and runs/r33.rst, release 1.4's in runs/r30.rst,
-release 1.3's in runs/r25.rst and release 1.2's in runs/r21.rst.
+Every figure is release 1.6's from release run r39 (runs/r39.rst): its
+recorded sign-off, its release bars and its own checks, all of which
+passed. Release 1.5's figures are in runs/r34.rst and runs/r33.rst, release
+1.4's in runs/r30.rst, release 1.3's in runs/r25.rst and release 1.2's in
+runs/r21.rst.
 
 | target (the specification's limit) | measured | run |
 |---|---|---|
-| power at the workload, goal at most 44.0 mW | 43.416 mW (clock group 14.041) | r38 |
-| setup at the slow corner, 3% uncertainty, 5% OCV (goal +0.078 ns) | +0.283 ns | r38 |
-| hold at every corner, 50 ps (goal +0.024 ns) | +0.125 ns at the fast corner | r38 |
-| PHY, display and APB port budgets, port skew | met, port registers within 0.097 ns of their clock's mean | r38 |
-| CLK_RX insertion at most 2.7 ns, at each corner's wires | 2.419 ns at the slow corner, 1.038 ns at the fast one | r38, clock tree check |
-| skew within 0.6 ns in each domain, macros included | CLK_RX 0.505, CLK_PIXA 0.261, CLK_PIXB 0.343, PCLK 0.182, CLK_REF 0.011 ns at slow, 0.171 at most at fast | r38, clock tree check |
-| clock-pin slew at typical, 150 ps | 97.1 ps at most | r38 |
-| slew, capacitance, fanout | met at every corner; closest an SRAM address at 0.539 ns of 0.595 (slew, slow), an SRAM output at 45.5 fF of 64 and fanout 4 of 8 | r38 |
-| retry turnaround at most 160 CLK_RX cycles | 130 | r38 |
-| containers delivered at peak load, 100% | 100% | r38 |
-| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r38 |
-| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1, 52.1% at the start | r38 |
-| pin edges, PHY pin order, macro orientation | as planned; pins and outline as release 1.5's | r38 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no routing violation, nothing on TopMetal2 | r38 |
-| static IR drop within 3% per rail | 0.110% (VSS), 0.112% (VDD) at 43.4 mW | r38 |
-| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r38 |
-| DRC and LVS | pass, pass | r38 |
-| scan, eight balanced chains | 604 to 607 flops, shift passes every chain of the final netlist | r38 |
-| four-state check | no unknown control output after reset, final netlist | r38 |
-| spare cells, each cell within 40 um of its cluster | **miss**: 5 cells of cluster `spare_clk_pix_b_04` lie 45 to 67 um from it (Open items) | r38 |
-| coverage at least 90% of lines and branches | 99.6% and 99.2% | r38 |
-| mutants | 29 of 30 (general draw), 16 of 20 (control draw); survivor 112 not equivalent and without a bench case (Open items) | r38 |
-| planned size | 44,338 cells at synthesis, 738,780 um2 of cells at the end | r38 |
+| power at the workload, goal at most 44.0 mW | 43.473 mW (clock group 14.078) | r39 |
+| setup at the slow corner, 3% uncertainty, 5% OCV (goal +0.078 ns) | +0.256 ns | r39 |
+| hold at every corner, 50 ps (goal +0.024 ns) | +0.114 ns at the fast corner | r39 |
+| PHY, display and APB port budgets, port skew | met, port registers within 0.089 ns of their clock's mean | r39 |
+| CLK_RX insertion at most 2.7 ns, at each corner's wires | 2.448 ns at the slow corner, 1.050 ns at the fast one | r39, clock tree check |
+| skew within 0.6 ns in each domain, macros included | CLK_RX 0.587, CLK_PIXA 0.275, CLK_PIXB 0.264, PCLK 0.163, CLK_REF 0.013 ns at slow, 0.219 at most at fast | r39, clock tree check |
+| clock-pin slew at typical, 150 ps | 82.9 ps at most | r39 |
+| slew, capacitance, fanout | met at every corner; closest an SRAM address at 0.540 ns of 0.595 (slew, slow), an SRAM output at 45.2 fF of 64 and fanout 8 of 8 | r39 |
+| retry turnaround at most 160 CLK_RX cycles | 130 | r39 |
+| containers delivered at peak load, 100% | 100% | r39 |
+| stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r39 |
+| die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1, 52.1% at the start | r39 |
+| pin edges, PHY pin order, macro orientation | as planned; pins and outline as release 1.5's | r39 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no routing violation, nothing on TopMetal2 | r39 |
+| static IR drop within 3% per rail | 0.118% (VSS), 0.100% (VDD) at 43.5 mW | r39 |
+| TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r39 |
+| DRC and LVS | pass, pass | r39 |
+| scan, eight balanced chains | 604 to 607 flops, shift passes every chain of the final netlist | r39 |
+| four-state check | no unknown control output after reset, final netlist | r39 |
+| spare cells, each cell within 40 um of its cluster | 66 clusters complete, farthest cell 18.1 um from its cluster, farthest cluster 26.3 um from the plan, every logic cell within 214.5 um of each spare type | r39 |
+| coverage at least 90% of lines and branches | 99.6% and 99.2% | r39 |
+| mutants | 29 of 30 (general draw), 16 of 20 (control draw); survivor 112 not equivalent and without a bench case (Open items) | r39 |
+| planned size | 44,338 cells at synthesis, 740,908 um2 of cells at the end | r39 |
 
 ## Open items
 
-- Release 1.6 is not signed off, since the spare report of run r38 fails: five cells of cluster `spare_clk_pix_b_04` (a21oi, buf_4, delay, nand2 and xnor2) lie 45.2 to 66.9 um from the cluster's median, more than the 40 um of the specification's spare rule. The cluster stands in the channel above the pillars where the zone feeds of the pixel clocks run; the detailed placement after global placement already put two of its cells 41.6 and 45.5 um out, and the clock tree step's legalization, which put clock buffers into that channel, pushed three more. The spares are not fixed in place before legalization. Placing each cluster on legal sites and holding it there (FIRM) before detailed placement is the fix in view; it needs a new layout, which was not run.
 - Mutant 112 of release 1.6's sign-off draw (`u_parser.pointer_usable_q` held at 1) survives the bench and is not equivalent: a good codeword with a malformed pointer word while the parser is lost tells it apart, and the bench sends no such word (the specification, Mutants). The bench case is not written yet.
-- Release 1.6's record bar is compared with its own recorded run, a weaker bar than a comparison with an earlier run: the rows of `rosarno_drx` were run r30's, a layout without the functions of releases 1.2 and 1.5 and without the mends, and the bench's shortest new-container lead alone moved from 2,839 to 2,670 cycles with the APB wait states, beyond the bar's 2%. Those rows were dropped from runs/signoff.csv (b9e77d5), and the release run's rows replace them (`make results`).
+- Release 1.6's record bar is compared with its own recorded run (r39), a weaker bar than a comparison with an earlier run: the committed rows of `rosarno_drx` were those of other layouts (run r30's, then run r38's, whose spare cells were placed another way), and they were dropped before the run. r39's rows are now the record.
+- CLK_RX's skew at the slow corner, 0.587 ns of the 0.6 ns allowed, has the least margin of the clock targets: the earliest sink is an SRAM clock pin, the latest registers of `u_track_b` (runs/r39.rst, Clock trees).
 - Release 1.6 reads the same ID as release 1.5 (`32'h5244_5803`), so software cannot tell the two apart by the ID.
 - A read of `STATUS`, `IRQ_STATUS`, `SNAPSHOT` or a counter shows the state from before a PCLK stop when PCLK stops after the edge that ends its setup phase (the interface specification, Reads after a PCLK stop).
 - A panel with an active-low data enable sees DE asserted (low) while its pixel domain is in reset and from reset until its stream is first enabled (the interface specification, Data-enable polarity).
