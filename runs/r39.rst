@@ -119,7 +119,8 @@ release`` printed them::
   its bad case failing as it must.
 - Hand-off: the views, their read-back and the manifest, which names
   commit 99596b8 and a clean work tree for every file
-  (runs/r39_handoff_manifest.tsv).
+  (runs/r39_handoff_manifest.tsv). Its pin table, ``rosarno_drx_pins.tsv``,
+  has the sha256 of release 1.5's (runs/r34_de_handoff_manifest.tsv).
 
 Clock trees
 -----------

@@ -99,7 +99,7 @@ runs/r21.rst.
 | containers delivered at peak load, 100% | 100% | r39 |
 | stop-restart at 16 phases, release within 32 cycles | 64 of 64 on the final netlist, release within 20 | r39 |
 | die at most 3,000,000 um2, 1.6:1 at 52% start | 2,994,119 um2 (2,182.08 x 1,372.14 um), core 1.602:1, 52.1% at the start | r39 |
-| pin edges, PHY pin order, macro orientation | as planned; pins and outline as release 1.5's | r39 |
+| pin edges, PHY pin order, macro orientation | as planned; pins and outline as release 1.5's (the hand-off pin table is release 1.5's to the byte) | r39 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, no routing violation, nothing on TopMetal2 | r39 |
 | static IR drop within 3% per rail | 0.118% (VSS), 0.100% (VDD) at 43.5 mW | r39 |
 | TopMetal2 spacing (TM2.bR) with the chip's straps | no violation | r39 |
